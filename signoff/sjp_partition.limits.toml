@@ -1,0 +1,35 @@
+# Star-join probe partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 24,000 cells
+cells = 48000
+
+[limits]
+# Half of the 3% static drop budget; the top takes the other half
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Each SRAM taken at 3 mW, one access per cycle
+[power]
+macro_mw.fakeram_256x128 = 3.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.030]
