@@ -16,4 +16,11 @@ package sjp_pkg;
   localparam int RESULT_FIFO_DEPTH = 6;
   localparam int MAX_IN_FLIGHT = 32;
 
+  // Partition reorder buffer, one slot per batch from window entry to retire
+  localparam int REORDER_SLOTS = 8;
+  localparam int REORDER_BITS = $clog2(REORDER_SLOTS);
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int TAG_BITS = REORDER_BITS + LANE_BITS;
+
 endpackage
