@@ -1,0 +1,80 @@
+# Tool command lines
+
+# CPU set and thread count
+PD_CPUS    ?= 9-14
+PD_THREADS ?= 6
+PIN        := taskset -c $(PD_CPUS)
+
+# Synthesis
+SYNTH_EXE    ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(PIN) $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR_EXE  ?= laypnr
+PNR_RUN   = $(PIN) $(PNR_EXE) -exit -no_splash
+PNR_HOOKS := tools/hooks
+
+# Simulation: $(call SIM_RTL,FILE_LIST,TOP) and $(call SIM_NETLIST,FILE_LIST,TOP)
+SIM_EXE ?= poppy
+SIM_RUN  = $(SIM_EXE) sim
+SIM_RTL     = $(PIN) $(SIM_RUN) -f $(1) --top $(2)
+SIM_NETLIST = $(PIN) $(SIM_RUN) -nospecify -f $(1) --top $(2)
+
+# Equivalence
+EQCHECK_EXE ?= eqcheck
+EQCHECK_RUN  = $(PIN) $(EQCHECK_EXE)
+
+# Tool versions for the run records
+tool-versions:
+	@$(SYNTH_EXE) --version 2>&1 | head -1
+	@$(PNR_EXE) -version 2>&1 | tail -1
+	@$(SIM_EXE) --version 2>&1 | head -1
+	@$(EQCHECK_EXE) --version 2>&1 | head -1
+
+# Fail early on a missing tool
+tools-check:
+	@for tool in signoff openroad sta klayout $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQCHECK_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: all on PATH"
+
+.PHONY: tool-versions tools-check
+
+# Equivalence of the last netlist of the CI flow and the RTL. The scan
+# outputs come off both sides and scan_en is held low, so that the proof
+# covers the function; the checker takes no path through a link.
+EQUIV_BLOCK   ?= sjp_partition
+EQUIV_STAGE   ?= 3_1_gplace
+EQUIV_DIR      = $(BUILD)/$(EQUIV_BLOCK)/equiv
+EQUIV_WALL_S  ?= 1200
+comma := ,
+
+ci-equiv: $(BUILD)/$(EQUIV_BLOCK)/$(EQUIV_STAGE).odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "$(EQUIV_BLOCK): equivalence of $(EQUIV_STAGE) and the RTL"
+	@$(SYNTH_EXE) ref --top $(EQUIV_BLOCK) $(foreach lib,$($(EQUIV_BLOCK)_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -I rtl -o $(EQUIV_DIR)/in/ref.v $($(EQUIV_BLOCK)_SOURCES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@sed -e '/^module /,/);/s/^\( *\)scan_out,/\1/' -e 's/^ output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
+	  $(BUILD)/$(EQUIV_BLOCK)/$(EQUIV_STAGE).v > $(EQUIV_DIR)/in/net.v
+	@cp -r $(BUILD)/$(EQUIV_BLOCK)/synth/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(EQUIV_BLOCK)'"; \
+	   echo "verilog_design2_top: '$(EQUIV_BLOCK)'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$($(EQUIV_BLOCK)_LIBS),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "threads: $(PD_THREADS)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQCHECK_RUN) --config job.yaml
+
+.PHONY: ci-equiv
