@@ -1,0 +1,13 @@
+# Probe engine top, implementation flow
+
+# Read the functional constraints with scan_en left free, so that the
+# flow also repairs hold on the shift paths
+set ::sdc_scan_en_free 1
+source [file join [file dirname [info script]] sjp_top.func.sdc]
+unset ::sdc_scan_en_free
+
+# scan_en is timed against clk but also reaches the enables of the pclk
+# flops. It changes only while the clocks are stopped, so bound that part
+# to one core period rather than to an edge pair of unrelated clocks
+set_max_delay 941 -from [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]

@@ -1,0 +1,173 @@
+# Scan insertion
+
+proc scan_excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Replace each plain flop by its scan twin under the same name and nets.
+# The new pins SE and SI stay open until the chains are stitched.
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    if {[scan_excluded $name]} {
+      incr kept
+      continue
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+    foreach {pin net} $connections {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops, $kept left plain"
+  return $swapped
+}
+
+proc scan_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name not found"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove the constant drivers of a net, and the ties that then drive nothing
+proc strip_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        strip_drivers $input
+        if {[llength [$input getITerms]] == 0} {
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+  }
+}
+
+# Order the scan flops into chains by location: equal bands from south to
+# north, each run west along its lower half and back east along its upper
+# half, in columns that alternate direction.
+proc scan_order {chains column_width} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set count [llength $flops]
+  set step [expr {[dbu] * $column_width}]
+  set orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set order {}
+    foreach part [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] direction {west east} {
+      set columns [dict create]
+      foreach flop $part {
+        dict lappend columns [expr {int([lindex $flop 1] / $step)}] $flop
+      }
+      set keys [lsort -integer [dict keys $columns]]
+      if {$direction eq "west"} {
+        set keys [lreverse $keys]
+      }
+      set up [expr {$direction eq "west"}]
+      foreach key $keys {
+        set column [lsort -integer -index 2 [dict get $columns $key]]
+        if {!$up} {
+          set column [lreverse $column]
+        }
+        foreach flop $column {
+          lappend order [lindex $flop 0]
+        }
+        set up [expr {!$up}]
+      }
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+# Stitch the chains from scan_in[k] to scan_out[k]; every SE pin takes scan_en
+proc scan_stitch {chains column_width buffer} {
+  set block [ord::get_db_block]
+  set enable [scan_port_net scan_en]
+  set orders [scan_order $chains $column_width]
+  set report [open $::reports/scan_chains.txt w]
+  puts $report [format "%-6s %6s  %-40s %s" chain flops first last]
+  set chain 0
+  foreach order $orders {
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    foreach flop $order {
+      [$flop findITerm SE] connect $enable
+      [$flop findITerm SI] connect $previous
+      set previous [output_net [$flop findITerm QN]]
+    }
+    set last [lindex $order end]
+    if {[scan_excluded [$last getName]]} {
+      error "scan chain $chain ends on the excluded flop [$last getName]"
+    }
+    set port [scan_port_net "scan_out\[$chain\]"]
+    strip_drivers $port
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_out_buffer_$chain"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $port
+    lassign [[lindex $order end] getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts $report [format "%-6d %6d  %-40s %s" $chain [llength $order] [[lindex $order 0] getName] [$last getName]]
+    incr chain
+  }
+  close $report
+  global_connect
+  puts "scan: $chain chains stitched, see $::reports/scan_chains.txt"
+}

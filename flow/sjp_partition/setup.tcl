@@ -1,0 +1,46 @@
+# Partition settings
+
+# Floorplan
+set core_utilization 0.48
+set core_margin      1.08
+set sram_columns     4
+set sram_rows        2
+set channel_rows     14.04
+set sram_row_halo    0.54
+set sram_end_halo    1.08
+set end_strip        3.24
+set sram_back_gap    0.54
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set pin_layer_horizontal M6
+set pin_layer_vertical   M5
+
+# Placement
+set place_density 0.60
+
+# Ports by interface, south to north along the east edge
+set port_groups {
+  column {col_valid col_keys* col_credit wr_valid wr_addr* wr_bucket*}
+  control {reset_in ready_out cfg_valid cfg_addr* cfg_data* scan_en scan_in* scan_out*}
+  result {res_valid res_hit* res_attr* res_credit}
+}
+set port_spans {
+  column  {0.08 0.46}
+  control {0.46 0.54}
+  result  {0.54 0.92}
+}
+set port_edge  right
+set clock_port clk
+
+# Scan
+set scan_chains 4
+set scan_exclude {}
+set scan_column_width 5.0
+set scan_out_buffer   BUFx2_ASAP7_75t_L
+
+# Repair
+set setup_margin 0

@@ -1,0 +1,289 @@
+# Top clock trunk and branches
+
+set block [ord::get_db_block]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 100.0
+
+# The spine's end buffer stands north of the centre, towards the result
+# FIFOs, and its wire makes up much of the partition branches' delay
+set spine_tap_offset 60.0
+set clock_skew_target 20
+
+# The partition's own tree, from its clock pin to its registers and SRAMs,
+# as its clock report gives it at SS. The spine is padded to it.
+set partition_clock_latency 225.0
+
+# Route the trunk and branches on M5 to M7. The platform prices clock
+# wires at 51 ohm/um, M5 has 19.
+set_routing_layers -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# Hold
+set hold_margin 10
+
+proc microns {value} {
+  expr {$value / double([dbu])}
+}
+
+# Add one buffer of the clock at a place, driven by a net; returns its output net
+proc clock_buffer {name master net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Take every load off the clock port's net
+set root [[$block findBTerm $clock_port] getNet]
+set partition_pins {}
+set spine_sinks {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] eq "sjp_partition"} {
+    lappend partition_pins $iterm
+  } else {
+    lappend spine_sinks $iterm
+  }
+  $iterm disconnect
+}
+if {[llength $partition_pins] != 4} {
+  error "clock: found [llength $partition_pins] partition clock pins on $clock_port, expected 4"
+}
+
+# Lay the trunk from the corner pin east along the south margin to the
+# middle of the spine, then north to the centre of the die
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set start_x [expr {[microns [$core xMin]] + 1.0}]
+set run_y [expr {[microns [$core yMin]] + 2.0}]
+set east_length [expr {$centre_x - $start_x}]
+set trunk_length [expr {$east_length + $centre_y - $run_y}]
+set segments [expr {int(ceil($trunk_length / $trunk_step))}]
+set net $root
+for {set index 0} {$index <= $segments} {incr index} {
+  set along [expr {$index * $trunk_length / $segments}]
+  if {$along <= $east_length} {
+    set x [expr {$start_x + $along}]
+    set y $run_y
+  } else {
+    set x $centre_x
+    set y [expr {$run_y + $along - $east_length}]
+  }
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $net $x $y]
+  lappend clock_cells clock_trunk_$index
+}
+set tap_net $net
+puts [format "clock: trunk of %.1f um in %d buffers, %d segments of %.1f um" $trunk_length [expr {$segments + 1}] $segments [expr {$trunk_length / $segments}]]
+
+# Four matched branches from the centre, each ending in a buffer beside its
+# partition's clock pin, and a fifth that feeds the spine's own tree
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+  set side [expr {$pin_x < $centre_x ? 1.0 : -1.0}]
+  set branch [clock_buffer clock_branch_$name $trunk_buffer $tap_net $centre_x $centre_y]
+  set end [clock_buffer clock_end_$name $trunk_buffer $branch [expr {$pin_x + $side * ($sram_row_halo + 1.0)}] $pin_y]
+  $iterm connect $end
+  lappend clock_cells clock_branch_$name clock_end_$name
+  puts [format "clock: branch to %s, %.1f um" $name [expr {abs($pin_x - $centre_x) + abs($pin_y - $centre_y)}]]
+}
+set spine_branch [clock_buffer clock_branch_spine $trunk_buffer $tap_net $centre_x $centre_y]
+set spine_tap [clock_buffer clock_end_spine $trunk_buffer $spine_branch $centre_x [expr {$centre_y + $spine_tap_offset}]]
+lappend clock_cells clock_branch_spine clock_end_spine
+
+# Split each clock gate with many registers into copies that each take
+# one stretch of them, sorted from south to north, so that no gated tree
+# grows deeper than the ungated one
+set gate_limit 160
+set gate_share 128
+set gates {}
+set registers {}
+foreach iterm $spine_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend registers $iterm
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [$gate findITerm GCLK]
+  set loads {}
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $y]
+    }
+  }
+  if {[llength $loads] <= $gate_limit} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set parts [expr {int(ceil([llength $loads] / double($gate_share)))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set name "[$gate getName]_copy$part"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block ${name}_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    set first [expr {$part * [llength $loads] / $parts}]
+    set last [expr {($part + 1) * [llength $loads] / $parts - 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach entry [lrange $loads $first $last] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [expr {$last - $first + 1}]
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    incr copies
+  }
+}
+puts "clock: $copies copies of clock gates with over $gate_limit registers"
+
+# Feed the registers and the clock gates from two roots at the tap, so
+# that the gated registers are not a whole tree later than the others
+set root_y [expr {$centre_y + $spine_tap_offset}]
+set register_root [clock_buffer clock_root_registers $trunk_buffer $spine_tap $centre_x $root_y]
+set gate_root [clock_buffer clock_root_gates $trunk_buffer $spine_tap $centre_x $root_y]
+foreach iterm $registers {
+  $iterm disconnect
+  $iterm connect $register_root
+}
+foreach gate $gates {
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect $gate_root
+}
+
+# Legalize the new cells, give them their supplies, and keep the trunk
+# and branches as built
+detailed_placement
+global_connect
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+
+# Build trees on both roots, behind every clock gate, and on pclk
+set tree_nets [list [$register_root getName] [$gate_root getName] [[[$block findBTerm pclk] getNet] getName]]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+puts "clock: trees on [llength $tree_nets] nets, [llength $registers] registers and [llength $gates] clock gates at the spine tap"
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_skew_target
+
+# Pad each root, below the spine tap, so that the spine's registers see
+# the clock when the partitions' registers do: at the partition pins'
+# arrival plus the partitions' own tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Register clock pins of the core clock below one root
+proc registers_below {root} {
+  set pins {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+set partition_clock_pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk}]
+set target [expr {[clock_arrival $partition_clock_pins] + $partition_clock_latency}]
+set padding 0
+foreach root [list $register_root $gate_root] {
+  set pins [registers_below $root]
+  while {[clock_arrival $pins] < $target - 10.0 && $padding < 24} {
+    insert_buffer -net [$root getName] -buffer_cell $trunk_buffer \
+      -buffer_name clock_pad_$padding -net_name clock_pad_${padding}_out -location [list $centre_x $root_y]
+    incr padding
+    estimate_parasitics -placement
+  }
+}
+
+# Match the spine tap to the partition pins by the drive of its branch
+set spine_driver [$block findInst clock_branch_spine]
+unset_dont_touch [get_cells clock_branch_spine]
+set best ""
+foreach candidate {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+  $spine_driver swapMaster [[ord::get_db] findMaster $candidate]
+  estimate_parasitics -placement
+  set miss [expr {abs([get_property [get_pins clock_end_spine/Y] arrival_max_rise] - [clock_arrival $partition_clock_pins])}]
+  if {$best eq "" || $miss < [lindex $best 1]} {
+    set best [list $candidate $miss]
+  }
+}
+$spine_driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+set_dont_touch [get_cells clock_branch_spine]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the taps and the spine registers against the budgets
+set register_pins [registers_below $spine_tap]
+set report [open $reports/4_cts.taps.txt w]
+puts $report [format "%-32s %10s" tap "arrival (ps)"]
+foreach pin $partition_clock_pins {
+  puts $report [format "%-32s %10.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts $report [format "%-32s %10.1f" "clock_end_spine/Y (spine tap)" [get_property [get_pins clock_end_spine/Y] arrival_max_rise]]
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+puts $report [format "%-32s %10.1f" "spine registers, earliest" [lindex $arrivals 0]]
+puts $report [format "%-32s %10.1f" "spine registers, mean" [clock_arrival $register_pins]]
+puts $report [format "%-32s %10.1f" "spine registers, latest" [lindex $arrivals end]]
+puts $report [format "%-32s %10.1f" "spine target" $target]
+puts $report "padding buffers: $padding, spine branch driver: [lindex $best 0]"
+close $report
+puts "clock: $padding padding buffers, taps in $reports/4_cts.taps.txt"
+
+# The tree is built: the flow's own call only keeps it
+set clock_tree_options [list -keep_tree]

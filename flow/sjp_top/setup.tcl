@@ -1,0 +1,39 @@
+# Top settings
+
+# Floorplan
+set core_margin    1.08
+set west_margin    5.0
+set south_margin   12.0
+set north_margin   12.0
+set spine_width    50.0
+# Rows and M6 tracks meet only every 8.64 um, so the channel between
+# stacked partitions takes what the partition height leaves, at least 4 um
+set channel_least  4.0
+set channel_most   12.0
+
+# Taps and rows keep this far from the partitions
+set sram_row_halo  1.08
+set sram_end_halo  1.08
+
+# Clock
+set clock_port clk
+
+# Routing: M8 and M9 carry the supply only
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_horizontal M6
+set pin_layer_vertical   M5
+
+# Placement and repair
+set place_density 0.55
+set setup_margin 0
+
+# Scan: four core chains and one APB chain, after the partitions' sixteen
+set scan_chain_ports {16 17 18 19 20}
+set scan_exclude {
+  u_reset.u_reset_sync.*
+  u_apb.u_preset_sync.*
+}
+set scan_no_end {*_sync.stage1*}
+set scan_row_height 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_L
