@@ -1,0 +1,214 @@
+Timing budgets
+==============
+
+The engine runs on two clocks. ``clk`` is the core clock at 941 ps in
+functional mode, and ``pclk`` is the APB clock at 10 ns, asynchronous to
+``clk``. In shift mode both clocks come from the tester at 10 ns. Every mode
+has 30 ps of setup uncertainty and 8 ps of hold uncertainty, and 5% early and
+late derates on cells and nets. The bucket SRAM has a typical view only, so
+its cell delays carry 10%.
+
+All port delays count from the mean clock arrival at the registers of their
+clock. Before the clock tree is built the clock is ideal. After it, the SDC
+names the register nearest the mean as the reference pin, so the flow must
+read the SDC again once the tree is built (with ``::clock_tree_built`` set),
+before timing repair.
+
+Constraint files
+----------------
+
+==================================  ============================================
+File                                Used by
+==================================  ============================================
+``sjp_top.func.sdc``                sign-off, functional mode
+``sjp_top.shift.sdc``               sign-off, shift mode
+``sjp_top.flow.sdc``                synthesis and layout of the top
+``sjp_partition.func.sdc``          sign-off of the partition, functional mode
+``sjp_partition.shift.sdc``         sign-off of the partition, shift mode
+``sjp_partition.flow.sdc``          synthesis and layout of the partition
+``sjp_partition.views.sdc``         the partition's timing views for the top
+==================================  ============================================
+
+Times in these files are in ps and loads in fF, the kit's units. The flow
+files read the functional file with ``scan_en`` left free, so that the shift
+paths get hold repair as well. The views file also leaves out the
+port drivers, because a timing model counts the clock port's driver into
+every arc, and the top drives that pin with its own tree.
+
+The input driver ``BUFx4_ASAP7_75t_R`` is an RVT cell. Every session that
+reads these files must load the RVT ``INVBUF`` Liberty of its corner beside
+the LVT and SLVT sets, with the RVT cells marked dont-use, or
+``set_driving_cell`` stops the read.
+
+Clock budget
+------------
+
+The top owns the tree from the corner pin to every flop and SRAM clock pin.
+A trunk runs from the southwest corner to the die center, where five matched
+branches go out, one to each partition clock pin and one to the spine tree.
+The common point of any two sinks in different branches is therefore the
+center. About 300 ps of latency lies below it on each side at SS, and the 5%
+derates open 0.05 x 300 x 2 = 30 ps between a late launch and an early
+capture.
+
+====================================  ========================  ============
+Part                                  Insertion at SS           Skew
+====================================  ========================  ============
+Trunk, corner pin to each of 5 taps   at most 300 ps            10 ps
+Partition tree, pin to flop or SRAM   200 to 250 ps             30 ps
+Spine tree, tap to flop               padded to the partition   20 ps
+OCV below the center                                            30 ps
+Flat, corner pin to every sink        at most 600 ps            at most 100 ps
+====================================  ========================  ============
+
+The flat skew is planned at 10 + 30 + 20 + 30 = 90 ps, against the
+specification's limit of 100 ps. The flat insertion is planned at 300 + 250
+= 550 ps, against its limit of 600 ps.
+
+Top-level ports
+---------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``, every minimum delay is 0,
+and every output has a 4 fF load unless the table says otherwise.
+
+==============  =====================================  =====  ==========  ======
+Interface       Ports                                  Clock  Max delay   Load
+==============  =====================================  =====  ==========  ======
+Probe           ``probe_*``                            clk    376 ps      4 fF
+Build           ``build_*``                            clk    470 ps      4 fF
+Result          ``result_*``                           clk    423 ps      8 fF
+APB             ``apb_*``                              pclk   5 ns        4 fF
+Scan            ``scan_en``, chains 0 to 19            clk    470.5 ps    4 fF
+Scan            ``scan_in[20]``, ``scan_out[20]``      pclk   5 ns        4 fF
+==============  =====================================  =====  ==========  ======
+
+The same delay applies to inputs and outputs of an interface, ready signals
+included. In shift mode every port has half the tester period, 5 ns, against
+its own clock. ``scan_en`` is held at 0 in functional mode and at 1 in shift
+mode by case analysis.
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and enter only the
+two-flop synchronizer of their own domain. Every crossing between ``clk`` and
+``pclk`` goes through the four-phase request and acknowledge handshake or the
+status synchronizers. Each of these paths has a maximum delay of one core
+period (941 ps) without clock latency and no hold check, so the wires stay
+short without a false path.
+
+==================================  ========================  ================
+Source                              Destination               Scheme
+==================================  ========================  ================
+``rst_n``                           ``u_reset_sync``          synchronizer
+``presetn``                         ``u_preset_sync``         synchronizer
+APB ``request``                     ``u_request_sync``        synchronizer
+APB ``command_*``                   core-side registers       qualified by the
+                                                              synchronized
+                                                              request
+Core ``acknowledge``                ``u_acknowledge_sync``    synchronizer
+Core ``engine_ready``               ``u_ready_sync``          synchronizer
+Core ``idle``                       ``u_idle_sync``           synchronizer
+Core ``read_data``                  ``apb_prdata``            qualified by the
+                                                              synchronized
+                                                              acknowledge
+==================================  ========================  ================
+
+Partition ports
+---------------
+
+The partition is placed four times, the west pair in R0 and the east pair in
+MY. One set of port budgets holds for all four, for these reasons:
+
+* Every partition port is driven straight from a register and every input
+  goes straight into one, on both sides of the boundary.
+* The spine-side register of each hop is placed beside the partition's pin,
+  so the wire outside the partition is at most 20 um long in every copy.
+* MY mirrors the partition about its vertical axis, so its ports stay on the
+  edge that faces the spine, in the same order from south to north.
+* The clock pin is at the middle of that edge, and the four branches that
+  reach the clock pins are matched from the die center, so the clock offset
+  between a spine register and a partition is the same in every copy.
+
+The outside part of each hop is therefore one figure, which is counted below
+from the kit's LVT Liberty at SS (setup) and FF (hold), with the 5% derates.
+The spine register is ``SDFHx2`` driving 4 fF (the wire and the partition's
+input pin). A spine register can be clocked up to 50 ps away from the
+partition's mean arrival (10 ps between the taps, 10 ps within the spine
+tree, 30 ps of OCV).
+
+Input hop, spine register to partition pin, setup at SS:
+
+============================================  ======
+Item                                          ps
+============================================  ======
+Spine register clocked late                   50
+Clock to output, 74 ps derated                78
+Wire to the pin                               2
+One hold buffer that the top may add          31
+Total                                         161
+Budget, 20% of the period                     188
+Reserve                                       27
+============================================  ======
+
+Output hop, partition pin to spine register, setup at SS:
+
+============================================  ======
+Item                                          ps
+============================================  ======
+Spine register clocked early                  50
+Wire from the pin                             2
+Setup of the spine register, 29 ps derated    31
+Two hold buffers that the top may add         53
+Total                                         136
+Budget, 20% of the period                     188
+Reserve                                       52
+============================================  ======
+
+The partition's own side of each hop gets 941 - 188 - 30 = 723 ps, from the
+pin to the capturing register or from the launching register's clock to the
+pin. This is far more than the registers beside the pins need, so the input
+buffer trees (``col_keys`` fans out to six queue entries) can be built
+without setup concerns.
+
+Hold is the binding side of these hops. At FF the 50 ps offset shrinks to
+about 30 ps, and the spine register's clock to output is 35 ps after the
+early derate. An input therefore reaches the partition pin at least 5 ps
+after the partition's mean arrival, so the minimum input delay is 0. At an
+output, the spine register may be clocked 30 ps late and needs 5 ps of hold
+plus 8 ps of uncertainty, so the data must hold for 43 ps after the mean.
+The partition is held to a minimum output delay of 0, and the top closes the
+rest on the spine side with up to two hold buffers (10 to 14 ps each at FF),
+which the setup figures above already include.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Max in
+     - Max out
+   * - ``reset_in``, ``cfg_*``, ``col_valid``, ``col_keys``, ``wr_*``,
+       ``res_credit``
+     - func
+     - 188 ps
+     -
+   * - ``ready_out``, ``col_credit``, ``res_valid``, ``res_hit``,
+       ``res_attr``
+     - func
+     -
+     - 188 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 470.5 ps
+     - 470.5 ps
+   * - Every port
+     - shift
+     - 5 ns
+     - 5 ns
+
+Minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R``, and
+outputs carry 4 fF. The partition's sign-off configuration holds its
+constraints to these figures. Because the partition is timed alone against
+its own mean arrival, the flat run of the whole engine is the check that the
+two levels' budgets meet, hold at FF in particular.

@@ -1,0 +1,91 @@
+Mildura-SJP design review
+=========================
+
+The plan of the engine was checked before design work by working concrete cases through it: batches, resets and accesses step by step, the budgets recomputed, and the cell counts and the clock and power plans set against the floorplan. Each fault below was shown with a failing case and is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The last column names the testbench run or flow run that covers it. The testbench runs are workload, peak, backpressure, build_order, apb, reset_core, reset_apb, reset_both and edges.
+
+.. list-table:: Faults in the plan
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An input queue of four batches is shorter than its credit loop. A credit spent at edge t returns for edge t + 5, so four credits give four batches in five cycles, 6.4 rows per cycle against a peak of 8.
+     - high
+     - A queue of six batches, one more than the five-cycle loop.
+     - peak (8 rows per cycle on a conflict-free stream). The cycle model gives 6.4 with four entries.
+   * - 2
+     - A single alignment register cannot line up the four partitions. With three keys of column 3 in one bank, partition 3 retires batch N two cycles after partition 0, whose next two batches overwrite N before the masks are ANDed. One cycle of ``result_ready`` low at full rate loses data the same way.
+     - high
+     - A six-entry result FIFO for each partition with credits back to its retire stage, the four heads popped together, and a skid register so that ``result_ready`` is registered before use.
+     - workload and backpressure, with every batch checked against the reference model.
+   * - 3
+     - A ``rst_n`` of 16 cycles (15 ns) is shorter than one ``pclk`` period plus its synchronizer. A seed write cut by it can land in the core while the APB side reports ``apb_pslverr``.
+     - high
+     - A ``rst_n`` minimum of 48 cycles, longer than four ``pclk`` periods. After either reset each side acts on a request only after it has seen it low.
+     - reset_core and reset_both, with ``rst_n`` at its minimum started in each cycle of an APB transfer and the outcome of that access checked.
+   * - 4
+     - A synchronous reset does not reach flops behind a closed clock gate. With ``result_ready`` low the output bank's gate is off, so ``result_valid`` stays 1 through reset, or X in a four-state simulation.
+     - medium
+     - Every clock gate ORs the synchronous reset into its enable.
+     - reset_core with ``result_ready`` held low, and the four-state simulation after reset.
+   * - 5
+     - A port can take a transfer while the logic behind it is in reset. A registered ready falls only at the first edge after the reset arrives, and rises before the north partitions leave their pipelined reset.
+     - medium
+     - An engine-ready flag, set only when every partition reports out of reset, gates ``probe_ready``, ``build_ready`` and ``result_valid``.
+     - reset_core and edges, with a batch and a build beat offered in the cycle ``rst_n`` falls and in the first cycle after it rises.
+   * - 6
+     - The planned rates were for one partition alone. With four partitions admitting independently, a window of 10 gives about 4.1 rows per cycle, which leaves no margin for build beats or back-pressure.
+     - medium
+     - The cell count chooses the window only within 12 to 24 (4.85 rows per cycle at 12).
+     - workload (at least 4 rows per cycle on uniformly random keys at half table load), and the cycle model.
+   * - 7
+     - The hash was estimated below its gate count. Eight lanes of 11 bits need 5,544 gates and 344 flops, about 5,900 cells against 4,000, which would push the window to its floor.
+     - medium
+     - The size table is corrected, and the window is set from the cell count of the first synthesis.
+     - First synthesis, cells by unit against the size table, in the run records.
+   * - 8
+     - With 5% OCV below the common point, the flat skew budget left about 16 ps for the spine tree. A tree of its size behind clock gates gives 109 ps or more of flat skew against 100.
+     - medium
+     - The spine tree (20 ps) and OCV (30 ps) are budgeted rows, 10 + 30 + 20 + 30 = 90 ps in all.
+     - Flat clock report, insertion at each partition tap and SRAM clock pin against the flat skew, at SS and FF.
+   * - 9
+     - The SRAM has no write mask, so a build write needs the whole bucket at its data pins, and about 900 wires cross the SRAM columns rather than the few the plan assumed.
+     - low
+     - A 128-bit write bus to a write register in each channel, shared by its four banks, and M6 tracks kept free over the SRAM columns.
+     - build_order, and the partition's global route with no overflow over the SRAM columns.
+
+A second reading of the plan found four more cases. Each holds for the plan as written and is settled in this design.
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - a
+     - The SRAMs are cleared by nothing. A bucket that the host does not write keeps the valid entries of an earlier table, so a host that writes only occupied buckets gets stale matches.
+     - high
+     - The host writes every bucket, empty ones with both valid bits 0, after power-up and at every table change.
+     - build_order, which loads a full table over one with other entries.
+   * - b
+     - A build write can overtake keys that were taken and still wait in a window, because column credits return when a batch leaves the input queue, not when its keys are read.
+     - high
+     - ``build_ready`` is 1 only while no batch is in flight up to the result FIFOs.
+     - build_order, with every key of a stream on one bank followed by a build beat to those buckets.
+   * - c
+     - A seed write changes the hash of batches that were already taken and wait in the input queues.
+     - high
+     - Seed writes wait in the ``clk`` domain until no batch is in flight, ``probe_ready`` is held at 0 meanwhile, and STATUS has an idle bit.
+     - apb, with ``result_ready`` held low during a seed write.
+   * - d
+     - An engine-ready flag cleared asynchronously drops ``probe_ready`` and ``result_valid`` inside the neighbours' setup window, so the scan unit or the gather unit can lose or repeat a transfer.
+     - high
+     - Resets are synchronized on assertion as well as release. The flag clears on a ``clk`` edge and the internal reset starts one cycle later.
+     - edges, asserting that these outputs change only just after ``clk`` edges.

@@ -1,0 +1,428 @@
+Mildura-SJP specification
+=========================
+
+The Mildura-SJP engine probes the four dimension tables of a star join for a stream of fact rows. Each cycle it can take a batch of eight rows from the scan unit, look up each row's four foreign keys in four hash tables, keep the rows whose four keys all match, and send those rows to the gather unit, left-justified, with one attribute from each table. The accelerator carries 16 engines, one for each query pipeline. The engine is built in ASAP7 for a 941 ps core clock (1.0625 GHz) at SS, 0.63 V and 100 C.
+
+What you see at its ports and registers is given in the Mildura-SJP interface.
+
+
+Levels and instances
+--------------------
+
+The design has two levels. The partition ``sjp_partition`` holds one dimension's hash table and its probe path. It is hardened once and placed four times. The top ``sjp_top`` contains the spine, which feeds the partitions and merges their results, together with the APB registers, the clock distribution and the power mesh. The two level names are also the names of the sign-off configurations.
+
+=================  ==========  ==========  ===========
+Instance           Key column  Place       Orientation
+=================  ==========  ==========  ===========
+``u_partition0``   0           southwest   R0
+``u_partition1``   1           northwest   R0
+``u_partition2``   2           southeast   MY
+``u_partition3``   3           northeast   MY
+=================  ==========  ==========  ===========
+
+
+Data flow
+---------
+
+A probe batch enters the spine at its south end, next to the scan unit. The spine sends each key column to its partition, where it waits in a six-batch input queue. The partition hashes the eight keys, places them in its probe window, and grants each bank to one key per cycle. The granted keys cross the lane-to-bank crossbar, read their buckets, and compare both entries of each bucket in the same cycle. The results cross back to their lanes in the reorder buffer, which retires whole batches in batch order.
+
+The partitions finish a batch at different times. Each partition therefore feeds a six-entry result FIFO at the north end of the spine, and the four FIFO heads are popped together. The spine ANDs the four hit masks, computes a prefix sum of the surviving lanes, and packs them with a three-stage shift network. The result beat leaves at the north edge through an output register and a skid register.
+
+
+Pipeline
+--------
+
+A batch passes the registers below. The edge numbers are those of a conflict-free batch that meets no queue.
+
+====  =====================================================================  =========
+Edge  Register                                                               Level
+====  =====================================================================  =========
+0     input register, batch taken                                            spine
+1     column register beside the partition                                   spine
+2     input queue (six batches, credit return)                               partition
+3     hash                                                                   partition
+4     window slot                                                            partition
+5     grant                                                                  partition
+6     bank request, driving the SRAM pins (lane-to-bank crossbar)            partition
+7     SRAM read                                                              partition
+8     compare result (hit, attribute, tag)                                   partition
+9     reorder buffer (bank-to-lane crossbar)                                 partition
+10    retire, partition output                                               partition
+11    result register beside the partition                                   spine
+12    result FIFO of the partition                                           spine
+13    mask AND and prefix sum, FIFO heads popped                             spine
+14    three-stage shift network                                              spine
+15    output register, ``result_valid``                                      spine
+====  =====================================================================  =========
+
+A conflict-free batch reaches the output after 15 edges, against the requirement's bound of 18 cycles. The three spare cycles are not for the buses between spine and partitions, which must close in one cycle each. Every partition boundary is registered on both sides, and the spine-side register of each hop sits beside that partition's pins. All four instances therefore see the same wire, and one set of partition budgets holds for all of them. The long hauls, from the south end of the spine to the north partitions and from the south partitions to the north end, are spine-to-spine paths of about 270 um.
+
+
+Hash
+----
+
+Each lane has its own H3 hash, as defined in the interface (section Hash and buckets). The 11 address bits of a lane are parity trees over the key ANDed with the seed rows, 5,544 two-input gates for eight lanes, with 344 flops in the hash register. The seed rows of a table are held in its partition and written over the configuration bus.
+
+
+Probe window and arbiter
+------------------------
+
+The probe window holds ``PROBE_WINDOW`` keys. Each key carries its bank, row, key value, lane and the reorder-buffer slot of its batch. Each cycle the arbiter grants every bank to the oldest key in the window that wants it. Keys of one batch are of the same age, and among them the lower lane is older. A key leaves the window when it is granted.
+
+A batch enters the window from the hash register when eight slots are free, counting the slots granted in the same cycle, and when the reorder buffer has a free slot. The slot count of the reorder buffer is registered, so a slot freed by a retire can be used from the next cycle.
+
+With a window of 8 a batch waits until the last of its keys is granted, so the rate falls to that of the most loaded bank. A larger window lets the next batch fill the banks that the older one leaves idle.
+
+
+Queues and credits
+------------------
+
+The spine takes a batch only when every partition's input queue has a free entry. It keeps a column credit counter for each partition, spends a credit when it takes a batch, and gets it back with the partition's ``col_credit`` pulse. The loop takes five cycles.
+
+======  =====================================================
+Edge    Step
+======  =====================================================
+t       batch taken, credit spent
+t + 2   batch written into the input queue
+t + 3   batch leaves the queue for the hash register, ``col_credit`` register set
+t + 4   credit register in the spine
+t + 5   credit spent again
+======  =====================================================
+
+Five credits keep a conflict-free stream at one batch per cycle, and the queue has six entries so that one credit is spare. The result FIFOs use the same loop in the other direction. A batch retired at edge r is written into its FIFO at r + 2, popped at r + 3 at the earliest, and its credit is back at the retire stage for r + 5. Each FIFO has six entries.
+
+The spine also stops taking batches when 32 are in flight, the depth of its row-ID FIFO. This limit does not bind, because the credits already hold a partition to at most 21 batches (six in the queue stage, one in the hash register, eight in the reorder buffer and six in the result stage).
+
+
+Reorder buffer, result FIFOs and egress
+---------------------------------------
+
+The reorder buffer has 8 slots. It gives each batch one slot from its entry into the window to its retire. A batch retires when all eight of its lanes have their results and the retire stage holds a result credit. Batches retire in the order in which they entered the window, which is batch order.
+
+The four result FIFOs are popped together when all four heads hold the same batch and the egress can take it. In the cycle model the four partitions finish one batch up to about a dozen cycles apart (18 at a window of 8), which the six-entry FIFOs and their credits absorb.
+
+The egress has an output register and a skid register. ``result_ready`` is registered before it stops anything, and the compaction stages stall from registered state.
+
+
+Builds and seed writes
+----------------------
+
+A build beat is decoded in the spine by its table number and sent to one partition over ``wr_valid``, ``wr_addr`` and ``wr_bucket``. Inside the partition, a 128-bit write bus reaches a write register in each of the two SRAM channels, shared by that channel's four banks. The SRAM has no write mask, so the whole bucket is written.
+
+Build beats and seed writes wait until no batch is in flight, which keeps them from overtaking keys in a window or batches in a queue. A seed write comes from the APB side through a request and acknowledge handshake, and reaches the partition over the configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``). The ordering that you see at the ports is given in the interface (section Where requests meet).
+
+
+Memories
+--------
+
+Each partition has eight ``fakeram_256x128`` (16.72 x 84 um, single port, every pin on M4 on the left edge, obstruction on M1 to M4). They stand behind the wrapper ``sjp_sram``. The kit's behavioural model ORs a write into the old word and drives X on ``rd_out`` after a cycle with ``ce_in`` low. The compare therefore uses ``rd_out`` only in the cycle after a read, and simulation uses a plain-overwrite model of the same ports.
+
+The Liberty view of the SRAM is typical only, so every SRAM timing figure in this document and in the run records is an estimate. The read path is 218 ps from clock to output, 240 ps with the 10% derate used for a typical-only view. Of the 911 ps left after the setup uncertainty, that leaves about 640 ps for the two 32-bit compares, the hit select and the wire inside the channel before the compare register.
+
+
+Throughput
+----------
+
+The cycle model ``model/cycle/throughput.py`` follows the window, the arbiter, the six-batch input queues, the five-cycle credit loops, the four partitions admitting independently, the reorder buffer, the result FIFOs and the egress, cycle by cycle. Keys are uniformly random 32-bit values, hashed by H3 with random seed rows for each table. The conflict-free stream steers the eight keys of every batch onto the eight banks of each table. The rate counts rows probed, eight for each batch taken, over 20,000 cycles after 1,000 cycles of warm-up. ``result_ready`` is held at 1, and no build beats or seed writes are mixed in. The table's load does not enter the model, because every probe is one bucket read whether it matches or not.
+
+You can run it with the Python 3 standard library, on two processes, in about 25 seconds:
+
+.. code-block:: sh
+
+   python3 model/cycle/throughput.py > build/cycle/throughput.rst
+
+Its output with seed 1 is below. The column for one partition gives the rate of partition 0 fed alone, and the column for 16 reorder slots gives the four partitions with a larger reorder buffer. Latencies are in cycles from the batch being taken to its result beat, and the retire spread is the largest gap, over one batch, between the first and last partition to retire it.
+
+======  ==============  =============  ================  ====  =============  ======================  =============
+Window  Rows per cycle  One partition  16 reorder slots  Peak  Latency, mean  Latency, conflict-free  Retire spread
+======  ==============  =============  ================  ====  =============  ======================  =============
+8       3.04            3.08           3.04              8.00  29.1           15                      18
+9       3.67            3.71           3.67              8.00  26.0           15                      15
+10      4.13            4.18           4.13              8.00  24.5           15                      13
+11      4.53            4.60           4.53              8.00  23.6           15                      11
+12      4.85            4.94           4.85              8.00  23.1           15                      12
+13      5.13            5.23           5.13              8.00  22.8           15                      11
+14      5.35            5.46           5.37              8.00  22.7           15                      11
+15      5.50            5.61           5.56              8.00  22.8           15                      11
+16      5.59            5.70           5.73              8.00  22.9           15                      12
+17      5.62            5.75           5.88              8.00  23.0           15                      12
+18      5.64            5.77           6.00              8.00  23.1           15                      12
+19      5.65            5.78           6.11              8.00  23.1           15                      12
+20      5.65            5.79           6.21              8.00  23.2           15                      12
+21      5.66            5.79           6.30              8.00  23.2           15                      12
+22      5.66            5.79           6.38              8.00  23.2           15                      12
+23      5.66            5.79           6.46              8.00  23.2           15                      12
+24      5.66            5.79           6.52              8.00  23.2           15                      12
+======  ==============  =============  ================  ====  =============  ======================  =============
+
+The peak is 8 rows per cycle at every window, with a conflict-free latency of 15 cycles. Over seeds 1 to 3 the sustained figures move by 0.03 at most. With a four-entry input queue, or four-entry result FIFOs, the model's peak falls to 6.4 rows per cycle, and with five entries it holds at 8.
+
+The planning figures for this design were about 3.0 rows per cycle at a window of 8, 4.1 at 10, 4.7 at 12, 5.7 at 16 and 6.5 at 24. With 16 reorder slots the model matches them within 0.05 at 8, 10, 16 and 24 (3.04, 4.13, 5.73 and 6.52), so the planning figures did not include the limit of an 8-slot reorder buffer. With the planned 8 slots the reorder buffer, not the window, sets the rate above a window of 15. The model gives 5.59 at 16, and about 5.65 from 18 to 24 where the plan expected 6.5. At a window of 12 the model gives 4.85, 0.15 above the planning figure, which is more than the spread over seeds. The assumptions behind that one planning figure are not recorded, so the difference cannot be traced further. It does not change the choice of window.
+
+The four partitions together lose 0.05 to 0.15 rows per cycle against one partition alone, because the input queues and result FIFOs absorb most of the drift between them. The sustained target of 4 rows per cycle is met from a window of 10 (4.13), with little margin for build beats and back-pressure, and with 21% margin at 12.
+
+
+Size
+----
+
+The cell counts below are estimates at the planned window of 16. The flop counts follow from the widths in the interface and from the pipeline above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14 16
+
+   * - Unit
+     - Level
+     - Cells
+     - Flops
+   * - input queue (six batches), seed registers, configuration
+     - partition
+     - 2,600
+     - 1,930
+   * - hash, eight lanes
+     - partition
+     - 5,900
+     - 344
+   * - window and arbiter at 16 keys
+     - partition
+     - 4,500
+     - 800
+   * - lane-to-bank crossbar and grant register
+     - partition
+     - 2,500
+     - 376
+   * - eight bank slices (request, compare, result) and write registers
+     - partition
+     - 3,300
+     - 1,200
+   * - bank-to-lane crossbar and reorder buffer
+     - partition
+     - 6,500
+     - 1,700
+   * - build writer, retire and control
+     - partition
+     - 1,600
+     - 340
+   * - spine ingress, row-ID FIFO, column and result registers
+     - top
+     - 7,800
+     - 4,720
+   * - result FIFOs, six entries for each partition
+     - top
+     - 5,000
+     - 4,820
+   * - mask combine, prefix sum and shift network
+     - top
+     - 4,200
+     - 1,860
+   * - egress with skid register, APB, crossings, counters
+     - top
+     - 4,000
+     - 2,400
+
+That is about 26,900 cells and 6,700 flops for each partition, and 21,000 cells and 13,800 flops for the spine, against the requirement's estimates of 24,000 and 15,000. The spine's flop count alone shows that its estimate is low. Each key of the window costs about 50 flops and 280 cells.
+
+Synthesis is run once at the planned window and the cells are counted. ``PROBE_WINDOW`` is then set within 12 to 24 to come nearest 24,000 cells for each partition. Because the 8-slot reorder buffer caps the rate above a window of 16, a window above 16 is taken only together with a larger reorder buffer. Where a level is still off its estimate, the planned size is corrected in this specification, and the design is neither padded nor cut. The chosen window is recorded in section Figures from the layout.
+
+
+Floorplan
+---------
+
+The die is a rectangle of about 420 x 384 um, with the spine running north to south at its centre. The two west partitions are stacked, and the east pair mirrors them. The sizes are derived from the SRAMs, the cell estimates and the wiring, and the first synthesis and floorplan settle them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Figure
+     - Derivation
+     - Planned
+   * - Partition height
+     - two SRAMs of 84 um in each column, and 3.5 um at each end for the rows' halo
+     - 175 um
+   * - SRAM field width
+     - four SRAM columns of 16.72 um and two 14 um channels
+     - 95 um
+   * - Partition width
+     - the SRAM field and a band of about 85 um for the probe logic
+     - 180 um
+   * - Partition utilization
+     - eight SRAMs (11,240 um²) and 24,000 cells at about 0.16 um² on average (3,900 um²), over 31,500 um²
+     - 48%
+   * - Spine width
+     - about 1,250 wires run its length, against about 3,200 vertical tracks on M3, M5 and M7
+     - 50 um
+   * - Channel between the stacked partitions
+     - no signal crosses it, because every partition pin faces the spine
+     - 10 um
+   * - South and north margins
+     - 250 M4 and 187 M6 tracks for the pins beyond the spine's width, the APB wires and the clock trunk
+     - 12 um
+   * - West and east margins
+     - edge clearance only
+     - 5 um
+   * - Die width
+     - 5 + 180 + 50 + 180 + 5
+     - 420 um
+   * - Die height
+     - 12 + 175 + 10 + 175 + 12
+     - 384 um
+
+The aspect ratio is 1.09, and the 10 um channel is within the 12 um limit for plain channels. Partition utilization counts standard cells, taps and SRAMs over the partition's core, which is the figure the partition's sign-off reports. About a quarter of the cells are scan flops of 0.36 um², hence the average of 0.16 um².
+
+Inside a partition, drawn for the west orientation, the SRAMs stand in four columns of two along the outer edge. They are grouped in facing pairs, MY then R0, so that each pair's pins face a 14 um channel. The channel holds the request, compare and result registers of its four banks and their shared write register. The probe logic takes the band along the spine-facing edge, where the ports are. The read words never leave the channels.
+
+About 930 wires cross the SRAM column next to the band: the bank requests (about 50 bits for each bank), the compare results (about 35 bits) and the two write buses. Above the SRAM obstruction, M6 is the only horizontal layer, with about 2,600 tracks over the 168 um of a column. The M6 power straps over the SRAM columns therefore leave at least half of the tracks free, so that these wires use no more than about 70% of the free tracks.
+
+Each partition has about 634 pins. On M4 and M6 at every second track they fill about 35 um of the 175 um spine-facing edge, centred on the partition's clock pin at the middle of that edge. The pins lie beside the spine registers that drive and take them.
+
+The spine's width is set by its long wires. About 1,250 wires run the length of the spine: the key columns, write buses and configuration of the two north partitions (about 840) and the results of the two south partitions (about 400). The 50 um width gives about 3,200 vertical tracks on M3, M5 and M7, so the long hauls take under half of them. The spine's own cells, about 21,000 with 13,800 flops, fill about a third of its area.
+
+The south edge holds 1,231 pins (probe, build and scan) and the north edge 1,030 (result). On M5 and M7 at every second track they fill about 68 um and 57 um of edge, centred on the spine. The pins beyond the spine's width turn into it within the 12 um margin. The APB, clock and reset pins (85) sit on the west edge within the south margin, and their wires run east along the margin beside the clock trunk.
+
+Partitions route on M1 to M6. The top routes on M1 to M7, and uses M7 over the partitions too. M8 and M9 carry power.
+
+
+Clock distribution
+------------------
+
+The top owns the tree from the corner pin to every flop and SRAM clock pin. A trunk runs from the southwest corner along the south margin to the spine, and up the spine to the die's centre, about 400 um in all. Five matched branches start at the centre. Four go to the partition clock pins, each about 118 um away, and one goes to the spine's own tree, padded to the partitions' internal insertion. Each partition builds its own balanced tree, with its SRAM clock pins on the register tree rather than on a separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Insertion at SS
+     - Skew
+   * - trunk, corner pin to a partition clock pin or the spine tap
+     - at most 300 ps
+     - 10 ps across the five taps
+   * - partition, clock pin to flop or SRAM pin
+     - 200 to 250 ps
+     - 30 ps
+   * - spine, tap to flop
+     - padded to the partition's
+     - 20 ps
+   * - 5% OCV below the common point
+     -
+     - about 30 ps
+   * - flat, corner pin to every sink
+     - at most 600 ps
+     - at most 100 ps (90 planned)
+
+The common point of two sinks in different partitions, or of the spine and a partition, is the die's centre. Below it lie about 70 ps of branch and up to 250 ps of partition tree. At 5% late on one path and 5% early on the other, that gives about 30 ps. The budget is therefore 10 + 30 + 20 + 30 = 90 ps of flat skew, and 300 + 250 = 550 ps of flat insertion.
+
+The partition tree has about 6,700 flops and eight SRAM clock pins, and the spine tree about 13,800 flops, most of them behind clock gates. The buses between the spine and the partitions are one-cycle hops between registers on different branches. Their setup and hold margins depend on the skew between a partition's tree and the spine's, which is why the spine is padded to the partitions' insertion rather than built short.
+
+The project's clock report gives, from the flat timing, the insertion at each partition tap and at each SRAM clock pin, against the flat skew.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each passes a two-flop synchronizer of its own domain on assertion as well as on release, so no flop is cleared asynchronously. Inside, resets are synchronous and active high, because ASAP7's scan flops have no reset pin. Every clock gate ORs the synchronous reset into its enable, so that a bank behind a closed gate is still reset.
+
+In the ``clk`` domain, the engine-ready flag is cleared at the edge after the synchronizer's output rises, and the spine's internal reset starts one cycle later. No transfer is therefore taken by logic that is already in reset. The reset then passes a register beside each partition and the partition's own input register. Each partition returns ``ready_out`` through a register, and the spine registers it again. The flag is set when the spine is out of reset and all four registered ``ready_out`` bits are 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 48 ``clk`` cycles
+     - spine, partitions, ``clk`` side of the crossings
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - APB slave, ``pclk`` side of the crossings
+
+**Why 48 cycles for rst_n.** The synchronizer and the reset pipeline to the partitions need only a few cycles, because every stage repeats the reset for as long as ``rst_n`` is low, delayed by at most seven edges. The length is set by the APB crossing. The engine-ready flag reaches the ``pclk`` side through a two-flop synchronizer, which may miss the first ``pclk`` edge, so the ``pclk`` side sees the flag low by the third ``pclk`` edge after it falls. At the fourth edge the APB side ends a waiting access with ``apb_pslverr`` and drops its request. That is four ``pclk`` periods (40 ns), and the dropped request then needs two ``clk`` cycles to pass the ``clk`` side's synchronizer. 48 cycles (45.2 ns) cover both with about three cycles to spare. The ``clk`` side therefore always leaves reset with the request already low, and the ``pclk`` side always sees the core's reset, so a handshake cut by ``rst_n`` is neither completed twice nor left waiting.
+
+**Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no time from ``presetn``. It sees the request fall, finishes or drops a cut seed write on its own, and drops its acknowledge within a few ``clk`` cycles. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, so a stale acknowledge cannot complete a new access.
+
+**rst_n alone.** Every batch in flight is dropped, and every seed and counter returns to 0. The SRAMs keep their content. The APB slave stays up, answers STATUS and CONFIG, and ends every access to a ``clk``-domain register with ``apb_pslverr`` until the engine is ready again.
+
+**presetn alone.** The APB slave and the ``pclk`` side of the crossings are cleared. The core keeps its state and its traffic. A seed write cut by the reset is applied at most once, and the probe port resumes either way.
+
+What the ports show during and after each reset is given in the interface (section Resets at the ports).
+
+
+Power
+-----
+
+The partition grid is M1 and M2 rails with M5 and M6 straps, and M5 straps over the SRAMs to reach their M4 pins. Its supply pins are on M6. The top adds M7 straps, which land on the partitions' M6 pins and on the spine's grid, and an M8 and M9 mesh, whose M9 straps are the block's supply pins.
+
+Each SRAM is taken at 3 mW, one access per cycle, which is 24 mW for each partition. The power of the logic comes from the activity of the testbench's workload run. Because the drops of the two levels add, the 3% static drop is split evenly, 1.5% inside a partition and 1.5% at the top. Every IR figure rests on these power estimates and is an estimate too.
+
+
+Test
+----
+
+Every flop is scanned except the reset synchronizers. Each partition has four chains, and the top has four ``clk``-domain chains and one ``pclk``-domain chain, 21 in all at the top ports. Chains never cross between clocks. Planned chain lengths are about 1,700 flops in a partition, about 3,400 in each ``clk`` chain of the top and about 150 in the ``pclk`` chain, so a load takes about 34 us at the 100 MHz shift clock.
+
+Clock gates are ``ICGx1`` behind the wrapper ``sjp_clock_gate``, with their test enable on ``scan_en``. They gate the banks of the input queue, the window, the reorder buffer, the result FIFOs and the output register.
+
+
+Thresholds
+----------
+
+Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing repair needs it. SLVT stays at or below 32% of the cells at each level, and hold buffers stay under 10% of the cell area.
+
+
+Figures from the layout
+-----------------------
+
+The planned figures above are replaced by those of the first synthesis and floorplan. This table is filled from the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Planned
+     - From the layout run
+   * - ``PROBE_WINDOW``
+     - 16
+     - to be filled
+   * - Cells, partition
+     - 26,900 (24,000 aimed)
+     - to be filled
+   * - Cells, spine
+     - 21,000
+     - to be filled
+   * - Flops, partition and spine
+     - 6,700 and 13,800
+     - to be filled
+   * - Die outline
+     - 420 x 384 um
+     - to be filled
+   * - Partition outline
+     - 180 x 175 um
+     - to be filled
+   * - Partition utilization
+     - 48%
+     - to be filled
+   * - Trunk insertion at SS
+     - at most 300 ps
+     - to be filled
+   * - Partition insertion at SS
+     - 200 to 250 ps
+     - to be filled
+   * - Flat insertion and skew
+     - 600 ps and 90 ps
+     - to be filled
+   * - SLVT share, partition and top
+     - at most 32%
+     - to be filled
+   * - Hold buffer area
+     - under 10%
+     - to be filled
+   * - Static IR drop, partition and top (estimate)
+     - 1.5% each
+     - to be filled
+   * - Longest scan chain
+     - 3,400 flops
+     - to be filled
