@@ -1,0 +1,125 @@
+# Flat clock report
+
+set check_name clock_report
+source [file join [file dirname [info script]] flat_read.tcl]
+
+set insertion_limit [env_or CLOCK_INSERTION_LIMIT 600]
+set skew_limit [env_or CLOCK_SKEW_LIMIT 100]
+set report_dir [env_or FLAT_REPORTS build/checks/clock]
+file mkdir $report_dir
+set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+  stop "run one corner a session, so that each arrival is that corner's (FLAT_CORNERS=$corners)"
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    return ""
+  }
+  return $value
+}
+
+# Collect the sinks of the core clock
+set sink_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set sink_pins [get_full_name $pin] $pin
+}
+set srams [get_cells -quiet -hierarchical -filter "ref_name == $sram_master"]
+foreach cell $srams {
+  set pin [get_pins [get_full_name $cell]/clk]
+  dict set sink_pins [get_full_name $pin] $pin
+}
+if {[dict size $sink_pins] == 0} {
+  stop "no clock pins of clk found"
+}
+
+# Measure every sink
+set latest ""
+set earliest ""
+set untimed {}
+dict for {name pin} $sink_pins {
+  set value [arrival $pin]
+  if {$value eq ""} {
+    lappend untimed $name
+    continue
+  }
+  dict set arrivals $name $value
+  if {$latest eq "" || $value > [lindex $latest 1]} {
+    set latest [list $name $value]
+  }
+  if {$earliest eq "" || $value < [lindex $earliest 1]} {
+    set earliest [list $name $value]
+  }
+}
+if {[llength $untimed]} {
+  fail "[llength $untimed] clock pins have no clk arrival, such as [lrange $untimed 0 4]"
+}
+
+set report $report_dir/clock_$corner.txt
+set out [open $report w]
+proc line {text} {
+  puts $text
+  puts $::out $text
+}
+line "Flat clock arrivals of clk at $corner ([dict size $sink_pins] sinks, [llength $srams] SRAMs)"
+line ""
+
+# Report the partition taps
+line [format "%-34s %10s" "partition clock tap" "arrival"]
+foreach name $partitions {
+  set taps {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend taps [arrival $pin]
+    }
+  }
+  set taps [lsearch -all -inline -not $taps ""]
+  if {![llength $taps]} {
+    fail "no timed load on $name/clk"
+    continue
+  }
+  line [format "%-34s %7.1f ps" $name/clk [tcl::mathfunc::max {*}$taps]]
+}
+line ""
+
+# Report every SRAM clock pin
+line [format "%-60s %10s" "SRAM clock pin" "arrival"]
+foreach cell $srams {
+  set name [get_full_name $cell]/clk
+  if {[dict exists $arrivals $name]} {
+    line [format "%-60s %7.1f ps" $name [dict get $arrivals $name]]
+  }
+}
+line ""
+
+# Judge insertion and skew
+set insertion [lindex $latest 1]
+set skew [expr {$insertion - [lindex $earliest 1]}]
+line [format "flat insertion %.1f ps at %s (limit %s ps)" $insertion [lindex $latest 0] $insertion_limit]
+line [format "flat skew %.1f ps, earliest %.1f ps at %s (limit %s ps)" $skew [lindex $earliest 1] [lindex $earliest 0] $skew_limit]
+close $out
+sta::redirect_file_begin $report_dir/skew_$corner.rpt
+set timer_report [catch {
+  report_clock_skew -setup -corner $corner
+  report_clock_skew -hold -corner $corner
+  report_clock_latency
+} message]
+sta::redirect_file_end
+if {$timer_report} {
+  fail "the timer's skew report stopped: $message"
+}
+puts "$check_name: arrivals in $report, the timer's skew report in $report_dir/skew_$corner.rpt"
+if {$insertion > $insertion_limit} {
+  fail [format "flat insertion %.1f ps at %s is over %s ps" $insertion $corner $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  fail [format "flat skew %.1f ps at %s is over %s ps" $skew $corner $skew_limit]
+}
+
+if {$failures > 0} {
+  puts "$check_name: $corner FAIL ($failures misses)"
+  exit 1
+}
+puts "$check_name: $corner PASS"
+exit 0

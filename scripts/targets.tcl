@@ -1,0 +1,121 @@
+# Layout targets of one level
+
+set level $::env(TARGET_LEVEL)
+set failures 0
+proc result {kind text} {
+  puts "$kind $::level: $text"
+  if {$kind eq "FAIL"} {
+    incr ::failures
+  }
+}
+
+foreach lef $::env(TARGET_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TARGET_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "INFO $level: read $::env(TARGET_DEF), [llength [$block getInsts]] instances"
+
+# Count cells, SLVT cells and hold buffers
+set cells 0
+set cell_area 0.0
+set slvt 0
+set hold_area 0.0
+set hold_count 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set type [$master getType]
+  if {$type ne "CORE_SPACER"} {
+    set used_area [expr {$used_area + $area}]
+  }
+  if {[$master isBlock] || $type in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match $::env(TARGET_HOLD_PATTERN) [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+if {$cells == 0} {
+  result FAIL "no standard cells"
+  exit 1
+}
+
+set share [expr {100.0 * $slvt / $cells}]
+set text [format "SLVT %.1f%% of %d cells (%d), limit 32%%" $share $cells $slvt]
+result [expr {$share <= 32.0 ? "PASS" : "FAIL"}] $text
+
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set text [format "hold buffers %.1f%% of cell area (%d cells, %.1f of %.1f um2), limit under 10%%" \
+  $hold_share $hold_count $hold_area $cell_area]
+result [expr {$hold_share < 10.0 ? "PASS" : "FAIL"}] $text
+
+# Partition utilization
+if {$level eq "sjp_partition"} {
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * $used_area / $core_area}]
+  set tolerance $::env(TARGET_UTILIZATION_TOLERANCE)
+  set text [format "utilization %.1f%%, target 48%% within %s points" $utilization $tolerance]
+  result [expr {abs($utilization - 48.0) <= $tolerance ? "PASS" : "FAIL"}] $text
+}
+
+# Channels between stacked partitions
+if {$level eq "sjp_top"} {
+  foreach {lower upper} {u_partition0 u_partition1 u_partition2 u_partition3} {
+    set south [$block findInst $lower]
+    set north [$block findInst $upper]
+    if {$south eq "NULL" || $north eq "NULL"} {
+      result FAIL "no instance $lower or $upper"
+      continue
+    }
+    set gap [expr {([[$north getBBox] yMin] - [[$south getBBox] yMax]) / double($dbu)}]
+    set text [format "channel between %s and %s %.2f um, limit 12 um" $lower $upper $gap]
+    result [expr {$gap <= 12.0 && $gap >= 0 ? "PASS" : "FAIL"}] $text
+  }
+}
+
+# Supply layers: the partition stops at M6, the top carries its mesh on M8 and M9
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer ne "NULL" && $layer ne ""} {
+        dict set supply_layers [$layer getName] 1
+      }
+    }
+  }
+}
+set supply_layers [lsort -dictionary [dict keys $supply_layers]]
+if {$level eq "sjp_top"} {
+  foreach layer {M8 M9} {
+    if {$layer in $supply_layers} {
+      result PASS "supply straps on $layer"
+    } else {
+      result FAIL "no supply shapes on $layer (supplies on [join $supply_layers { }])"
+    }
+  }
+} else {
+  set high [lsearch -all -inline -regexp $supply_layers {^M[789]$}]
+  if {![llength $supply_layers]} {
+    result FAIL "no supply shapes"
+  } elseif {[llength $high]} {
+    result FAIL "supply shapes on [join $high { }] above M6"
+  } else {
+    result PASS "supplies on [join $supply_layers { }]"
+  }
+}
+
+exit [expr {$failures > 0}]
