@@ -2,7 +2,7 @@
 package sjp_pkg;
 
   // Window size in keys, set from the cell count at first synthesis
-  localparam int PROBE_WINDOW = 16;
+  localparam int PROBE_WINDOW = 12;
 
   localparam int LANES = 8;
   localparam int BANKS = 8;

@@ -64,8 +64,16 @@ module sjp_s_egress (
   );
 
   always_ff @(posedge out_clk) begin
-    result_count <= skid_valid ? skid_count : shift_count;
     result_rows <= skid_valid ? skid_rows : shift_rows;
+  end
+
+  // Clear the count in reset so that no output port is unknown after it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_count <= 4'd0;
+    end else if (out_load) begin
+      result_count <= skid_valid ? skid_count : shift_count;
+    end
   end
 
   sjp_clock_gate u_skid_gate (
