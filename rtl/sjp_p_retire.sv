@@ -22,7 +22,9 @@ module sjp_p_retire
   logic [CREDIT_BITS-1:0] credits;
 
   // Send the head batch while the spine has room for it
-  assign retire = head_complete & (credits != '0);
+  // Spend a returned credit in the cycle it is registered, so that six
+  // credits cover the six-cycle loop through the spine's result FIFO
+  assign retire = head_complete & ((credits != '0) | credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
