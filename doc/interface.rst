@@ -314,7 +314,11 @@ Unused bits read as 0. A write to a read-only register and a read of a write-onl
      - after wait states
      - 0
      - applied once
-   * - clk-domain address, STATUS.ready 0 in the access phase, or falling while it waits
+   * - clk-domain address, STATUS.ready already 0 when the access starts
+     - in the first access cycle
+     - 1
+     - none that outlasts the reset, and read data 0
+   * - clk-domain address, STATUS.ready falling while it waits
      - once the ready copy is seen low
      - 1
      - none that outlasts the reset, and read data 0
@@ -339,7 +343,7 @@ Resets at the ports
 
 **presetn rises.** An access started in the first cycles after the release is held with ``apb_pready`` 0 until the synchronized reset has ended, and then completes normally. STATUS reads the core's state once its synchronizers have caught up.
 
-The edges below depend on the depth of the synchronizers and of the reset pipeline to the partitions. The planned figures follow from the specification (section Resets). The figures from the RTL replace them once the RTL is written, and the testbench checks those.
+The edges below depend on the depth of the synchronizers and of the reset pipeline to the partitions. The planned figures follow from the specification (section Resets). The right-hand column gives the figures of the RTL at commit 35012f5, and the testbench checks them.
 
 .. list-table:: Reset timing at the ports
    :header-rows: 1
@@ -350,16 +354,16 @@ The edges below depend on the depth of the synchronizers and of the reset pipeli
      - From the RTL
    * - ``probe_ready``, ``build_ready`` and ``result_valid`` fall, counted in ``clk`` edges after ``rst_n`` falls
      - 3rd edge, 4th if the first synchronizer flop misses
-     - to be filled
+     - 3rd edge (two synchronizer stages, then the flag register), 4th if the first stage misses
    * - The same outputs may rise, counted in ``clk`` edges after ``rst_n`` rises
      - not before the 8th edge
-     - to be filled
+     - not before the 9th edge (10th if the first synchronizer stage misses), with the partitions' two-register reset pipeline
    * - ``apb_pslverr`` window for clk-domain accesses, in ``pclk`` edges: STATUS.ready falls after ``rst_n`` falls, and rises after ``rst_n`` rises
      - rule only
-     - to be filled
+     - STATUS.ready falls 2 to 3 ``pclk`` edges after the flag clears, so within 3 ``pclk`` cycles and 4 ``clk`` cycles of ``rst_n`` falling, and rises 2 to 3 ``pclk`` edges after the flag sets, within 4 ``pclk`` cycles of ``rst_n`` rising
    * - A read or CLEAR write completes, in ``pclk`` cycles after its setup phase, with STATUS.ready 1
      - rule only
-     - to be filled
+     - 6 ``pclk`` cycles with the engine idle (bench run ``reset_crossing``, seed 8), more for a SEED write while batches are in flight (8 in run ``apb``)
 
 
 Where requests meet
@@ -413,7 +417,8 @@ The testbench checks the following against every cycle.
 * ``probe_ready`` is 0 in every cycle that follows an edge at which ``build_valid`` is 1.
 * The result beat is stable while ``result_valid`` is 1 and ``result_ready`` is 0.
 * Outputs change only just after an edge of their own clock.
-* STATUS and CONFIG complete in the first access cycle, and unmapped addresses fail there.
+* ``apb_pready`` is 1 only in the access phase of a transfer, never in a setup phase or between transfers.
+* STATUS and CONFIG complete in the first access cycle, and unmapped addresses fail there, as does a clk-domain access that starts while STATUS.ready is 0.
 * A conflict-free batch taken while the engine holds no other batch, with ``result_ready`` at 1, is offered on the result port just after the 15th edge after it is taken. The requirement's bound is 18 cycles.
 
 The rest is defined only as an outcome: the content and order of result beats, the number of cycles any other batch takes, how long a build beat or seed write waits, the order in which lanes share a bank, the wait states of clk-domain accesses, the edges around a reset (within the bounds in the table of reset timing), and the counter values seen by a read during traffic.

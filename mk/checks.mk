@@ -43,10 +43,10 @@ ci:
 
 # Sign-off: lock, design and bench of each level
 ci-signoff-top:
-	$(SIGNOFF) run signoff/sjp_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top
+	$(SIGNOFF) run signoff/sjp_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top
 
 ci-signoff-partition:
-	$(SIGNOFF) run signoff/sjp_partition.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/partition
+	$(SIGNOFF) run signoff/sjp_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/partition
 
 # Sign-off: constraints and taps before routing
 ci-early-partition:

@@ -459,6 +459,10 @@ module sjp_tb;
                    apb_psel && apb_penable && apb_pready |-> !$isunknown({apb_pslverr, apb_prdata}))
     else fail("apb_pslverr or apb_prdata unknown at the end of a transfer");
 
+  assert property (@(posedge pclk_sample) disable iff (!presetn || !apb_checked)
+                   apb_pready |-> apb_psel && apb_penable)
+    else fail("apb_pready high outside an access phase");
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit done);
     int waits;
@@ -1480,8 +1484,11 @@ module sjp_tb;
       core_reset(4 * RESET_CYCLES);
       begin
         wait_pclk(5);
+        read_status(status);
+        if (status[0] !== 1'b0) fail($sformatf("STATUS %h early in a long core reset", status));
         apb_read(BATCHES_ADDRESS, data, error, done);
         if (!done || !error || data != 0) fail($sformatf("BATCHES read during reset gave %h, pslverr %b", data, error));
+        if (apb_last_waits != 0) fail($sformatf("BATCHES read with STATUS.ready 0 took %0d wait states", apb_last_waits));
         t = $urandom_range(TABLES - 1);
         i = $urandom_range(SEED_ROWS - 1);
         seed_write(t, i, seed_moving_zero_key(), error, done);
