@@ -21,7 +21,39 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 synth-partition: sjp_partition-synth
 floorplan-partition: sjp_partition-floorplan
 place-partition: sjp_partition-place sjp_partition-picture
-layout-partition: sjp_partition-final sjp_partition-gds sjp_partition-views
+layout-partition: sjp_partition-final sjp_partition-gds sjp_partition-views sjp_partition-picture-routed
+
+# Top, on the partition's views
+synth-top: sjp_top-synth
+floorplan-top: sjp_top-floorplan
+place-top: sjp_top-place sjp_top-picture
+cts-top: sjp_top-cts
+grt-top: sjp_top-grt
+layout-top: sjp_top-final sjp_top-gds sjp_top-picture-routed
+
+# Every level to GDS
+layout: layout-partition layout-top
+
+# Sign-off of every level, rebuilt from nothing: the partition and its
+# views, the top, the command's runs, then the project's own checks. Each
+# step runs, and any failure fails the whole.
+SIGNOFF_CPUS ?= 0-5
+SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
+
+# SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, which must then be committed
+SIGNOFF_RECORD ?=
+SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record)
+
+signoff:
+	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory sjp_top-power-sources
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/sjp_partition.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_partition || status=1; \
+	$(SIGNOFF_RUN) signoff/sjp_top.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
+	exit $$status
 
 # Continuous integration: the partition through global placement
 ci-flow: sjp_partition-gplace
@@ -30,8 +62,18 @@ help:
 	@echo "make synth-partition      synthesis of sjp_partition"
 	@echo "make floorplan-partition  floorplan, power grid, taps and scan swap"
 	@echo "make place-partition      placement, repair and the layout picture"
-	@echo "make layout-partition     clock tree, routing, GDS and the views for the top"
+	@echo "make layout-partition     clock tree, routing, ECO, GDS and the views for the top"
+	@echo "make synth-top            synthesis of sjp_top with the partition as a macro"
+	@echo "make floorplan-top        top floorplan, pins, power grid, hop regions and scan swap"
+	@echo "make place-top            top placement, repair and the layout picture"
+	@echo "make cts-top              clock trunk, branches and the spine's tree"
+	@echo "make grt-top              global routing and repair, to judge before detailed routing"
+	@echo "make layout-top           top routing, ECO and the GDS merged with the partition's"
+	@echo "make layout               both levels to GDS"
+	@echo "make signoff              both levels from a clean build, sign-off and the project's checks"
 	@echo "make ci-flow              the partition through global placement"
-	@echo "make BLOCK-STAGE          one stage of a block: synth floorplan gplace place cts route final gds views picture"
+	@echo "make BLOCK-STAGE          one stage of a block: synth floorplan gplace place cts grt route eco final"
+	@echo "                          gds views picture picture-routed"
 
-.PHONY: help synth-partition floorplan-partition place-partition layout-partition ci-flow
+.PHONY: help synth-partition floorplan-partition place-partition layout-partition ci-flow \
+        synth-top floorplan-top place-top cts-top grt-top layout-top layout signoff

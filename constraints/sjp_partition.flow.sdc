@@ -5,3 +5,8 @@
 set ::sdc_scan_en_free 1
 source [file join [file dirname [info script]] sjp_partition.func.sdc]
 unset ::sdc_scan_en_free
+
+# scan_en switches only in shift mode, where the clocks run at 10 ns. Time
+# its tree from the edge itself, so that repair does not take the func
+# period as out of reach; the shift mode's own constraints judge it
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]

@@ -40,7 +40,11 @@ set_output_delay {*}$core -max 188 $to_spine
 set_output_delay {*}$core -min 0 $to_spine
 
 # Scan ports
-set_input_delay {*}$core -max 470.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 470.5 [get_ports scan_out*]
+# Give the chain ends three quarters of the period outside, because the top
+# carries them about 280 um from the south edge to the north partitions
+set_input_delay {*}$core -max 470.5 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 705.75 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 705.75 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -11,3 +11,8 @@ unset ::sdc_scan_en_free
 # to one core period rather than to an edge pair of unrelated clocks
 set_max_delay 941 -from [get_ports scan_en] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
+
+# scan_en switches only in shift mode, where the clocks run at 10 ns. Time
+# its tree from the edge itself, so that repair does not take the func
+# period as out of reach; the shift mode's own constraints judge it
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]

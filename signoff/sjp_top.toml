@@ -64,6 +64,21 @@ scheme = "qualified"
 from = ["u_control.read_data"]
 reason = "held while the acknowledge is high, and taken into apb_prdata under the synchronized acknowledge"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["build_data[127]"]
+reason = "reserved bit of the build beat, ignored as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access on psel in its setup phase and completes it in the access phase, so penable adds nothing; an access whose setup phase fell in the presetn synchronizer delay then still completes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -71,29 +86,31 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
 # Bump model: a 16 um pad on every second M9 strap of each net, rows
-# 43.2 um apart, each pad taken as three points along its strap
+# 43.2 um apart, each pad taken as three points along its strap. Written
+# from the top's final DEF by flow/common/power_sources.tcl.
 [power]
 sources.VDD = [
-  ["M9", 17.88, 14.6], ["M9", 17.88, 21.6], ["M9", 17.88, 28.6], ["M9", 17.88, 57.8], ["M9", 17.88, 64.8], ["M9", 17.88, 71.8], ["M9", 17.88, 101.0], ["M9", 17.88, 108.0], ["M9", 17.88, 115.0], ["M9", 17.88, 144.2], ["M9", 17.88, 151.2], ["M9", 17.88, 158.2], ["M9", 17.88, 187.4], ["M9", 17.88, 194.4], ["M9", 17.88, 201.4], ["M9", 17.88, 230.6], ["M9", 17.88, 237.6], ["M9", 17.88, 244.6], ["M9", 17.88, 273.8], ["M9", 17.88, 280.8], ["M9", 17.88, 287.8], ["M9", 17.88, 317.0], ["M9", 17.88, 324.0], ["M9", 17.88, 331.0], ["M9", 17.88, 360.2], ["M9", 17.88, 367.2], ["M9", 17.88, 374.2],
-  ["M9", 61.08, 14.6], ["M9", 61.08, 21.6], ["M9", 61.08, 28.6], ["M9", 61.08, 57.8], ["M9", 61.08, 64.8], ["M9", 61.08, 71.8], ["M9", 61.08, 101.0], ["M9", 61.08, 108.0], ["M9", 61.08, 115.0], ["M9", 61.08, 144.2], ["M9", 61.08, 151.2], ["M9", 61.08, 158.2], ["M9", 61.08, 187.4], ["M9", 61.08, 194.4], ["M9", 61.08, 201.4], ["M9", 61.08, 230.6], ["M9", 61.08, 237.6], ["M9", 61.08, 244.6], ["M9", 61.08, 273.8], ["M9", 61.08, 280.8], ["M9", 61.08, 287.8], ["M9", 61.08, 317.0], ["M9", 61.08, 324.0], ["M9", 61.08, 331.0], ["M9", 61.08, 360.2], ["M9", 61.08, 367.2], ["M9", 61.08, 374.2],
-  ["M9", 104.28, 14.6], ["M9", 104.28, 21.6], ["M9", 104.28, 28.6], ["M9", 104.28, 57.8], ["M9", 104.28, 64.8], ["M9", 104.28, 71.8], ["M9", 104.28, 101.0], ["M9", 104.28, 108.0], ["M9", 104.28, 115.0], ["M9", 104.28, 144.2], ["M9", 104.28, 151.2], ["M9", 104.28, 158.2], ["M9", 104.28, 187.4], ["M9", 104.28, 194.4], ["M9", 104.28, 201.4], ["M9", 104.28, 230.6], ["M9", 104.28, 237.6], ["M9", 104.28, 244.6], ["M9", 104.28, 273.8], ["M9", 104.28, 280.8], ["M9", 104.28, 287.8], ["M9", 104.28, 317.0], ["M9", 104.28, 324.0], ["M9", 104.28, 331.0], ["M9", 104.28, 360.2], ["M9", 104.28, 367.2], ["M9", 104.28, 374.2],
-  ["M9", 147.48, 14.6], ["M9", 147.48, 21.6], ["M9", 147.48, 28.6], ["M9", 147.48, 57.8], ["M9", 147.48, 64.8], ["M9", 147.48, 71.8], ["M9", 147.48, 101.0], ["M9", 147.48, 108.0], ["M9", 147.48, 115.0], ["M9", 147.48, 144.2], ["M9", 147.48, 151.2], ["M9", 147.48, 158.2], ["M9", 147.48, 187.4], ["M9", 147.48, 194.4], ["M9", 147.48, 201.4], ["M9", 147.48, 230.6], ["M9", 147.48, 237.6], ["M9", 147.48, 244.6], ["M9", 147.48, 273.8], ["M9", 147.48, 280.8], ["M9", 147.48, 287.8], ["M9", 147.48, 317.0], ["M9", 147.48, 324.0], ["M9", 147.48, 331.0], ["M9", 147.48, 360.2], ["M9", 147.48, 367.2], ["M9", 147.48, 374.2],
-  ["M9", 190.68, 14.6], ["M9", 190.68, 21.6], ["M9", 190.68, 28.6], ["M9", 190.68, 57.8], ["M9", 190.68, 64.8], ["M9", 190.68, 71.8], ["M9", 190.68, 101.0], ["M9", 190.68, 108.0], ["M9", 190.68, 115.0], ["M9", 190.68, 144.2], ["M9", 190.68, 151.2], ["M9", 190.68, 158.2], ["M9", 190.68, 187.4], ["M9", 190.68, 194.4], ["M9", 190.68, 201.4], ["M9", 190.68, 230.6], ["M9", 190.68, 237.6], ["M9", 190.68, 244.6], ["M9", 190.68, 273.8], ["M9", 190.68, 280.8], ["M9", 190.68, 287.8], ["M9", 190.68, 317.0], ["M9", 190.68, 324.0], ["M9", 190.68, 331.0], ["M9", 190.68, 360.2], ["M9", 190.68, 367.2], ["M9", 190.68, 374.2],
-  ["M9", 233.88, 14.6], ["M9", 233.88, 21.6], ["M9", 233.88, 28.6], ["M9", 233.88, 57.8], ["M9", 233.88, 64.8], ["M9", 233.88, 71.8], ["M9", 233.88, 101.0], ["M9", 233.88, 108.0], ["M9", 233.88, 115.0], ["M9", 233.88, 144.2], ["M9", 233.88, 151.2], ["M9", 233.88, 158.2], ["M9", 233.88, 187.4], ["M9", 233.88, 194.4], ["M9", 233.88, 201.4], ["M9", 233.88, 230.6], ["M9", 233.88, 237.6], ["M9", 233.88, 244.6], ["M9", 233.88, 273.8], ["M9", 233.88, 280.8], ["M9", 233.88, 287.8], ["M9", 233.88, 317.0], ["M9", 233.88, 324.0], ["M9", 233.88, 331.0], ["M9", 233.88, 360.2], ["M9", 233.88, 367.2], ["M9", 233.88, 374.2],
-  ["M9", 277.08, 14.6], ["M9", 277.08, 21.6], ["M9", 277.08, 28.6], ["M9", 277.08, 57.8], ["M9", 277.08, 64.8], ["M9", 277.08, 71.8], ["M9", 277.08, 101.0], ["M9", 277.08, 108.0], ["M9", 277.08, 115.0], ["M9", 277.08, 144.2], ["M9", 277.08, 151.2], ["M9", 277.08, 158.2], ["M9", 277.08, 187.4], ["M9", 277.08, 194.4], ["M9", 277.08, 201.4], ["M9", 277.08, 230.6], ["M9", 277.08, 237.6], ["M9", 277.08, 244.6], ["M9", 277.08, 273.8], ["M9", 277.08, 280.8], ["M9", 277.08, 287.8], ["M9", 277.08, 317.0], ["M9", 277.08, 324.0], ["M9", 277.08, 331.0], ["M9", 277.08, 360.2], ["M9", 277.08, 367.2], ["M9", 277.08, 374.2],
-  ["M9", 320.28, 14.6], ["M9", 320.28, 21.6], ["M9", 320.28, 28.6], ["M9", 320.28, 57.8], ["M9", 320.28, 64.8], ["M9", 320.28, 71.8], ["M9", 320.28, 101.0], ["M9", 320.28, 108.0], ["M9", 320.28, 115.0], ["M9", 320.28, 144.2], ["M9", 320.28, 151.2], ["M9", 320.28, 158.2], ["M9", 320.28, 187.4], ["M9", 320.28, 194.4], ["M9", 320.28, 201.4], ["M9", 320.28, 230.6], ["M9", 320.28, 237.6], ["M9", 320.28, 244.6], ["M9", 320.28, 273.8], ["M9", 320.28, 280.8], ["M9", 320.28, 287.8], ["M9", 320.28, 317.0], ["M9", 320.28, 324.0], ["M9", 320.28, 331.0], ["M9", 320.28, 360.2], ["M9", 320.28, 367.2], ["M9", 320.28, 374.2],
-  ["M9", 363.48, 14.6], ["M9", 363.48, 21.6], ["M9", 363.48, 28.6], ["M9", 363.48, 57.8], ["M9", 363.48, 64.8], ["M9", 363.48, 71.8], ["M9", 363.48, 101.0], ["M9", 363.48, 108.0], ["M9", 363.48, 115.0], ["M9", 363.48, 144.2], ["M9", 363.48, 151.2], ["M9", 363.48, 158.2], ["M9", 363.48, 187.4], ["M9", 363.48, 194.4], ["M9", 363.48, 201.4], ["M9", 363.48, 230.6], ["M9", 363.48, 237.6], ["M9", 363.48, 244.6], ["M9", 363.48, 273.8], ["M9", 363.48, 280.8], ["M9", 363.48, 287.8], ["M9", 363.48, 317.0], ["M9", 363.48, 324.0], ["M9", 363.48, 331.0], ["M9", 363.48, 360.2], ["M9", 363.48, 367.2], ["M9", 363.48, 374.2],
-  ["M9", 406.68, 14.6], ["M9", 406.68, 21.6], ["M9", 406.68, 28.6], ["M9", 406.68, 57.8], ["M9", 406.68, 64.8], ["M9", 406.68, 71.8], ["M9", 406.68, 101.0], ["M9", 406.68, 108.0], ["M9", 406.68, 115.0], ["M9", 406.68, 144.2], ["M9", 406.68, 151.2], ["M9", 406.68, 158.2], ["M9", 406.68, 187.4], ["M9", 406.68, 194.4], ["M9", 406.68, 201.4], ["M9", 406.68, 230.6], ["M9", 406.68, 237.6], ["M9", 406.68, 244.6], ["M9", 406.68, 273.8], ["M9", 406.68, 280.8], ["M9", 406.68, 287.8], ["M9", 406.68, 317.0], ["M9", 406.68, 324.0], ["M9", 406.68, 331.0], ["M9", 406.68, 360.2], ["M9", 406.68, 367.2], ["M9", 406.68, 374.2],
+  ["M9", 17.880, 14.6], ["M9", 17.880, 21.6], ["M9", 17.880, 28.6], ["M9", 17.880, 57.8], ["M9", 17.880, 64.8], ["M9", 17.880, 71.8], ["M9", 17.880, 101.0], ["M9", 17.880, 108.0], ["M9", 17.880, 115.0], ["M9", 17.880, 144.2], ["M9", 17.880, 151.2], ["M9", 17.880, 158.2], ["M9", 17.880, 187.4], ["M9", 17.880, 194.4], ["M9", 17.880, 201.4], ["M9", 17.880, 230.6], ["M9", 17.880, 237.6], ["M9", 17.880, 244.6], ["M9", 17.880, 273.8], ["M9", 17.880, 280.8], ["M9", 17.880, 287.8], ["M9", 17.880, 317.0], ["M9", 17.880, 324.0], ["M9", 17.880, 331.0], ["M9", 17.880, 360.2], ["M9", 17.880, 367.2], ["M9", 17.880, 374.2],
+  ["M9", 61.080, 14.6], ["M9", 61.080, 21.6], ["M9", 61.080, 28.6], ["M9", 61.080, 57.8], ["M9", 61.080, 64.8], ["M9", 61.080, 71.8], ["M9", 61.080, 101.0], ["M9", 61.080, 108.0], ["M9", 61.080, 115.0], ["M9", 61.080, 144.2], ["M9", 61.080, 151.2], ["M9", 61.080, 158.2], ["M9", 61.080, 187.4], ["M9", 61.080, 194.4], ["M9", 61.080, 201.4], ["M9", 61.080, 230.6], ["M9", 61.080, 237.6], ["M9", 61.080, 244.6], ["M9", 61.080, 273.8], ["M9", 61.080, 280.8], ["M9", 61.080, 287.8], ["M9", 61.080, 317.0], ["M9", 61.080, 324.0], ["M9", 61.080, 331.0], ["M9", 61.080, 360.2], ["M9", 61.080, 367.2], ["M9", 61.080, 374.2],
+  ["M9", 104.280, 14.6], ["M9", 104.280, 21.6], ["M9", 104.280, 28.6], ["M9", 104.280, 57.8], ["M9", 104.280, 64.8], ["M9", 104.280, 71.8], ["M9", 104.280, 101.0], ["M9", 104.280, 108.0], ["M9", 104.280, 115.0], ["M9", 104.280, 144.2], ["M9", 104.280, 151.2], ["M9", 104.280, 158.2], ["M9", 104.280, 187.4], ["M9", 104.280, 194.4], ["M9", 104.280, 201.4], ["M9", 104.280, 230.6], ["M9", 104.280, 237.6], ["M9", 104.280, 244.6], ["M9", 104.280, 273.8], ["M9", 104.280, 280.8], ["M9", 104.280, 287.8], ["M9", 104.280, 317.0], ["M9", 104.280, 324.0], ["M9", 104.280, 331.0], ["M9", 104.280, 360.2], ["M9", 104.280, 367.2], ["M9", 104.280, 374.2],
+  ["M9", 147.480, 14.6], ["M9", 147.480, 21.6], ["M9", 147.480, 28.6], ["M9", 147.480, 57.8], ["M9", 147.480, 64.8], ["M9", 147.480, 71.8], ["M9", 147.480, 101.0], ["M9", 147.480, 108.0], ["M9", 147.480, 115.0], ["M9", 147.480, 144.2], ["M9", 147.480, 151.2], ["M9", 147.480, 158.2], ["M9", 147.480, 187.4], ["M9", 147.480, 194.4], ["M9", 147.480, 201.4], ["M9", 147.480, 230.6], ["M9", 147.480, 237.6], ["M9", 147.480, 244.6], ["M9", 147.480, 273.8], ["M9", 147.480, 280.8], ["M9", 147.480, 287.8], ["M9", 147.480, 317.0], ["M9", 147.480, 324.0], ["M9", 147.480, 331.0], ["M9", 147.480, 360.2], ["M9", 147.480, 367.2], ["M9", 147.480, 374.2],
+  ["M9", 190.680, 14.6], ["M9", 190.680, 21.6], ["M9", 190.680, 28.6], ["M9", 190.680, 57.8], ["M9", 190.680, 64.8], ["M9", 190.680, 71.8], ["M9", 190.680, 101.0], ["M9", 190.680, 108.0], ["M9", 190.680, 115.0], ["M9", 190.680, 144.2], ["M9", 190.680, 151.2], ["M9", 190.680, 158.2], ["M9", 190.680, 187.4], ["M9", 190.680, 194.4], ["M9", 190.680, 201.4], ["M9", 190.680, 230.6], ["M9", 190.680, 237.6], ["M9", 190.680, 244.6], ["M9", 190.680, 273.8], ["M9", 190.680, 280.8], ["M9", 190.680, 287.8], ["M9", 190.680, 317.0], ["M9", 190.680, 324.0], ["M9", 190.680, 331.0], ["M9", 190.680, 360.2], ["M9", 190.680, 367.2], ["M9", 190.680, 374.2],
+  ["M9", 233.880, 14.6], ["M9", 233.880, 21.6], ["M9", 233.880, 28.6], ["M9", 233.880, 57.8], ["M9", 233.880, 64.8], ["M9", 233.880, 71.8], ["M9", 233.880, 101.0], ["M9", 233.880, 108.0], ["M9", 233.880, 115.0], ["M9", 233.880, 144.2], ["M9", 233.880, 151.2], ["M9", 233.880, 158.2], ["M9", 233.880, 187.4], ["M9", 233.880, 194.4], ["M9", 233.880, 201.4], ["M9", 233.880, 230.6], ["M9", 233.880, 237.6], ["M9", 233.880, 244.6], ["M9", 233.880, 273.8], ["M9", 233.880, 280.8], ["M9", 233.880, 287.8], ["M9", 233.880, 317.0], ["M9", 233.880, 324.0], ["M9", 233.880, 331.0], ["M9", 233.880, 360.2], ["M9", 233.880, 367.2], ["M9", 233.880, 374.2],
+  ["M9", 277.080, 14.6], ["M9", 277.080, 21.6], ["M9", 277.080, 28.6], ["M9", 277.080, 57.8], ["M9", 277.080, 64.8], ["M9", 277.080, 71.8], ["M9", 277.080, 101.0], ["M9", 277.080, 108.0], ["M9", 277.080, 115.0], ["M9", 277.080, 144.2], ["M9", 277.080, 151.2], ["M9", 277.080, 158.2], ["M9", 277.080, 187.4], ["M9", 277.080, 194.4], ["M9", 277.080, 201.4], ["M9", 277.080, 230.6], ["M9", 277.080, 237.6], ["M9", 277.080, 244.6], ["M9", 277.080, 273.8], ["M9", 277.080, 280.8], ["M9", 277.080, 287.8], ["M9", 277.080, 317.0], ["M9", 277.080, 324.0], ["M9", 277.080, 331.0], ["M9", 277.080, 360.2], ["M9", 277.080, 367.2], ["M9", 277.080, 374.2],
+  ["M9", 320.280, 14.6], ["M9", 320.280, 21.6], ["M9", 320.280, 28.6], ["M9", 320.280, 57.8], ["M9", 320.280, 64.8], ["M9", 320.280, 71.8], ["M9", 320.280, 101.0], ["M9", 320.280, 108.0], ["M9", 320.280, 115.0], ["M9", 320.280, 144.2], ["M9", 320.280, 151.2], ["M9", 320.280, 158.2], ["M9", 320.280, 187.4], ["M9", 320.280, 194.4], ["M9", 320.280, 201.4], ["M9", 320.280, 230.6], ["M9", 320.280, 237.6], ["M9", 320.280, 244.6], ["M9", 320.280, 273.8], ["M9", 320.280, 280.8], ["M9", 320.280, 287.8], ["M9", 320.280, 317.0], ["M9", 320.280, 324.0], ["M9", 320.280, 331.0], ["M9", 320.280, 360.2], ["M9", 320.280, 367.2], ["M9", 320.280, 374.2],
+  ["M9", 363.480, 14.6], ["M9", 363.480, 21.6], ["M9", 363.480, 28.6], ["M9", 363.480, 57.8], ["M9", 363.480, 64.8], ["M9", 363.480, 71.8], ["M9", 363.480, 101.0], ["M9", 363.480, 108.0], ["M9", 363.480, 115.0], ["M9", 363.480, 144.2], ["M9", 363.480, 151.2], ["M9", 363.480, 158.2], ["M9", 363.480, 187.4], ["M9", 363.480, 194.4], ["M9", 363.480, 201.4], ["M9", 363.480, 230.6], ["M9", 363.480, 237.6], ["M9", 363.480, 244.6], ["M9", 363.480, 273.8], ["M9", 363.480, 280.8], ["M9", 363.480, 287.8], ["M9", 363.480, 317.0], ["M9", 363.480, 324.0], ["M9", 363.480, 331.0], ["M9", 363.480, 360.2], ["M9", 363.480, 367.2], ["M9", 363.480, 374.2],
+  ["M9", 406.680, 14.6], ["M9", 406.680, 21.6], ["M9", 406.680, 28.6], ["M9", 406.680, 57.8], ["M9", 406.680, 64.8], ["M9", 406.680, 71.8], ["M9", 406.680, 101.0], ["M9", 406.680, 108.0], ["M9", 406.680, 115.0], ["M9", 406.680, 144.2], ["M9", 406.680, 151.2], ["M9", 406.680, 158.2], ["M9", 406.680, 187.4], ["M9", 406.680, 194.4], ["M9", 406.680, 201.4], ["M9", 406.680, 230.6], ["M9", 406.680, 237.6], ["M9", 406.680, 244.6], ["M9", 406.680, 273.8], ["M9", 406.680, 280.8], ["M9", 406.680, 287.8], ["M9", 406.680, 317.0], ["M9", 406.680, 324.0], ["M9", 406.680, 331.0], ["M9", 406.680, 360.2], ["M9", 406.680, 367.2], ["M9", 406.680, 374.2],
 ]
 sources.VSS = [
-  ["M9", 28.68, 14.6], ["M9", 28.68, 21.6], ["M9", 28.68, 28.6], ["M9", 28.68, 57.8], ["M9", 28.68, 64.8], ["M9", 28.68, 71.8], ["M9", 28.68, 101.0], ["M9", 28.68, 108.0], ["M9", 28.68, 115.0], ["M9", 28.68, 144.2], ["M9", 28.68, 151.2], ["M9", 28.68, 158.2], ["M9", 28.68, 187.4], ["M9", 28.68, 194.4], ["M9", 28.68, 201.4], ["M9", 28.68, 230.6], ["M9", 28.68, 237.6], ["M9", 28.68, 244.6], ["M9", 28.68, 273.8], ["M9", 28.68, 280.8], ["M9", 28.68, 287.8], ["M9", 28.68, 317.0], ["M9", 28.68, 324.0], ["M9", 28.68, 331.0], ["M9", 28.68, 360.2], ["M9", 28.68, 367.2], ["M9", 28.68, 374.2],
-  ["M9", 71.88, 14.6], ["M9", 71.88, 21.6], ["M9", 71.88, 28.6], ["M9", 71.88, 57.8], ["M9", 71.88, 64.8], ["M9", 71.88, 71.8], ["M9", 71.88, 101.0], ["M9", 71.88, 108.0], ["M9", 71.88, 115.0], ["M9", 71.88, 144.2], ["M9", 71.88, 151.2], ["M9", 71.88, 158.2], ["M9", 71.88, 187.4], ["M9", 71.88, 194.4], ["M9", 71.88, 201.4], ["M9", 71.88, 230.6], ["M9", 71.88, 237.6], ["M9", 71.88, 244.6], ["M9", 71.88, 273.8], ["M9", 71.88, 280.8], ["M9", 71.88, 287.8], ["M9", 71.88, 317.0], ["M9", 71.88, 324.0], ["M9", 71.88, 331.0], ["M9", 71.88, 360.2], ["M9", 71.88, 367.2], ["M9", 71.88, 374.2],
-  ["M9", 115.08, 14.6], ["M9", 115.08, 21.6], ["M9", 115.08, 28.6], ["M9", 115.08, 57.8], ["M9", 115.08, 64.8], ["M9", 115.08, 71.8], ["M9", 115.08, 101.0], ["M9", 115.08, 108.0], ["M9", 115.08, 115.0], ["M9", 115.08, 144.2], ["M9", 115.08, 151.2], ["M9", 115.08, 158.2], ["M9", 115.08, 187.4], ["M9", 115.08, 194.4], ["M9", 115.08, 201.4], ["M9", 115.08, 230.6], ["M9", 115.08, 237.6], ["M9", 115.08, 244.6], ["M9", 115.08, 273.8], ["M9", 115.08, 280.8], ["M9", 115.08, 287.8], ["M9", 115.08, 317.0], ["M9", 115.08, 324.0], ["M9", 115.08, 331.0], ["M9", 115.08, 360.2], ["M9", 115.08, 367.2], ["M9", 115.08, 374.2],
-  ["M9", 158.28, 14.6], ["M9", 158.28, 21.6], ["M9", 158.28, 28.6], ["M9", 158.28, 57.8], ["M9", 158.28, 64.8], ["M9", 158.28, 71.8], ["M9", 158.28, 101.0], ["M9", 158.28, 108.0], ["M9", 158.28, 115.0], ["M9", 158.28, 144.2], ["M9", 158.28, 151.2], ["M9", 158.28, 158.2], ["M9", 158.28, 187.4], ["M9", 158.28, 194.4], ["M9", 158.28, 201.4], ["M9", 158.28, 230.6], ["M9", 158.28, 237.6], ["M9", 158.28, 244.6], ["M9", 158.28, 273.8], ["M9", 158.28, 280.8], ["M9", 158.28, 287.8], ["M9", 158.28, 317.0], ["M9", 158.28, 324.0], ["M9", 158.28, 331.0], ["M9", 158.28, 360.2], ["M9", 158.28, 367.2], ["M9", 158.28, 374.2],
-  ["M9", 201.48, 14.6], ["M9", 201.48, 21.6], ["M9", 201.48, 28.6], ["M9", 201.48, 57.8], ["M9", 201.48, 64.8], ["M9", 201.48, 71.8], ["M9", 201.48, 101.0], ["M9", 201.48, 108.0], ["M9", 201.48, 115.0], ["M9", 201.48, 144.2], ["M9", 201.48, 151.2], ["M9", 201.48, 158.2], ["M9", 201.48, 187.4], ["M9", 201.48, 194.4], ["M9", 201.48, 201.4], ["M9", 201.48, 230.6], ["M9", 201.48, 237.6], ["M9", 201.48, 244.6], ["M9", 201.48, 273.8], ["M9", 201.48, 280.8], ["M9", 201.48, 287.8], ["M9", 201.48, 317.0], ["M9", 201.48, 324.0], ["M9", 201.48, 331.0], ["M9", 201.48, 360.2], ["M9", 201.48, 367.2], ["M9", 201.48, 374.2],
-  ["M9", 244.68, 14.6], ["M9", 244.68, 21.6], ["M9", 244.68, 28.6], ["M9", 244.68, 57.8], ["M9", 244.68, 64.8], ["M9", 244.68, 71.8], ["M9", 244.68, 101.0], ["M9", 244.68, 108.0], ["M9", 244.68, 115.0], ["M9", 244.68, 144.2], ["M9", 244.68, 151.2], ["M9", 244.68, 158.2], ["M9", 244.68, 187.4], ["M9", 244.68, 194.4], ["M9", 244.68, 201.4], ["M9", 244.68, 230.6], ["M9", 244.68, 237.6], ["M9", 244.68, 244.6], ["M9", 244.68, 273.8], ["M9", 244.68, 280.8], ["M9", 244.68, 287.8], ["M9", 244.68, 317.0], ["M9", 244.68, 324.0], ["M9", 244.68, 331.0], ["M9", 244.68, 360.2], ["M9", 244.68, 367.2], ["M9", 244.68, 374.2],
-  ["M9", 287.88, 14.6], ["M9", 287.88, 21.6], ["M9", 287.88, 28.6], ["M9", 287.88, 57.8], ["M9", 287.88, 64.8], ["M9", 287.88, 71.8], ["M9", 287.88, 101.0], ["M9", 287.88, 108.0], ["M9", 287.88, 115.0], ["M9", 287.88, 144.2], ["M9", 287.88, 151.2], ["M9", 287.88, 158.2], ["M9", 287.88, 187.4], ["M9", 287.88, 194.4], ["M9", 287.88, 201.4], ["M9", 287.88, 230.6], ["M9", 287.88, 237.6], ["M9", 287.88, 244.6], ["M9", 287.88, 273.8], ["M9", 287.88, 280.8], ["M9", 287.88, 287.8], ["M9", 287.88, 317.0], ["M9", 287.88, 324.0], ["M9", 287.88, 331.0], ["M9", 287.88, 360.2], ["M9", 287.88, 367.2], ["M9", 287.88, 374.2],
-  ["M9", 331.08, 14.6], ["M9", 331.08, 21.6], ["M9", 331.08, 28.6], ["M9", 331.08, 57.8], ["M9", 331.08, 64.8], ["M9", 331.08, 71.8], ["M9", 331.08, 101.0], ["M9", 331.08, 108.0], ["M9", 331.08, 115.0], ["M9", 331.08, 144.2], ["M9", 331.08, 151.2], ["M9", 331.08, 158.2], ["M9", 331.08, 187.4], ["M9", 331.08, 194.4], ["M9", 331.08, 201.4], ["M9", 331.08, 230.6], ["M9", 331.08, 237.6], ["M9", 331.08, 244.6], ["M9", 331.08, 273.8], ["M9", 331.08, 280.8], ["M9", 331.08, 287.8], ["M9", 331.08, 317.0], ["M9", 331.08, 324.0], ["M9", 331.08, 331.0], ["M9", 331.08, 360.2], ["M9", 331.08, 367.2], ["M9", 331.08, 374.2],
-  ["M9", 374.28, 14.6], ["M9", 374.28, 21.6], ["M9", 374.28, 28.6], ["M9", 374.28, 57.8], ["M9", 374.28, 64.8], ["M9", 374.28, 71.8], ["M9", 374.28, 101.0], ["M9", 374.28, 108.0], ["M9", 374.28, 115.0], ["M9", 374.28, 144.2], ["M9", 374.28, 151.2], ["M9", 374.28, 158.2], ["M9", 374.28, 187.4], ["M9", 374.28, 194.4], ["M9", 374.28, 201.4], ["M9", 374.28, 230.6], ["M9", 374.28, 237.6], ["M9", 374.28, 244.6], ["M9", 374.28, 273.8], ["M9", 374.28, 280.8], ["M9", 374.28, 287.8], ["M9", 374.28, 317.0], ["M9", 374.28, 324.0], ["M9", 374.28, 331.0], ["M9", 374.28, 360.2], ["M9", 374.28, 367.2], ["M9", 374.28, 374.2],
-  ["M9", 417.48, 14.6], ["M9", 417.48, 21.6], ["M9", 417.48, 28.6], ["M9", 417.48, 57.8], ["M9", 417.48, 64.8], ["M9", 417.48, 71.8], ["M9", 417.48, 101.0], ["M9", 417.48, 108.0], ["M9", 417.48, 115.0], ["M9", 417.48, 144.2], ["M9", 417.48, 151.2], ["M9", 417.48, 158.2], ["M9", 417.48, 187.4], ["M9", 417.48, 194.4], ["M9", 417.48, 201.4], ["M9", 417.48, 230.6], ["M9", 417.48, 237.6], ["M9", 417.48, 244.6], ["M9", 417.48, 273.8], ["M9", 417.48, 280.8], ["M9", 417.48, 287.8], ["M9", 417.48, 317.0], ["M9", 417.48, 324.0], ["M9", 417.48, 331.0], ["M9", 417.48, 360.2], ["M9", 417.48, 367.2], ["M9", 417.48, 374.2],
+  ["M9", 7.080, 14.6], ["M9", 7.080, 21.6], ["M9", 7.080, 28.6], ["M9", 7.080, 57.8], ["M9", 7.080, 64.8], ["M9", 7.080, 71.8], ["M9", 7.080, 101.0], ["M9", 7.080, 108.0], ["M9", 7.080, 115.0], ["M9", 7.080, 144.2], ["M9", 7.080, 151.2], ["M9", 7.080, 158.2], ["M9", 7.080, 187.4], ["M9", 7.080, 194.4], ["M9", 7.080, 201.4], ["M9", 7.080, 230.6], ["M9", 7.080, 237.6], ["M9", 7.080, 244.6], ["M9", 7.080, 273.8], ["M9", 7.080, 280.8], ["M9", 7.080, 287.8], ["M9", 7.080, 317.0], ["M9", 7.080, 324.0], ["M9", 7.080, 331.0], ["M9", 7.080, 360.2], ["M9", 7.080, 367.2], ["M9", 7.080, 374.2],
+  ["M9", 50.280, 14.6], ["M9", 50.280, 21.6], ["M9", 50.280, 28.6], ["M9", 50.280, 57.8], ["M9", 50.280, 64.8], ["M9", 50.280, 71.8], ["M9", 50.280, 101.0], ["M9", 50.280, 108.0], ["M9", 50.280, 115.0], ["M9", 50.280, 144.2], ["M9", 50.280, 151.2], ["M9", 50.280, 158.2], ["M9", 50.280, 187.4], ["M9", 50.280, 194.4], ["M9", 50.280, 201.4], ["M9", 50.280, 230.6], ["M9", 50.280, 237.6], ["M9", 50.280, 244.6], ["M9", 50.280, 273.8], ["M9", 50.280, 280.8], ["M9", 50.280, 287.8], ["M9", 50.280, 317.0], ["M9", 50.280, 324.0], ["M9", 50.280, 331.0], ["M9", 50.280, 360.2], ["M9", 50.280, 367.2], ["M9", 50.280, 374.2],
+  ["M9", 93.480, 14.6], ["M9", 93.480, 21.6], ["M9", 93.480, 28.6], ["M9", 93.480, 57.8], ["M9", 93.480, 64.8], ["M9", 93.480, 71.8], ["M9", 93.480, 101.0], ["M9", 93.480, 108.0], ["M9", 93.480, 115.0], ["M9", 93.480, 144.2], ["M9", 93.480, 151.2], ["M9", 93.480, 158.2], ["M9", 93.480, 187.4], ["M9", 93.480, 194.4], ["M9", 93.480, 201.4], ["M9", 93.480, 230.6], ["M9", 93.480, 237.6], ["M9", 93.480, 244.6], ["M9", 93.480, 273.8], ["M9", 93.480, 280.8], ["M9", 93.480, 287.8], ["M9", 93.480, 317.0], ["M9", 93.480, 324.0], ["M9", 93.480, 331.0], ["M9", 93.480, 360.2], ["M9", 93.480, 367.2], ["M9", 93.480, 374.2],
+  ["M9", 136.680, 14.6], ["M9", 136.680, 21.6], ["M9", 136.680, 28.6], ["M9", 136.680, 57.8], ["M9", 136.680, 64.8], ["M9", 136.680, 71.8], ["M9", 136.680, 101.0], ["M9", 136.680, 108.0], ["M9", 136.680, 115.0], ["M9", 136.680, 144.2], ["M9", 136.680, 151.2], ["M9", 136.680, 158.2], ["M9", 136.680, 187.4], ["M9", 136.680, 194.4], ["M9", 136.680, 201.4], ["M9", 136.680, 230.6], ["M9", 136.680, 237.6], ["M9", 136.680, 244.6], ["M9", 136.680, 273.8], ["M9", 136.680, 280.8], ["M9", 136.680, 287.8], ["M9", 136.680, 317.0], ["M9", 136.680, 324.0], ["M9", 136.680, 331.0], ["M9", 136.680, 360.2], ["M9", 136.680, 367.2], ["M9", 136.680, 374.2],
+  ["M9", 179.880, 14.6], ["M9", 179.880, 21.6], ["M9", 179.880, 28.6], ["M9", 179.880, 57.8], ["M9", 179.880, 64.8], ["M9", 179.880, 71.8], ["M9", 179.880, 101.0], ["M9", 179.880, 108.0], ["M9", 179.880, 115.0], ["M9", 179.880, 144.2], ["M9", 179.880, 151.2], ["M9", 179.880, 158.2], ["M9", 179.880, 187.4], ["M9", 179.880, 194.4], ["M9", 179.880, 201.4], ["M9", 179.880, 230.6], ["M9", 179.880, 237.6], ["M9", 179.880, 244.6], ["M9", 179.880, 273.8], ["M9", 179.880, 280.8], ["M9", 179.880, 287.8], ["M9", 179.880, 317.0], ["M9", 179.880, 324.0], ["M9", 179.880, 331.0], ["M9", 179.880, 360.2], ["M9", 179.880, 367.2], ["M9", 179.880, 374.2],
+  ["M9", 223.080, 14.6], ["M9", 223.080, 21.6], ["M9", 223.080, 28.6], ["M9", 223.080, 57.8], ["M9", 223.080, 64.8], ["M9", 223.080, 71.8], ["M9", 223.080, 101.0], ["M9", 223.080, 108.0], ["M9", 223.080, 115.0], ["M9", 223.080, 144.2], ["M9", 223.080, 151.2], ["M9", 223.080, 158.2], ["M9", 223.080, 187.4], ["M9", 223.080, 194.4], ["M9", 223.080, 201.4], ["M9", 223.080, 230.6], ["M9", 223.080, 237.6], ["M9", 223.080, 244.6], ["M9", 223.080, 273.8], ["M9", 223.080, 280.8], ["M9", 223.080, 287.8], ["M9", 223.080, 317.0], ["M9", 223.080, 324.0], ["M9", 223.080, 331.0], ["M9", 223.080, 360.2], ["M9", 223.080, 367.2], ["M9", 223.080, 374.2],
+  ["M9", 266.280, 14.6], ["M9", 266.280, 21.6], ["M9", 266.280, 28.6], ["M9", 266.280, 57.8], ["M9", 266.280, 64.8], ["M9", 266.280, 71.8], ["M9", 266.280, 101.0], ["M9", 266.280, 108.0], ["M9", 266.280, 115.0], ["M9", 266.280, 144.2], ["M9", 266.280, 151.2], ["M9", 266.280, 158.2], ["M9", 266.280, 187.4], ["M9", 266.280, 194.4], ["M9", 266.280, 201.4], ["M9", 266.280, 230.6], ["M9", 266.280, 237.6], ["M9", 266.280, 244.6], ["M9", 266.280, 273.8], ["M9", 266.280, 280.8], ["M9", 266.280, 287.8], ["M9", 266.280, 317.0], ["M9", 266.280, 324.0], ["M9", 266.280, 331.0], ["M9", 266.280, 360.2], ["M9", 266.280, 367.2], ["M9", 266.280, 374.2],
+  ["M9", 309.480, 14.6], ["M9", 309.480, 21.6], ["M9", 309.480, 28.6], ["M9", 309.480, 57.8], ["M9", 309.480, 64.8], ["M9", 309.480, 71.8], ["M9", 309.480, 101.0], ["M9", 309.480, 108.0], ["M9", 309.480, 115.0], ["M9", 309.480, 144.2], ["M9", 309.480, 151.2], ["M9", 309.480, 158.2], ["M9", 309.480, 187.4], ["M9", 309.480, 194.4], ["M9", 309.480, 201.4], ["M9", 309.480, 230.6], ["M9", 309.480, 237.6], ["M9", 309.480, 244.6], ["M9", 309.480, 273.8], ["M9", 309.480, 280.8], ["M9", 309.480, 287.8], ["M9", 309.480, 317.0], ["M9", 309.480, 324.0], ["M9", 309.480, 331.0], ["M9", 309.480, 360.2], ["M9", 309.480, 367.2], ["M9", 309.480, 374.2],
+  ["M9", 352.680, 14.6], ["M9", 352.680, 21.6], ["M9", 352.680, 28.6], ["M9", 352.680, 57.8], ["M9", 352.680, 64.8], ["M9", 352.680, 71.8], ["M9", 352.680, 101.0], ["M9", 352.680, 108.0], ["M9", 352.680, 115.0], ["M9", 352.680, 144.2], ["M9", 352.680, 151.2], ["M9", 352.680, 158.2], ["M9", 352.680, 187.4], ["M9", 352.680, 194.4], ["M9", 352.680, 201.4], ["M9", 352.680, 230.6], ["M9", 352.680, 237.6], ["M9", 352.680, 244.6], ["M9", 352.680, 273.8], ["M9", 352.680, 280.8], ["M9", 352.680, 287.8], ["M9", 352.680, 317.0], ["M9", 352.680, 324.0], ["M9", 352.680, 331.0], ["M9", 352.680, 360.2], ["M9", 352.680, 367.2], ["M9", 352.680, 374.2],
+  ["M9", 395.880, 14.6], ["M9", 395.880, 21.6], ["M9", 395.880, 28.6], ["M9", 395.880, 57.8], ["M9", 395.880, 64.8], ["M9", 395.880, 71.8], ["M9", 395.880, 101.0], ["M9", 395.880, 108.0], ["M9", 395.880, 115.0], ["M9", 395.880, 144.2], ["M9", 395.880, 151.2], ["M9", 395.880, 158.2], ["M9", 395.880, 187.4], ["M9", 395.880, 194.4], ["M9", 395.880, 201.4], ["M9", 395.880, 230.6], ["M9", 395.880, 237.6], ["M9", 395.880, 244.6], ["M9", 395.880, 273.8], ["M9", 395.880, 280.8], ["M9", 395.880, 287.8], ["M9", 395.880, 317.0], ["M9", 395.880, 324.0], ["M9", 395.880, 331.0], ["M9", 395.880, 360.2], ["M9", 395.880, 367.2], ["M9", 395.880, 374.2],
+  ["M9", 439.080, 14.6], ["M9", 439.080, 21.6], ["M9", 439.080, 28.6], ["M9", 439.080, 57.8], ["M9", 439.080, 64.8], ["M9", 439.080, 71.8], ["M9", 439.080, 101.0], ["M9", 439.080, 108.0], ["M9", 439.080, 115.0], ["M9", 439.080, 144.2], ["M9", 439.080, 151.2], ["M9", 439.080, 158.2], ["M9", 439.080, 187.4], ["M9", 439.080, 194.4], ["M9", 439.080, 201.4], ["M9", 439.080, 230.6], ["M9", 439.080, 237.6], ["M9", 439.080, 244.6], ["M9", 439.080, 273.8], ["M9", 439.080, 280.8], ["M9", 439.080, 287.8], ["M9", 439.080, 317.0], ["M9", 439.080, 324.0], ["M9", 439.080, 331.0], ["M9", 439.080, 360.2], ["M9", 439.080, 367.2], ["M9", 439.080, 374.2],
 ]

@@ -37,7 +37,7 @@ report_clock_min_period >> $reports/4_cts.clock.txt
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

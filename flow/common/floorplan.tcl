@@ -27,9 +27,13 @@ tapcell \
 source $flow_dir/$block_name/pdn.tcl
 pdngen
 
-# Ports
-source $flow_dir/common/ports.tcl
-place_ports
+# Ports, by the block's own script where it has one
+if {[file exists $flow_dir/$block_name/pins.tcl]} {
+  source $flow_dir/$block_name/pins.tcl
+} else {
+  source $flow_dir/common/ports.tcl
+  place_ports
+}
 
 # Scan flops
 scan_swap

@@ -9,7 +9,11 @@ check_supplies {VDD VSS}
 
 # Place for timing, then stitch the chains by where the flops landed
 global_placement -timing_driven -density $place_density
-scan_stitch $scan_chains $scan_column_width $scan_out_buffer
+if {[file exists $flow_dir/$block_name/scan.tcl]} {
+  source $flow_dir/$block_name/scan.tcl
+} else {
+  scan_stitch $scan_chains $scan_column_width $scan_out_buffer
+}
 
 estimate_parasitics -placement
 check_constraints

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/common/setup.tcl
 
 open_stage 3_1_gplace
 
+# Buffer the ports that meet logic
+buffer_logic_ports $port_buffer
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

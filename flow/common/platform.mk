@@ -15,6 +15,9 @@ SLOW_LIBS    := $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS) $(call driver_lib
 FAST_LIBS    := $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF) $(call driver_lib,FF)
 TYPICAL_LIBS := $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT) $(call driver_lib,TT)
 
+# The flow times both corners in every session from the floorplan on
+CORNERS ?= slow fast
+
 slow_VIEW_LIBS    := $(SLOW_LIBS)
 typical_VIEW_LIBS := $(TYPICAL_LIBS)
 fast_VIEW_LIBS    := $(FAST_LIBS)

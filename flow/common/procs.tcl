@@ -150,17 +150,54 @@ proc read_checked_sdc {file} {
 }
 
 # Fail where check_setup finds a gap: unconstrained endpoints, ports
-# without delays, unclocked registers, loops
+# without delays, unclocked registers, loops. An asynchronous input and
+# the first stage of its synchronizer count as constrained where a
+# set_max_delay bounds the path between them, and so does an input that
+# drives nothing.
 proc check_constraints {} {
   set file $::reports/$::stage.check_setup.txt
   check_setup -verbose > $file
   set channel [open $file r]
-  set gaps [regexp -all -line {^Warning:} [read $channel]]
+  set lines [split [read $channel] \n]
   close $channel
+  set gaps 0
+  set bounded 0
+  set kind ""
+  foreach line $lines {
+    if {[regexp {^Warning: .*(input ports missing set_input_delay|unconstrained endpoints)} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^Warning:} $line]} {
+      set kind other
+      incr gaps
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $kind eq "other"} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      puts "constraints: $name drives nothing"
+      incr bounded
+      continue
+    }
+    if {$kind eq "unconstrained endpoints"} {
+      set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+    } else {
+      set paths [find_timing_paths -from [get_ports $name] -path_delay max]
+    }
+    if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
+      incr bounded
+    } else {
+      puts "constraints: $name is not constrained"
+      incr gaps
+    }
+  }
   if {$gaps > 0} {
     error "check_setup finds $gaps gaps in the constraints, see $file"
   }
-  puts "constraints: check_setup is clean"
+  puts "constraints: check_setup is clean but for $bounded bounded or unloaded ports and endpoints"
 }
 
 # Write the stage's timing, area and utilization figures
@@ -174,8 +211,25 @@ proc report_stage {} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::reports/$::stage.paths.txt
   report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -format summary -digits 1 > $::reports/$::stage.worst.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_corners
   report_utilization
   puts "report: $file"
+}
+
+# Write setup and hold of each corner alone, as sign-off times them
+proc report_corners {} {
+  set rows {}
+  foreach corner $::env(CORNERS) {
+    set scope {}
+    if {[llength $::env(CORNERS)] > 1} {
+      set scope [list -corner $corner]
+    }
+    foreach side {max min} name {setup hold} {
+      lappend rows "$name WNS, $corner" [format %.1f [worst_slack -$side {*}$scope]] ps \
+        "$name TNS, $corner" [format %.1f [total_negative_slack -$side {*}$scope]] ps
+    }
+  }
+  write_figures $::reports/$::stage.corners.txt $rows
 }
 
 # Write area, utilization and threshold figures of the stage
@@ -203,6 +257,12 @@ proc report_utilization {} {
     dict set areas $kind [expr {[dict get $areas $kind] + $area}]
     dict incr counts $kind
   }
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
+    }
+  }
   set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
   write_figures $::reports/$::stage.utilization.txt [list \
     "core area"                  [format %.1f $core_area] um2 \
@@ -210,7 +270,8 @@ proc report_utilization {} {
     "taps and end caps"          "[dict get $counts taps] cells" [format "%.1f um2" [dict get $areas taps]] \
     "SRAMs"                      "[dict get $counts macros]" [format "%.1f um2" [dict get $areas macros]] \
     "utilization"                [format %.1f [expr {100.0 * $used / $core_area}]] % \
-    "SLVT share of cells"        [format %.1f [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]] %]
+    "SLVT share of cells"        [format %.1f [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]] % \
+    "hold buffers, share of area" [format %.1f [expr {100.0 * $hold_area / max(1.0, [dict get $areas cells])}]] %]
 }
 
 # Nets of a clock tree reached from a root net through buffers and
@@ -299,4 +360,40 @@ proc hang_clock_pin {pin leaves buffer name} {
   $driver setPlacementStatus PLACED
   global_connect
   puts "clock: [[$pin getInst] getName] by $name from [$parent getName]"
+}
+
+# Put a buffer between each port and the logic behind it, where an input
+# meets more than registers and buffers, or an output more than registers,
+# buffers and inverters (the registers' QN needs one). The buffer is kept, so that no
+# repair takes it out again.
+proc buffer_logic_ports {buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match BUF* [$master getName]]} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [string match INV* [$master getName]]} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set inst [insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer]
+    set_dont_touch $inst
+    incr count
+  }
+  puts "ports: $count ports buffered from their logic"
 }

@@ -9,8 +9,8 @@ proc scan_excluded {name} {
   return 0
 }
 
-# Replace each plain flop by its scan twin under the same name and nets.
-# The new pins SE and SI stay open until the chains are stitched.
+# Replace each plain flop by its scan twin under the same name, nets and
+# group. The new pins SE and SI stay open until the chains are stitched.
 proc scan_swap {} {
   set block [ord::get_db_block]
   set swapped 0
@@ -32,8 +32,12 @@ proc scan_swap {} {
         lappend connections [[$iterm getMTerm] getName] $net
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     foreach {pin net} $connections {
       [$scan_inst findITerm $pin] connect $net
     }

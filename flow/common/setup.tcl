@@ -19,9 +19,20 @@ proc read_views {} {
   }
 }
 
+# Read the slow and fast views as corners of their own, or the one corner's
+# views alone where CORNERS names no second corner
 proc read_timing_views {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {[llength $::env(CORNERS)] < 2} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -35,6 +46,9 @@ proc open_stage {previous} {
 proc read_constraints {} {
   read_checked_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+
+  # The platform prices clock wires at 51 ohm/um; the trees run on M5 at 19
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::env(DONT_USE_CELLS)
   tool_hook after_constraints
 }
@@ -48,3 +62,7 @@ proc save_stage {} {
 }
 
 source $flow_dir/$block_name/setup.tcl
+
+# Take the router's own options of hold repair
+set hold_repair_options {}
+tool_hook hold_repair

@@ -39,9 +39,16 @@ foreach inst [$block getInsts] {
 }
 
 # Stack two SRAMs a column between strips of rows; the upper one is lifted
-# to the next step of the grid.
+# to the next step of the grid. The die height is the top's choice, and
+# the strips at the ends of the columns take what the stack leaves.
 set stack_height [expr {$sram_height + [snap_up $sram_height $macro_y_step]}]
-set core_height [snap_up [expr {$stack_height + 2 * $end_strip}] $row_height]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the core height [format %.3f $core_height] um is no whole number of rows"
+}
+if {$stack_height + 2 * $end_strip > $core_height + 1e-6} {
+  error "the SRAM stack of [format %.2f $stack_height] um and its end strips do not fit a core of [format %.2f $core_height] um"
+}
 
 # Lay the columns out from the west edge: each pair faces a channel of rows,
 # and the pairs stand back to back, a little apart for the M4 spacing of
@@ -71,7 +78,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set band_width [expr {$core_width - $sram_span}]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \

@@ -1,7 +1,10 @@
 # Partition settings
 
-# Floorplan
-set core_utilization 0.48
+# Floorplan. The top stacks two partitions on a step of 8.64 um, where
+# its rows and M6 tracks meet: 179.82 um leaves a channel of 10.26 um in
+# a step of 190.08 um.
+set die_height       179.82
+set core_utilization 0.485
 set core_margin      1.08
 set sram_columns     4
 set sram_rows        2
@@ -42,5 +45,16 @@ set scan_exclude {}
 set scan_column_width 5.0
 set scan_out_buffer   BUFx2_ASAP7_75t_L
 
-# Repair
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock wires
+set clock_wire_layer M5
+
+# Repair. Hold is repaired at both corners with a margin, because flat
+# timing across the levels reads hold inside the partition 4 to 6 ps worse.
 set setup_margin 0
+set hold_margin  10
+
+# ECO on the routed design, on extracted wires
+set eco_hold_margin 6

@@ -1,14 +1,29 @@
 # sjp_top
 
-# Partition abstract; the stand-in is replaced by the partition flow's views
-PARTITION_LEF ?= $(BUILD)/sjp_partition/abstract/sjp_partition.lef
-PARTITION_LIB ?= $(BUILD)/sjp_partition/abstract/sjp_partition_slow.lib
+# Partition views, written by the partition's flow
+PARTITION_LEF      ?= $(BUILD)/sjp_partition/abstract/sjp_partition.lef
+PARTITION_LIB      ?= $(BUILD)/sjp_partition/abstract/sjp_partition_slow.lib
+PARTITION_FAST_LIB ?= $(BUILD)/sjp_partition/abstract/sjp_partition_fast.lib
+PARTITION_GDS      ?= $(BUILD)/sjp_partition/6_final.gds
 
 sjp_top_SOURCES := rtl/sjp_pkg.sv rtl/sjp_clock_gate.sv rtl/sjp_sync.sv \
                    $(sort $(wildcard rtl/sjp_s_*.sv)) rtl/sjp_partition.sv rtl/sjp_top.sv
-sjp_top_SDC     ?= constraints/sjp_top.flow.sdc
-sjp_top_LIBS    := $(SLOW_LIBS) $(PARTITION_LIB)
-sjp_top_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)
+sjp_top_SDC       ?= constraints/sjp_top.flow.sdc
+sjp_top_LIBS      := $(SLOW_LIBS) $(PARTITION_LIB)
+sjp_top_FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
+sjp_top_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)
+sjp_top_GDS       := $(PARTITION_GDS)
 sjp_top_BLACKBOXES := sjp_partition
+sjp_top_EXTRA_ENV := PARTITION_CLOCK=$(PARTITION_CLOCK)
+sjp_top_STAGE_INPUTS := $(PARTITION_CLOCK)
 
 BLOCKS += sjp_top
+
+# Bump sources of the top's sign-off, written from its final DEF
+sjp_top-power-sources: $(BUILD)/sjp_top/6_final.odb
+	@POWER_DEF=$(BUILD)/sjp_top/6_final.def POWER_CONFIG=signoff/sjp_top.toml CELL_LEFS="$(sjp_top_LEFS)" \
+	  $(PIN) openroad -no_splash -exit flow/common/power_sources.tcl > $(BUILD)/sjp_top/logs/power_sources.log 2>&1 \
+	  || { tail -20 $(BUILD)/sjp_top/logs/power_sources.log; exit 1; }
+	@tail -1 $(BUILD)/sjp_top/logs/power_sources.log
+
+.PHONY: sjp_top-power-sources

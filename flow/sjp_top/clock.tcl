@@ -1,27 +1,25 @@
 # Top clock trunk and branches
 
 set block [ord::get_db_block]
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set trunk_step 100.0
+set trunk_step 140.0
 
 # The spine's end buffer stands north of the centre, towards the result
 # FIFOs, and its wire makes up much of the partition branches' delay
 set spine_tap_offset 60.0
 set clock_skew_target 20
+set register_bands 3
+set gate_bands 3
 
-# The partition's own tree, from its clock pin to its registers and SRAMs,
-# as its clock report gives it at SS. The spine is padded to it.
-set partition_clock_latency 225.0
-
-# Route the trunk and branches on M5 to M7. The platform prices clock
-# wires at 51 ohm/um, M5 has 19.
-set_routing_layers -clock M5-M7
-set_wire_rc -clock -layer M5
-
-# Hold
-set hold_margin 10
+# Read the partition's own tree, from its clock pin to its registers, as
+# its views give it at SS. The spine is padded to it.
+set channel [open $::env(PARTITION_CLOCK) r]
+set partition_clock [dict create {*}[read $channel]]
+close $channel
+set partition_clock_latency [dict get $partition_clock register_mean]
+puts "clock: the partition's registers are clocked [format %.1f $partition_clock_latency] ps after its pin"
 
 proc microns {value} {
   expr {$value / double([dbu])}
@@ -71,6 +69,7 @@ set east_length [expr {$centre_x - $start_x}]
 set trunk_length [expr {$east_length + $centre_y - $run_y}]
 set segments [expr {int(ceil($trunk_length / $trunk_step))}]
 set net $root
+set feed_points {}
 for {set index 0} {$index <= $segments} {incr index} {
   set along [expr {$index * $trunk_length / $segments}]
   if {$along <= $east_length} {
@@ -82,6 +81,9 @@ for {set index 0} {$index <= $segments} {incr index} {
   }
   set net [clock_buffer clock_trunk_$index $trunk_buffer $net $x $y]
   lappend clock_cells clock_trunk_$index
+  if {$index < $segments} {
+    lappend feed_points [list $net $x $y]
+  }
 }
 set tap_net $net
 puts [format "clock: trunk of %.1f um in %d buffers, %d segments of %.1f um" $trunk_length [expr {$segments + 1}] $segments [expr {$trunk_length / $segments}]]
@@ -164,20 +166,60 @@ foreach gate $gates {
 }
 puts "clock: $copies copies of clock gates with over $gate_limit registers"
 
-# Feed the registers and the clock gates from two roots at the tap, so
-# that the gated registers are not a whole tree later than the others
-set root_y [expr {$centre_y + $spine_tap_offset}]
-set register_root [clock_buffer clock_root_registers $trunk_buffer $spine_tap $centre_x $root_y]
-set gate_root [clock_buffer clock_root_gates $trunk_buffer $spine_tap $centre_x $root_y]
-foreach iterm $registers {
-  $iterm disconnect
-  $iterm connect $register_root
+# Feed the spine in bands from south to north, each from a root at the
+# centre of its sinks: the free registers in bands of their own, and the
+# clock gates in bands of their own. One root for the spine's whole length
+# gave trees 100 ps apart. A band at the south end is fed from the trunk
+# where it passes, and is padded like the others.
+proc feed_in_bands {iterms bands name} {
+  global trunk_buffer trunk_step spine_tap feed_points
+  set by_height [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [$iterm getAvgXY] 2]}]]
+  set count [llength $by_height]
+  set roots {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $by_height [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+      lassign [[lindex $entry 0] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set root_x [microns [expr {$sum_x / [llength $members]}]]
+    set root_y [microns [expr {$sum_y / [llength $members]}]]
+
+    # Feed the root from the nearest point of the trunk or from the spine
+    # tap, and repeat the wire to it as along the trunk
+    set best ""
+    foreach point $feed_points {
+      lassign $point net x y
+      set distance [expr {abs($root_y - $y) + abs($root_x - $x)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $point $distance]
+      }
+    }
+    lassign [lindex $best 0] net tap_x tap_y
+    set distance [lindex $best 1]
+    set steps [expr {int(ceil($distance / $trunk_step))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set share [expr {double($step) / $steps}]
+      set net [clock_buffer clock_feed_${name}_${band}_$step $trunk_buffer $net \
+        [expr {$tap_x + $share * ($root_x - $tap_x)}] [expr {$tap_y + $share * ($root_y - $tap_y)}]]
+    }
+    set root [clock_buffer clock_root_${name}_$band $trunk_buffer $net $root_x $root_y]
+    foreach entry $members {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $root
+    }
+    lappend roots $root
+    puts [format "clock: %s band %d, %d sinks from a root at (%.1f %.1f)" $name $band [llength $members] $root_x $root_y]
+  }
+  return $roots
 }
-foreach gate $gates {
-  set pin [$gate findITerm CLK]
-  $pin disconnect
-  $pin connect $gate_root
-}
+lappend feed_points [list $spine_tap $centre_x [expr {$centre_y + $spine_tap_offset}]]
+set roots [feed_in_bands $registers $register_bands registers]
+lappend roots {*}[feed_in_bands [lmap gate $gates {$gate findITerm CLK}] $gate_bands gates]
 
 # Legalize the new cells, give them their supplies, and keep the trunk
 # and branches as built
@@ -189,8 +231,9 @@ foreach name $clock_cells {
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 
-# Build trees on both roots, behind every clock gate, and on pclk
-set tree_nets [list [$register_root getName] [$gate_root getName] [[[$block findBTerm pclk] getNet] getName]]
+# Build trees on every root, behind every clock gate, and on pclk
+set tree_nets [lmap root $roots {$root getName}]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -238,17 +281,6 @@ proc registers_below {root} {
   return $pins
 }
 set partition_clock_pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk}]
-set target [expr {[clock_arrival $partition_clock_pins] + $partition_clock_latency}]
-set padding 0
-foreach root [list $register_root $gate_root] {
-  set pins [registers_below $root]
-  while {[clock_arrival $pins] < $target - 10.0 && $padding < 24} {
-    insert_buffer -net [$root getName] -buffer_cell $trunk_buffer \
-      -buffer_name clock_pad_$padding -net_name clock_pad_${padding}_out -location [list $centre_x $root_y]
-    incr padding
-    estimate_parasitics -placement
-  }
-}
 
 # Match the spine tap to the partition pins by the drive of its branch
 set spine_driver [$block findInst clock_branch_spine]
@@ -264,6 +296,31 @@ foreach candidate {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_
 }
 $spine_driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 set_dont_touch [get_cells clock_branch_spine]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Pad each root of the spine, so that its registers see the clock when the
+# partitions' registers do: at the partition pins' arrival plus their own
+# tree. A root that is later already is left as it is, so that the five
+# taps stay matched.
+set target [expr {[clock_arrival $partition_clock_pins] + $partition_clock_latency}]
+set padding 0
+foreach root $roots {
+  set pins [registers_below $root]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found root_x root_y
+    }
+  }
+  while {[clock_arrival $pins] < $target - 10.0 && $padding < 40} {
+    insert_buffer -net [$root getName] -buffer_cell $trunk_buffer -buffer_name clock_pad_$padding \
+      -net_name clock_pad_${padding}_out -location [list [microns $root_x] [microns $root_y]]
+    incr padding
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s at %.1f ps, target %.1f ps" [$root getName] [clock_arrival $pins] $target]
+}
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -60,6 +60,30 @@ proc snake_order {flops row_height} {
   return $order
 }
 
+# Order flops by the net that clocks them, each group in a snake, the
+# groups from south to north. Neighbours in a chain then share a branch
+# of the tree, and shift paths between branches, which need hold
+# buffers, come only where a group ends.
+proc clock_group_order {flops row_height} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    lappend keyed [list $net [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $keyed] {
+    lappend order {*}[snake_order [dict get $groups [lindex $entry 0]] $row_height]
+  }
+  return $order
+}
+
 # A chain must not end on a synchronizer's first stage: swap the last two
 proc fix_chain_end {order} {
   set last [[lindex $order end] getName]
@@ -103,10 +127,10 @@ set chains {}
 set index 0
 foreach port $core_ports {
   set band [lrange $by_height [expr {$index * $count / [llength $core_ports]}] [expr {($index + 1) * $count / [llength $core_ports] - 1}]]
-  lappend chains $port [fix_chain_end [snake_order [lmap entry $band {lindex $entry 0}] $scan_row_height]]
+  lappend chains $port [fix_chain_end [clock_group_order [lmap entry $band {lindex $entry 0}] $scan_row_height]]
   incr index
 }
-lappend chains $apb_port [fix_chain_end [snake_order $apb_flops $scan_row_height]]
+lappend chains $apb_port [fix_chain_end [clock_group_order $apb_flops $scan_row_height]]
 
 # Stitch each chain from its scan_in to its scan_out port
 set enable [scan_port_net scan_en]

@@ -17,16 +17,29 @@ set sram_end_halo  1.08
 
 # Clock
 set clock_port clk
+set clock_wire_layer M5
 
-# Routing: M8 and M9 carry the supply only
+# Routing: M8 and M9 carry the supply only, and the trunk keeps to M5 and up
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M5
+set routing_adjustment 0.25
 set pin_layer_horizontal M6
 set pin_layer_vertical   M5
 
-# Placement and repair
+# Placement and repair. Hold is repaired at both corners with a margin of
+# 5 ps. The partitions keep their own margin for flat timing, and 10 ps here
+# took hold buffers over a tenth of the cell area, most of them on the
+# probe inputs.
 set place_density 0.55
 set setup_margin 0
+set hold_margin  5
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
+# ECO on the routed design, on extracted wires
+set eco_hold_margin 5
 
 # Scan: four core chains and one APB chain, after the partitions' sixteen
 set scan_chain_ports {16 17 18 19 20}

@@ -1,0 +1,13 @@
+# Partition ECO
+
+# Mend the slew and capacitance misses that extraction shows
+repair_design
+
+# Mend hold where either corner misses the margin kept for flat timing, and
+# setup where it fails. Ends that meet both are left alone.
+if {[worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+}
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}

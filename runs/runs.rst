@@ -1,0 +1,36 @@
+Runs
+====
+
+Every layout run that decided something is listed below, the latest of
+each level last. Setup and hold are in the functional mode, each corner
+timed alone on parasitics extracted from the routed layout (the sign-off
+command's figures where a sign-off run is named, else the flow's own
+``make BLOCK-judge-6_final``). Setup is the worst at SS and hold the worst
+at either corner, in ps. Overflow is that of the global route, and DRC the
+router's violations left after detailed routing and the ECO. Area is the
+standard-cell area without fill, with the share of it taken by hold buffers.
+Every SRAM timing figure rests on a typical-only view and is an estimate.
+
+=====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
+Run    Level          Stage         WNS      TNS       Hold                   Overflow  DRC  Area (um2, hold)      Record
+=====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
+P1     sjp_partition  routed, GDS   +94.3    0         -12.0 (FF)             0         0    5,374 (3.6%)          ``sjp_partition_first_layout.rst``,
+                                                                                                                   ``sjp_partition_two_corners.rst``
+P2     sjp_partition  routed, GDS   +104.3   0         +8.3 (FF)              0         0    5,674 (8.3%)          ``sjp_partition_two_corners.rst``
+P3     sjp_partition  signed off    +106.3   0         +6.2 (FF)              0         0    5,578 (6.6%)          ``sjp_top_first_layout.rst``
+                      but record
+T1     sjp_top        global route  -40.7    -311.0    +4.7 (FF)              0         n/a  n/a                   ``sjp_top_first_layout.rst``
+T2     sjp_top        routed, GDS   -47.8    -173.0    +5.5 (FF)              0         0    9,146 (18.6%)         ``sjp_top_first_layout.rst``
+T3     sjp_top        routed, GDS   -0.5     -0.5      +9.8 (FF)              0         0    8,403 (13.7%)         ``sjp_top_first_layout.rst``
+T4     sjp_top        routed, GDS   -2.6     -2.6      +9.0 (FF)              0         0    8,216 (11.5%)         ``sjp_top_first_layout.rst``
+T5     sjp_top        routed, GDS   +12.9    0         +3.9 (FF)              0         0    8,211 (11.1%)         ``sjp_top_first_layout.rst``
+T6     sjp_top        routed, GDS   -101.2   -2,954.3  +3.5 (FF)              0         0    7,837 (8.8%)          ``sjp_top_first_layout.rst``
+=====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
+
+P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
+timing,layout,logic``, the other rows by the flow. P3 then passed every
+check of the partition's full sign-off run but ``record``, which has no
+row in ``runs/signoff.csv`` yet. Every failing top path
+of T1 to T6 is a scan port of a north partition, or a top chain's end, timed
+against the 941 ps clock in the functional mode, and T3 to T6 fail on no
+other path.
