@@ -224,6 +224,8 @@ That is about 26,900 cells and 6,700 flops for each partition, and 21,000 cells 
 
 Synthesis is run once at the planned window and the cells are counted. ``PROBE_WINDOW`` is then set within 12 to 24 to come nearest 24,000 cells for each partition. Because the 8-slot reorder buffer caps the rate above a window of 16, a window above 16 is taken only together with a larger reorder buffer. Where a level is still off its estimate, the planned size is corrected in this specification, and the design is neither padded nor cut. The chosen window is recorded in section Figures from the layout.
 
+The first synthesis gave 29,425 cells per partition at a window of 16 and 26,835 at 12, the nearest to 24,000 within the range, so the window is 12. The reorder buffer came to 9,400 cells, about 3,000 over its estimate, because each of its 64 lane entries takes its result from any of eight banks. The spine came to 28,870 cells with 13,785 flops, of which about 8,000 cells are inverters behind flops, since every ASAP7 scan flop has an inverted output only. The planned sizes are therefore corrected to about 27,000 cells for each partition and about 29,000 for the spine. The run record First synthesis and the choice of window gives the count by unit.
+
 
 Floorplan
 ---------

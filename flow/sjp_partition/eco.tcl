@@ -1,5 +1,8 @@
 # Partition ECO
 
+# Buffer again the ports whose buffer a repair took out
+buffer_logic_ports $port_buffer
+
 # Mend the slew and capacitance misses that extraction shows
 repair_design
 

@@ -57,4 +57,5 @@ set setup_margin 0
 set hold_margin  10
 
 # ECO on the routed design, on extracted wires
-set eco_hold_margin 6
+# Sign-off read hold on input ports up to 7 ps worse than this extraction
+set eco_hold_margin 12

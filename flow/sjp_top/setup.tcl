@@ -39,7 +39,8 @@ set hold_margin  5
 set port_buffer BUFx4_ASAP7_75t_L
 
 # ECO on the routed design, on extracted wires
-set eco_hold_margin 5
+# Sign-off read hold on input ports up to 7 ps worse than this extraction
+set eco_hold_margin 10
 
 # Scan: four core chains and one APB chain, after the partitions' sixteen
 set scan_chain_ports {16 17 18 19 20}
