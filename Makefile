@@ -77,3 +77,9 @@ help:
 
 .PHONY: help synth-partition floorplan-partition place-partition layout-partition ci-flow \
         synth-top floorplan-top place-top cts-top grt-top layout-top layout signoff
+
+# Small copy of the routed top for the README
+readme-picture: sjp_top-picture-routed
+	convert runs/sjp_top_routed.png -resize 480x runs/sjp_top_small.png
+
+.PHONY: readme-picture

@@ -1,7 +1,7 @@
 Mildura-SJP design review
 =========================
 
-The plan of the engine was checked before design work by working concrete cases through it: batches, resets and accesses step by step, the budgets recomputed, and the cell counts and the clock and power plans set against the floorplan. Each fault below was shown with a failing case and is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The last column names the testbench run or flow run that covers it. The testbench runs are workload, peak, backpressure, build_order, apb, reset_core, reset_apb, reset_both and edges.
+The plan of the engine was checked before design work by working concrete cases through it: batches, resets and accesses step by step, the budgets recomputed, and the cell counts and the clock and power plans set against the floorplan. Each fault below was shown with a failing case and is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The last column names the testbench run or flow run that covers it. The testbench runs are workload, peak, backpressure, build_order, apb, reset_core, reset_apb, reset_crossing, reset_both and edges.
 
 .. list-table:: Faults in the plan
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan of the engine was checked before design work by working concrete cases 
      - A ``rst_n`` of 16 cycles (15 ns) is shorter than one ``pclk`` period plus its synchronizer. A seed write cut by it can land in the core while the APB side reports ``apb_pslverr``.
      - high
      - A ``rst_n`` minimum of 48 cycles, longer than four ``pclk`` periods. After either reset each side acts on a request only after it has seen it low.
-     - reset_core and reset_both, with ``rst_n`` at its minimum started in each cycle of an APB transfer and the outcome of that access checked.
+     - reset_crossing, with ``rst_n`` at its minimum started in each cycle of an APB transfer and the outcome of that access checked.
    * - 4
      - A synchronous reset does not reach flops behind a closed clock gate. With ``result_ready`` low the output bank's gate is off, so ``result_valid`` stays 1 through reset, or X in a four-state simulation.
      - medium

@@ -55,7 +55,7 @@ ci-early-partition:
 	  --out $(CI_DIR)/early_partition
 
 ci-early-top:
-	$(MAKE) --no-print-directory sjp_top-synth
+	$(MAKE) --no-print-directory sjp_partition-views sjp_top-synth
 	@test -f $(TOP_SYNTH_NETLIST) || { echo "ci-early-top: no synthesized netlist at $(TOP_SYNTH_NETLIST)"; exit 1; }
 	$(SIGNOFF) run signoff/sjp_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
 

@@ -1,0 +1,18 @@
+name,figure,value
+sjp_partition,bench_conflict_free_latency_cycles,15
+sjp_partition,bench_peak_rows_per_cycle,8
+sjp_partition,bench_rows_per_cycle,4.885
+sjp_partition,bench_workload_end_ns,11539
+sjp_partition,bench_workload_start_ns,7817
+sjp_partition,cell_area_um2,5589.72
+sjp_partition,core_area_um2,33453
+sjp_partition,die_area_um2,34248.2
+sjp_partition,excepted_endpoints,0
+sjp_partition,exceptions,2
+sjp_partition,hold_slack_ns,0.004559
+sjp_partition,period_ns,0.941
+sjp_partition,power_mw,56.7037
+sjp_partition,setup_slack_ns,0.063616
+sjp_partition,synth_cells,26835
+sjp_partition,timed_endpoints,28234
+sjp_partition,wire_length_um,351906
