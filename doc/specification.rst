@@ -374,10 +374,16 @@ Thresholds
 Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing repair needs it. SLVT stays at or below 32% of the cells at each level, and hold buffers stay under 10% of the cell area.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit.
+
+
 Figures from the layout
 -----------------------
 
-The planned figures above are replaced by those of the first synthesis and floorplan. This table is filled from the layout run.
+The right-hand column gives the figures of the layout at commit b7c71c0, from make signoff and the flow's reports (records First sign-off runs of both levels and First synthesis and the choice of window).
 
 .. list-table::
    :header-rows: 1
@@ -388,43 +394,43 @@ The planned figures above are replaced by those of the first synthesis and floor
      - From the layout run
    * - ``PROBE_WINDOW``
      - 16
-     - to be filled
+     - 12 (commit a85db91)
    * - Cells, partition
      - 26,900 (24,000 aimed)
-     - to be filled
+     - 26,835 after synthesis, 34,779 placed with buffers, fill excluded
    * - Cells, spine
      - 21,000
-     - to be filled
+     - 28,870 after synthesis, 42,930 placed
    * - Flops, partition and spine
      - 6,700 and 13,800
-     - to be filled
+     - 6,418 and 13,785
    * - Die outline
      - 420 x 384 um
-     - to be filled
+     - 440.96 x 394.20 um (1.12:1), channel 10.26 um
    * - Partition outline
      - 180 x 175 um
-     - to be filled
+     - 190.46 x 179.82 um
    * - Partition utilization
      - 48%
-     - to be filled
+     - 50.7% routed (49.2% placed)
    * - Trunk insertion at SS
      - at most 300 ps
-     - to be filled
+     - 310 to 312 ps at the partition pins, 314 ps at the spine tap (placement estimate)
    * - Partition insertion at SS
      - 200 to 250 ps
-     - to be filled
+     - about 229 ps mean to the registers
    * - Flat insertion and skew
      - 600 ps and 90 ps
-     - to be filled
+     - FLAT_FIGURES
    * - SLVT share, partition and top
      - at most 32%
-     - to be filled
+     - 0.5% and 1.6%
    * - Hold buffer area
      - under 10%
-     - to be filled
+     - 7.1% and 8.1%
    * - Static IR drop, partition and top (estimate)
      - 1.5% each
-     - to be filled
+     - 0.57% and 2.12% VDD, 1.89% VSS (top over its 1.5%)
    * - Longest scan chain
      - 3,400 flops
-     - to be filled
+     - 3,424 flops (top clk chains); 1,605 in a partition

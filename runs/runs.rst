@@ -25,6 +25,8 @@ T3     sjp_top        routed, GDS   -0.5     -0.5      +9.8 (FF)              0 
 T4     sjp_top        routed, GDS   -2.6     -2.6      +9.0 (FF)              0         0    8,216 (11.5%)         ``sjp_top_first_layout.rst``
 T5     sjp_top        routed, GDS   +12.9    0         +3.9 (FF)              0         0    8,211 (11.1%)         ``sjp_top_first_layout.rst``
 T6     sjp_top        routed, GDS   -101.2   -2,954.3  +3.5 (FF)              0         0    7,837 (8.8%)          ``sjp_top_first_layout.rst``
+P4     sjp_partition  signed off    +63.6    0         +4.6 (FF)              0         0    5,590 (7.1%)          ``first_signoff.rst`` (S2)
+T7     sjp_top        routed, GDS   +53.7    0         +6.2 (FF)              0         0    7,704 (8.1%)          ``first_signoff.rst`` (S3)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -34,3 +36,7 @@ row in ``runs/signoff.csv`` yet. Every failing top path
 of T1 to T6 is a scan port of a north partition, or a top chain's end, timed
 against the 941 ps clock in the functional mode, and T3 to T6 fail on no
 other path.
+
+P4 and T7 are the sign-off command's own figures from ``make signoff``.
+P4 passed every check. T7 passed every check but the static IR drop,
+2.12% on VDD against the top's 1.5%.

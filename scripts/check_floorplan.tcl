@@ -41,7 +41,12 @@ if {$max_layer ne "" && $max_layer ne $::env(CHECK_TOP_LAYER)} {
 } elseif {$max_layer ne ""} {
   result PASS "max_routing_layer $max_layer"
 }
-set chains_setting [setting scan_chains]
+# The top names its chains by their scan ports, the partition by a count
+if {[$::settings eval {info exists scan_chain_ports}]} {
+  set chains_setting [llength [$::settings eval {set scan_chain_ports}]]
+} else {
+  set chains_setting [setting scan_chains]
+}
 if {$chains_setting ne "" && $chains_setting != $::env(CHECK_CHAINS)} {
   result FAIL "scan_chains is $chains_setting, expected $::env(CHECK_CHAINS)"
 } elseif {$chains_setting ne ""} {
