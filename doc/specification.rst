@@ -421,7 +421,7 @@ The right-hand column gives the figures of the layout at commit b7c71c0, from ma
      - about 229 ps mean to the registers
    * - Flat insertion and skew
      - 600 ps and 90 ps
-     - FLAT_FIGURES
+     - not measured: the own flat timing did not run to a result; the top's own registers see 440 ps latency and 73 ps skew at SS
    * - SLVT share, partition and top
      - at most 32%
      - 0.5% and 1.6%
