@@ -13,10 +13,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# Widen the M9 straps to the layer's 2 um and double the M8 straps, because
-# M9's 0.4 ohm a square set most of the 3% drop at the partitions' supply pins
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.0
+# Halve the M7 and M8 pitch to 5.4 um, because a partition's current enters
+# through its M6 pins at 1.3 ohm/um, and at 10.8 um the M6 run to the nearest
+# M7 strap and the M7 run to the nearest M8 strap set most of the top's drop
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+# Widen the M9 straps to the layer's 2 um, because M9's 0.4 ohm a square
+# set most of the 3% drop at the partitions' supply pins
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.8 -pitch 21.6 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
