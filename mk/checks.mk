@@ -101,10 +101,10 @@ check-floorplan-cases: | $(CHECKS_DIR)
 
 # Flat timing and the clock report on the sign-off outputs of both levels
 check-flat-timing: | $(CHECKS_DIR)
-	@status=0; for mode in func shift; do \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_REPORTS=$(CHECKS_DIR)/flat \
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_REPORTS=$(CHECKS_DIR)/flat \
 	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 check-clock-report: | $(CHECKS_DIR)
 	@status=0; for corner in SS FF; do \
@@ -127,7 +127,12 @@ check-flat-cases: | $(CHECKS_DIR)
 	expect flat_missing "missing $(CHECKS_DIR)/cases/none/layout/final.v" $(MINI_FLAT_ENV) \
 	  FLAT_PARTITION_DIR=$(CHECKS_DIR)/cases/none $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl; \
 	expect clock_skew "flat skew" $(MINI_FLAT_ENV) FLAT_MODE=func FLAT_CORNERS=SS FLAT_REPORTS=$(CHECKS_DIR)/cases/clock \
-	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/clock_report.tcl
+	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/clock_report.tcl; \
+	bare=$(CHECKS_DIR)/cases/bare; mkdir -p $$bare/layout $$bare/parasitics; \
+	cp $(MINI)/sjp_partition/layout/final.v $$bare/layout/; \
+	sed '/^\*D_NET/,$$d' $(MINI)/sjp_partition/parasitics/SS.spef > $$bare/parasitics/SS.spef; \
+	expect flat_bare "driven nets without parasitics" $(MINI_FLAT_ENV) FLAT_PARTITION_DIR=$$bare FLAT_MODE=func FLAT_CORNERS=SS \
+	  FLAT_REPORTS=$(CHECKS_DIR)/cases/flat $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # Targets that the sign-off command leaves to the project
 check-targets: | $(CHECKS_DIR)

@@ -38,6 +38,7 @@ if {[dict size $sink_pins] == 0} {
 set latest ""
 set earliest ""
 set untimed {}
+set arrivals [dict create]
 dict for {name pin} $sink_pins {
   set value [arrival $pin]
   if {$value eq ""} {
@@ -80,6 +81,25 @@ foreach name $partitions {
     continue
   }
   line [format "%-34s %7.1f ps" $name/clk [tcl::mathfunc::max {*}$taps]]
+}
+line ""
+
+# Summarize the sinks of each level
+line [format "%-16s %7s %10s %10s %10s" "sinks" "count" "earliest" "mean" "latest"]
+foreach group [concat $partitions top] {
+  set times {}
+  dict for {name value} $arrivals {
+    set owner [lindex [split $name /] 0]
+    if {($group eq "top" && $owner ni $partitions) || $owner eq $group} {
+      lappend times $value
+    }
+  }
+  if {![llength $times]} {
+    fail "no timed clock pin in $group"
+    continue
+  }
+  line [format "%-16s %7d %7.1f ps %7.1f ps %7.1f ps" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 line ""
 

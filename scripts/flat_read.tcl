@@ -139,15 +139,15 @@ foreach name $partitions {
   }
 }
 
-# Stitch the parasitics, since read_spef -path leaves the nets across partition pins bare
+# Read both levels' parasitics as one file, since each read_spef replaces the last
 set work_dir [env_or FLAT_WORK build/checks/flat]
 file mkdir $work_dir
 foreach corner $corners {
-  set flat_spef $work_dir/$corner.spef
+  set flat_spef $work_dir/${check_name}_$corner.spef
   if {[catch {exec python3 [file join [file dirname [info script]] flat_spef] \
         --top $top_dir/parasitics/$corner.spef --partition $partition_dir/parasitics/$corner.spef \
         --instances {*}$partitions --out $flat_spef} message]} {
-    stop "cannot stitch the $corner parasitics: $message"
+    stop "cannot join the $corner parasitics of both levels: $message"
   }
   puts $message
   read_spef -corner $corner $flat_spef
@@ -172,23 +172,55 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated} $annotation]} {
-  stop "cannot read the parasitic annotation report: [string range $annotation 0 200]"
-}
 
 # Count only drivers with loads: a dangling SRAM output has no wire to annotate
 set bare {}
-set driver ""
+set sections {}
+set section ""
 foreach line [split $annotation \n] {
-  if {[regexp {^ (\S+)$} $line -> pin]} {
-    set driver $pin
-  } elseif {[regexp {^  (\S+)$} $line -> pin] && $driver ne ""} {
-    lappend bare $driver
-    set driver ""
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) (partially unannotated|unannotated) drivers\.$} $line -> count section]} {
+    dict set sections $section [list $count 0]
+    continue
+  }
+  if {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+    continue
+  }
+  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    stop "cannot read the line '$line' of the parasitic annotation report"
+  }
+  dict set sections $section [list [lindex [dict get $sections $section] 0] \
+    [expr {[lindex [dict get $sections $section] 1] + 1}]]
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "the parasitic annotation report names $name, which is no pin or port"
+  }
+  if {$net eq ""} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    lappend bare $name
+  }
+}
+foreach section {unannotated "partially unannotated"} {
+  if {![dict exists $sections $section]} {
+    stop "the parasitic annotation report has no count of $section drivers"
+  }
+  lassign [dict get $sections $section] count listed
+  if {$count != $listed} {
+    stop "the parasitic annotation report lists $listed $section drivers where it counts $count"
   }
 }
 if {[llength $bare] > 0} {
-  fail "[llength $bare] driven nets carry no parasitics, such as the ones from [lrange $bare 0 4]"
+  fail "driven nets without parasitics: [llength $bare], such as the ones from [lrange $bare 0 4]"
 } else {
   puts "PASS every driven net carries parasitics"
 }
