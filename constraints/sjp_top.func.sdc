@@ -35,24 +35,33 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# Time input hold with a margin where the layout's ECO stage asks for one.
+# With both corners in one session, the register nearest the mean arrival is
+# not the one that each corner's own session picks, which moved the launch by
+# up to 12 ps.
+set input_hold 0
+if {[info exists ::sdc_input_hold_margin]} {
+  set input_hold [expr {-$::sdc_input_hold_margin}]
+}
+
 # Probe port
 set probe_in [get_ports {probe_valid probe_row_base* probe_key*}]
 set_input_delay {*}$core -max 376 $probe_in
-set_input_delay {*}$core -min 0 $probe_in
+set_input_delay {*}$core -min $input_hold $probe_in
 set_output_delay {*}$core -max 376 [get_ports probe_ready]
 set_output_delay {*}$core -min 0 [get_ports probe_ready]
 
 # Build port
 set build_in [get_ports {build_valid build_data*}]
 set_input_delay {*}$core -max 470 $build_in
-set_input_delay {*}$core -min 0 $build_in
+set_input_delay {*}$core -min $input_hold $build_in
 set_output_delay {*}$core -max 470 [get_ports build_ready]
 set_output_delay {*}$core -min 0 [get_ports build_ready]
 
 # Result port
 set result_out [get_ports {result_valid result_count* result_rows*}]
 set_input_delay {*}$core -max 423 [get_ports result_ready]
-set_input_delay {*}$core -min 0 [get_ports result_ready]
+set_input_delay {*}$core -min $input_hold [get_ports result_ready]
 set_output_delay {*}$core -max 423 $result_out
 set_output_delay {*}$core -min 0 $result_out
 
@@ -60,7 +69,7 @@ set_output_delay {*}$core -min 0 $result_out
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 5000 $apb_in
-set_input_delay {*}$apb -min 0 $apb_in
+set_input_delay {*}$apb -min $input_hold $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
@@ -72,11 +81,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core -max 470.5 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min $input_hold [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 470.5 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[20]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[20]}]
+set_input_delay {*}$apb -min $input_hold [get_ports {scan_in[20]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
 

@@ -3,6 +3,9 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 
 set ::clock_tree_built 1
+if {[info exists eco_input_hold_margin]} {
+  set ::sdc_input_hold_margin $eco_input_hold_margin
+}
 open_stage 5_2_route
 
 # Time the routed design on extracted wires

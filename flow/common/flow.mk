@@ -21,7 +21,7 @@ $(1)_VIEWS   = $$(filter $(BUILD)/%,$$($(1)_LIBS) $$($(1)_FAST_LIBS) $$($(1)_LEF
 $(1)_COMMON := flow/common/setup.tcl flow/common/procs.tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
                $(filter-out flow/$(1)/eco.tcl flow/$(1)/picture.tcl,$(wildcard flow/$(1)/*.tcl))
 
-$$($(1)_DIR)/stamps/1_synth: $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) $$(filter $(BUILD)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
+$$($(1)_DIR)/stamps/1_synth: $$($(1)_SOURCES) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $(SYNTH_SCRIPT) $$(filter $(BUILD)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
 	$$(call write_stamp,$$($(1)_LIBS) $$($(1)_LEFS) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
@@ -36,31 +36,31 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
 	@mkdir -p $$($(1)_DIR)/reports
 	@tclsh flow/common/unit_cells.tcl $$@ $$($(1)_DIR)/reports/1_synth_units.txt "$(SRAM_MASTER) $$($(1)_BLACKBOXES)"
 
-$$($(1)_DIR)/stamps/2_floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/ports.tcl FORCE
+$$($(1)_DIR)/stamps/2_floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/ports.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/2_floorplan
 	$$(call run_stage,$(1),2_floorplan,floorplan.tcl)
 
-$$($(1)_DIR)/stamps/3_1_gplace: $$($(1)_DIR)/2_floorplan.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/gplace.tcl flow/common/scan.tcl FORCE
+$$($(1)_DIR)/stamps/3_1_gplace: $$($(1)_DIR)/2_floorplan.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/gplace.tcl flow/common/scan.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/stamps/3_1_gplace
 	$$(call run_stage,$(1),3_1_gplace,gplace.tcl)
 
-$$($(1)_DIR)/stamps/3_place: $$($(1)_DIR)/3_1_gplace.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/place.tcl FORCE
+$$($(1)_DIR)/stamps/3_place: $$($(1)_DIR)/3_1_gplace.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/place.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/3_place
 	$$(call run_stage,$(1),3_place,place.tcl)
 
-$$($(1)_DIR)/stamps/4_cts: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/cts.tcl FORCE
+$$($(1)_DIR)/stamps/4_cts: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/cts.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/4_cts
 	$$(call run_stage,$(1),4_cts,cts.tcl)
 
-$$($(1)_DIR)/stamps/5_1_grt: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/grt.tcl FORCE
+$$($(1)_DIR)/stamps/5_1_grt: $$($(1)_DIR)/4_cts.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/grt.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/5_1_grt
@@ -72,13 +72,13 @@ $$($(1)_DIR)/stamps/5_2_route: $$($(1)_DIR)/5_1_grt.odb $$($(1)_COMMON) flow/com
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/5_2_route
 	$$(call run_stage,$(1),5_2_route,route.tcl)
 
-$$($(1)_DIR)/stamps/5_3_eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/eco.tcl flow/$(1)/eco.tcl FORCE
+$$($(1)_DIR)/stamps/5_3_eco: $$($(1)_DIR)/5_2_route.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/eco.tcl flow/$(1)/eco.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/stamps/5_3_eco
 	$$(call run_stage,$(1),5_3_eco,eco.tcl)
 
-$$($(1)_DIR)/stamps/6_final: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/final.tcl FORCE
+$$($(1)_DIR)/stamps/6_final: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/final.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/6_final
@@ -95,7 +95,7 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_GDS)
 	  || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
 
 # Views, one session a corner; the slow one also writes the abstract
-$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_VIEW_SDC) flow/common/views.tcl flow/common/clock_insertion.tcl
+$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_VIEW_SDC) $$($(1)_SDC_SOURCES) flow/common/views.tcl flow/common/clock_insertion.tcl
 	@echo "$(1): $$* views"
 	@mkdir -p $$(@D)
 	@$$($(1)_ENV) CORNERS=$$* LIB_FILES="$$($$*_VIEW_LIBS) $(SRAM_LIB)" VIEW_CORNER=$$* VIEW_SDC=$$($(1)_VIEW_SDC) STAGE=views_$$* \

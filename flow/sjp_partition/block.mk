@@ -4,6 +4,7 @@ sjp_partition_SOURCES := rtl/sjp_pkg.sv rtl/sjp_sram.sv rtl/sjp_clock_gate.sv rt
                          $(sort $(wildcard rtl/sjp_p_*.sv)) rtl/sjp_partition.sv
 sjp_partition_SDC     ?= constraints/sjp_partition.flow.sdc
 sjp_partition_VIEW_SDC := constraints/sjp_partition.views.sdc
+sjp_partition_SDC_SOURCES := constraints/sjp_partition.func.sdc
 sjp_partition_LIBS    := $(SLOW_LIBS) $(SRAM_LIB)
 sjp_partition_FAST_LIBS := $(FAST_LIBS) $(SRAM_LIB)
 sjp_partition_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)

@@ -9,6 +9,7 @@ PARTITION_GDS      ?= $(BUILD)/sjp_partition/6_final.gds
 sjp_top_SOURCES := rtl/sjp_pkg.sv rtl/sjp_clock_gate.sv rtl/sjp_sync.sv \
                    $(sort $(wildcard rtl/sjp_s_*.sv)) rtl/sjp_partition.sv rtl/sjp_top.sv
 sjp_top_SDC       ?= constraints/sjp_top.flow.sdc
+sjp_top_SDC_SOURCES := constraints/sjp_top.func.sdc
 sjp_top_LIBS      := $(SLOW_LIBS) $(PARTITION_LIB)
 sjp_top_FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
 sjp_top_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)

@@ -39,8 +39,11 @@ set hold_margin  5
 set port_buffer BUFx4_ASAP7_75t_L
 
 # ECO on the routed design, on extracted wires
-# Sign-off read hold on input ports up to 7 ps worse than this extraction
 set eco_hold_margin 10
+
+# Input hold gets 15 ps more, because sign-off picks the launch register of
+# each corner in a session of its own and read up to 12 ps less slack there
+set eco_input_hold_margin 15
 
 # Scan: four core chains and one APB chain, after the partitions' sixteen
 set scan_chain_ports {16 17 18 19 20}
