@@ -18,8 +18,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 strap and the M7 run to the nearest M8 strap set most of the top's drop
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 # Widen the M9 straps to the layer's 2 um, because M9's 0.4 ohm a square
-# set most of the 3% drop at the partitions' supply pins
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
+# set most of the 3% drop at the partitions' supply pins. M8 straps stop at
+# 1.7 um, since wires of 1 um and wider must stand 1 um apart.
+add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.8 -pitch 21.6 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
