@@ -84,7 +84,7 @@ $$($(1)_DIR)/stamps/6_final: $$($(1)_DIR)/5_3_eco.odb $$($(1)_SDC) $$($(1)_SDC_S
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/6_final
 	$$(call run_stage,$(1),6_final,final.tcl)
 
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_GDS)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_GDS) flow/common/gds_dates.py
 	@echo "$(1): GDS"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$($(1)_DIR)/klayout.lyt --lef-files $$($(1)_LEFS) --reference-dir $$($(1)_DIR) \
@@ -92,6 +92,8 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_GDS)
 	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PIN) klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $$($(1)_GDS)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
+	@$(PIN) klayout -zz -rd gds_file=$$@ -r flow/common/gds_dates.py >> $$($(1)_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
 
 # Views, one session a corner; the slow one also writes the abstract
