@@ -201,7 +201,7 @@ foreach line [split $annotation \n] {
   } else {
     stop "the parasitic annotation report names $name, which is no pin or port"
   }
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
