@@ -357,6 +357,18 @@ Power
 
 The partition grid is M1 and M2 rails with M5 and M6 straps, and M5 straps over the SRAMs to reach their M4 pins. Its supply pins are on M6. The top adds M7 straps, which land on the partitions' M6 pins and on the spine's grid, and an M8 and M9 mesh, whose M9 straps are the block's supply pins.
 
+=====  ==============  ==========  ==========  ================================================
+Layer  Direction       Width       Pitch       Purpose
+=====  ==============  ==========  ==========  ================================================
+M5     vertical        0.12 um     5.4 um      both levels; 2.16 um over the SRAMs
+M6     horizontal      0.288 um    5.4 um      both levels; the partition's supply pins
+M7     vertical        0.544 um    5.4 um      top, over the whole die
+M8     horizontal      1.7 um      5.4 um      top
+M9     vertical        2.0 um      21.6 um     top; the block's supply pins
+=====  ==============  ==========  ==========  ================================================
+
+Each pitch holds one VDD and one VSS strap. A partition's current enters through its M6 pins at 1.3 ohm/um, so the M7 and M8 straps stand at the same 5.4 um pitch as M6, and the static drop at the partitions' pins is set by the short M6 and M7 runs to the next strap above. M9 is at its maximum width of 2 um, and M8 at 1.7 um keeps the 1 um spacing that wires of 1 um and wider need.
+
 Each SRAM is taken at 3 mW, one access per cycle, which is 24 mW for each partition. The power of the logic comes from the activity of the testbench's workload run. Because the drops of the two levels add, the 3% static drop is split evenly, 1.5% inside a partition and 1.5% at the top. Every IR figure rests on these power estimates and is an estimate too.
 
 
