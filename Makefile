@@ -37,7 +37,7 @@ layout: layout-partition layout-top
 # Sign-off of every level, rebuilt from nothing: the partition and its
 # views, the top, the command's runs, then the project's own checks. Each
 # step runs, and any failure fails the whole.
-SIGNOFF_CPUS ?= 0-5
+SIGNOFF_CPUS ?= 0-13
 SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
 
 # SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, which must then be committed

@@ -395,7 +395,7 @@ The RTL is frozen at commit 35012f5, after the peak run of the testbench found t
 Figures from the layout
 -----------------------
 
-The right-hand column gives the figures of the layout at commit b7c71c0, from make signoff and the flow's reports (records First sign-off runs of both levels and First synthesis and the choice of window).
+The right-hand column gives the figures of the layout at commit b7c71c0, from make signoff and the flow's reports (records First sign-off runs of both levels and First synthesis and the choice of window). Figures marked S6 come from make signoff at commit 51ffa40, after the top's power grid was redrawn (record Top sign-off: power grid, input hold and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -427,22 +427,22 @@ The right-hand column gives the figures of the layout at commit b7c71c0, from ma
      - 50.7% routed (49.2% placed)
    * - Trunk insertion at SS
      - at most 300 ps
-     - 310 to 312 ps at the partition pins, 314 ps at the spine tap (placement estimate)
+     - 258 to 267 ps at the partition pins, flat on the routed layout (S6); the clock tree stage estimated 310 to 312 ps
    * - Partition insertion at SS
      - 200 to 250 ps
      - about 229 ps mean to the registers
    * - Flat insertion and skew
      - 600 ps and 90 ps
-     - not measured: the own flat timing did not run to a result; the top's own registers see 440 ps latency and 73 ps skew at SS
+     - 516.1 ps and 72.3 ps at SS, 329.9 ps and 52.3 ps at FF, flat (S6)
    * - SLVT share, partition and top
      - at most 32%
      - 0.5% and 1.6%
    * - Hold buffer area
      - under 10%
-     - 7.1% and 8.1%
+     - 7.1% and 8.7%
    * - Static IR drop, partition and top (estimate)
      - 1.5% each
-     - 0.57% and 2.12% VDD, 1.89% VSS (top over its 1.5%)
+     - 0.57% and 1.07% VDD, 1.33% VSS (S6)
    * - Longest scan chain
      - 3,400 flops
      - 3,424 flops (top clk chains); 1,605 in a partition

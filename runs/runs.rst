@@ -27,6 +27,10 @@ T5     sjp_top        routed, GDS   +12.9    0         +3.9 (FF)              0 
 T6     sjp_top        routed, GDS   -101.2   -2,954.3  +3.5 (FF)              0         0    7,837 (8.8%)          ``sjp_top_first_layout.rst``
 P4     sjp_partition  signed off    +63.6    0         +4.6 (FF)              0         0    5,590 (7.1%)          ``first_signoff.rst`` (S2)
 T7     sjp_top        routed, GDS   +53.7    0         +6.2 (FF)              0         0    7,704 (8.1%)          ``first_signoff.rst`` (S3)
+T8     sjp_top        routed, GDS   n/a      n/a       -3.2 (TT)              0         144  7,728 (8.3%)          ``top_signoff.rst`` (S4)
+T9     sjp_top        signed off    +48.6    0         +5.7 (FF)              0         144  7,743 (8.5%)          ``top_signoff.rst`` (S5)
+P5     sjp_partition  signed off    +63.6    0         +4.6 (FF)              0         0    5,590 (7.1%)          ``top_signoff.rst`` (S6)
+T10    sjp_top        signed off    +9.1     0         +5.8 (FF)              0         0    7,770 (8.7%)          ``top_signoff.rst`` (S6)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -40,3 +44,12 @@ other path.
 P4 and T7 are the sign-off command's own figures from ``make signoff``.
 P4 passed every check. T7 passed every check but the static IR drop,
 2.12% on VDD against the top's 1.5%.
+
+T8 and T9 carry the top's grid with M7 and M8 at a 5.4 um pitch. T8 was
+stopped after its hold miss at TT and FF on an input port, and its setup
+was not read. T9 passed every sign-off check, but the router had left 144
+spacing violations on its 2 um M8 straps, which the sign-off deck does not
+report. P5 and T10 are ``make signoff`` at commit 51ffa40, with M8 at
+1.7 um, and both passed every check. From T8 on, 21 to 26 gcell edges of
+the global route exceed the adjusted capacity, all with free tracks, and
+no overflow is left.

@@ -21,16 +21,16 @@ sjp_top,bench_peak_rows_per_cycle,8
 sjp_top,bench_rows_per_cycle,4.885
 sjp_top,bench_workload_end_ns,11539
 sjp_top,bench_workload_start_ns,7817
-sjp_top,cell_area_um2,7742.93
+sjp_top,cell_area_um2,7770.21
 sjp_top,core_area_um2,172029
 sjp_top,die_area_um2,173828
 sjp_top,excepted_endpoints,444
 sjp_top,exceptions,14
-sjp_top,hold_slack_ns,0.005731
+sjp_top,hold_slack_ns,0.005768
 sjp_top,max_delays_ns,0.941
 sjp_top,period_ns,0.941
-sjp_top,power_mw,243.605
-sjp_top,setup_slack_ns,0.04856
+sjp_top,power_mw,243.69
+sjp_top,setup_slack_ns,0.009079
 sjp_top,synth_cells,28797
 sjp_top,timed_endpoints,60938
-sjp_top,wire_length_um,623275
+sjp_top,wire_length_um,622396

@@ -100,32 +100,72 @@ of the timer's report and fails on a partition without parasitics (case
 ``flat_bare`` of ``make checks-cases``). Each corner is timed in a
 session of its own, as sign-off does.
 
-On the outputs of S5 and of the partition's run S2 (commit f6be06e):
+On the outputs of S5 it passed in both modes at both corners (func at SS:
+setup +49.7 ps, hold +23.0 ps; flat skew 79.7 ps at SS). The figures of
+run S6 below replace these.
+
+Run S6 (commit 51ffa40), ``make signoff``
+-----------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` rebuilt both levels from an empty build
+folder, with M8 at 1.7 um, and ran both sign-off runs and the project's
+own checks. Every step passed. The partition came out bit for bit as in
+S2 and passed every check again (SIGNOFF PASS, 27 passed): setup
++63.6 ps, hold +4.6 ps, drop 0.57%. The top passed every check (SIGNOFF
+PASS, 29 passed)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS sjp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================  ==========  ==========  ==========  ==========
+Top figure                S3          S5          S6          Limit
+========================  ==========  ==========  ==========  ==========
+static drop, VDD          2.12%       1.02%       1.07%       1.5%
+static drop, VSS          1.89%       1.21%       1.33%       1.5%
+setup, worst (SS)         +53.7 ps    +48.6 ps    +9.1 ps     0
+hold, worst (FF)          +6.2 ps     +5.7 ps     +5.8 ps     0
+router violations         0           144 (M8)    0           0
+cell area                 7,704 um2   7,743 um2   7,770 um2
+hold buffers              8.1%        8.5%        8.7%        10%
+========================  ==========  ==========  ==========  ==========
+
+The worst setup path of S6 runs from a north partition's scan end to the
+top's ``scan_out[5]`` in the func mode. The top's routing on the new grid
+left it 9.1 ps of slack, where the worst path of S5 had 48.6 ps. The two
+levels' drops add up to 1.90% on VSS, within the 3% of the requirements.
+Nothing is left in ``signoff/pending``.
+
+Flat timing on the outputs of S6:
 
 ==========  ==========  ==========  ==========  ==========
 Mode        Corner      Setup WNS   Hold WNS    TNS
 ==========  ==========  ==========  ==========  ==========
-func        SS          +49.7 ps    +23.0 ps    0
-func        FF          +184.7 ps   +5.7 ps     0
-shift       SS          +444.4 ps   +19.8 ps    0
-shift       FF          +666.6 ps   +8.8 ps     0
+func        SS          +12.6 ps    +19.9 ps    0
+func        FF          +190.0 ps   +5.8 ps     0
+shift       SS          +473.4 ps   +21.5 ps    0
+shift       FF          +681.0 ps   +9.2 ps     0
 ==========  ==========  ==========  ==========  ==========
 
-Flat setup and hold agree with the top's own run within 1.1 ps, so the
-partition views hold at the top. The clock report, over all 39,401 clock
-pins of ``clk`` with the 32 SRAMs:
+Flat setup reads 3.5 ps more than the top's own run, whose worst path ends
+in the partition's Liberty view, and flat hold equals it. The clock
+report, over all 39,401 clock pins of ``clk`` with the 32 SRAMs:
 
-===============================  ==========  ==========  ==========
+===============================  ==========  ==========  ==============
 Figure                           SS          FF          Limit
-===============================  ==========  ==========  ==========
-partition clock taps             263-270 ps  179-185 ps  300 ps (plan)
-flat insertion, latest pin       530.5 ps    332.4 ps    600 ps
-flat skew                        79.7 ps     51.6 ps     100 ps
-mean, each partition's sinks     478-486 ps  305-311 ps
-mean, the top's sinks            481.5 ps    304.0 ps
-===============================  ==========  ==========  ==========
+===============================  ==========  ==========  ==============
+partition clock taps             258-267 ps  175-182 ps  300 ps (plan)
+flat insertion, latest pin       516.1 ps    329.9 ps    600 ps
+flat skew                        72.3 ps     52.3 ps     100 ps
+mean, each partition's sinks     473-482 ps  301-308 ps
+mean, the top's sinks            478.1 ps    301.4 ps
+===============================  ==========  ==========  ==============
 
 The taps meet the plan's 300 ps. The 310 ps noted earlier was the clock
-tree stage's estimate before routing. The ``flat_timing`` and
-``clock_report`` rows left ``signoff/pending``. Reports are in
-``runs/signoff/flat_timing.txt`` and ``runs/signoff/clock_report.txt``.
+tree stage's estimate before routing. The latest pins at both corners are
+SRAM clock pins. The other own checks passed as well: floorplan and scan
+targets of the top, the targets (SLVT 0.5% and 1.6%, hold buffers 7.1%
+and 8.7%, channels 10.26 um), scan shift through all 21 chains and the
+four-state simulation. Reports are in ``runs/signoff/``.
