@@ -33,3 +33,11 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# The outline that 48% utilization gives: standard cells, taps and SRAMs
+# of the signed-off partition (about 16,960 um2) over 47% to 48% of the core,
+# with the core ring
+[[goal]]
+figure = "die_area_um2"
+min = 36100
+max = 37000

@@ -94,3 +94,9 @@ min = 8.0
 [[goal]]
 figure = "bench_conflict_free_latency_cycles"
 max = 18
+
+# The outline that 48% partition utilization gives: four partitions at that
+# outline, the spine, the channel and the margins
+[[goal]]
+figure = "die_area_um2"
+max = 186500
