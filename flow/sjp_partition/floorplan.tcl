@@ -67,13 +67,14 @@ for {set column 0} {$column < $sram_columns} {incr column} {
 }
 set sram_span [expr {$x + $sram_row_halo}]
 
-# Size the core for the utilization; taps are estimated at one per row and 25 um
+# Size the core for the routed utilization; taps are estimated at one per row and 25 um
 set tap_area [master_area [[ord::get_db] findMaster $::env(TAP_CELL)]]
 set logic_area [expr {$cell_area + $scan_growth}]
-set core_width [snap_up [expr {($sram_area + $logic_area) / $core_utilization / $core_height}] $site_width]
+set routed_logic [expr {$logic_area * $routed_growth}]
+set core_width [snap_up [expr {($sram_area + $routed_logic) / $routed_utilization / $core_height}] $site_width]
 for {set pass 0} {$pass < 3} {incr pass} {
   set tap_estimate [expr {$core_height / $row_height * (ceil($core_width / 25.0) + 1) * $tap_area}]
-  set core_width [snap_up [expr {($sram_area + $logic_area + $tap_estimate) / $core_utilization / $core_height}] $site_width]
+  set core_width [snap_up [expr {($sram_area + $routed_logic + $tap_estimate) / $routed_utilization / $core_height}] $site_width]
 }
 set band_width [expr {$core_width - $sram_span}]
 
@@ -106,7 +107,10 @@ write_figures $reports/floorplan_figures.txt [list \
   "growth by the scan swap"       [format %.1f $scan_growth] um2 \
   "taps (estimate)"               [format %.1f $tap_estimate] um2 \
   "SRAMs"                         [format %.1f $sram_area] um2 \
-  "target utilization"            $core_utilization {} \
+  "growth to routing"             $routed_growth {} \
+  "standard cells routed (estimate)" [format %.1f $routed_logic] um2 \
+  "routed utilization"            $routed_utilization {} \
+  "placed utilization (estimate)" [format %.3f [expr {($sram_area + $tap_estimate + $logic_area * $placed_growth) / ($core_width * $core_height)}]] {} \
   "SRAM stack height"             [format %.2f $stack_height] um \
   "core height"                   [format %.2f $core_height] um \
   "core width"                    [format %.2f $core_width] um \

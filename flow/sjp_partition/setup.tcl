@@ -1,10 +1,17 @@
 # Partition settings
 
 # Floorplan. The top stacks two partitions on a step of 8.64 um, where
-# its rows and M6 tracks meet: 179.82 um leaves a channel of 10.26 um in
-# a step of 190.08 um.
-set die_height       179.82
-set core_utilization 0.485
+# its rows and M6 tracks meet: 188.46 um leaves a channel of 10.26 um in
+# a step of 198.72 um.
+set die_height       188.46
+
+# The core is sized for the routed layout. Placement repair, the clock
+# tree, hold buffers and the ECO grew the standard cells of run S6 from
+# 4,812.2 um2 after the scan swap to 5,589.7 um2 routed, and to 5,080.0 um2
+# by global placement, where the floorplan check reads the layout.
+set routed_utilization 0.475
+set routed_growth      1.162
+set placed_growth      1.056
 set core_margin      1.08
 set sram_columns     4
 set sram_rows        2
