@@ -84,6 +84,7 @@ check-floorplan-cases:
 	for case in "partition_pin_west:pin col_valid is on the west edge" \
 	            "partition_sram_orient:SRAM u_bank0 in column 1 is R0" \
 	            "partition_keepout:ready_inv lies in the keep-out of u_bank0" \
+	            "partition_dense:utilization 50.9% placed" \
 	            "top_partition_orient:u_partition3 is northeast R0" \
 	            "top_pin_south:pin result_valid is on the south edge"; do \
 	  name=$${case%%:*}; message=$${case#*:}; \

@@ -53,12 +53,15 @@ if {$chains_setting ne "" && $chains_setting != $::env(CHECK_CHAINS)} {
   result PASS "scan_chains $chains_setting"
 }
 if {$::env(CHECK_UTILIZATION) ne ""} {
-  set planned [setting core_utilization]
-  if {$planned ne "" && abs(100.0 * $planned - $::env(CHECK_UTILIZATION)) > 0.5} {
-    result FAIL "core_utilization is $planned, expected [expr {$::env(CHECK_UTILIZATION) / 100.0}]"
+  set planned [setting routed_utilization]
+  if {$planned ne "" && abs(100.0 * $planned - $::env(CHECK_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
+    result FAIL "routed_utilization is $planned, expected [expr {$::env(CHECK_UTILIZATION) / 100.0}]\
+      within $::env(CHECK_UTILIZATION_TOLERANCE) points"
   } elseif {$planned ne ""} {
-    result PASS "core_utilization $planned"
+    result PASS "routed_utilization $planned"
   }
+  set routed_growth [setting routed_growth]
+  set placed_growth [setting placed_growth]
 }
 
 # Read the layout
@@ -109,14 +112,20 @@ if {[llength $unplaced] > 0} {
   result FAIL "[llength $unplaced] instances are not placed, such as [lrange $unplaced 0 4]"
 }
 
-# Measure utilization
+# Measure utilization, and project it to the routed layout with the growth
+# of the standard cells from placement to routing in the recorded runs
 set used 0.0
+set logic 0.0
 foreach inst [concat $srams $partitions $cells] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set logic [expr {$logic + $area}]
+  }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
@@ -124,10 +133,20 @@ set target $::env(CHECK_UTILIZATION)
 set tolerance $::env(CHECK_UTILIZATION_TOLERANCE)
 if {$target eq ""} {
   result INFO [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
-} elseif {abs($utilization - $target) <= $tolerance} {
-  result PASS [format "utilization %.1f%%, target %s%% within %s points" $utilization $target $tolerance]
+} elseif {$routed_growth eq "" || $placed_growth eq ""} {
+  result FAIL [format "utilization %.1f%% placed, no growth to routing to project it with" $utilization]
 } else {
-  result FAIL [format "utilization %.1f%%, target %s%% within %s points" $utilization $target $tolerance]
+  set growth [expr {$routed_growth / $placed_growth}]
+  set projected [expr {100.0 * ($used + $logic * ($growth - 1.0)) / $core_area}]
+  set low [expr {$target - $tolerance - ($projected - $utilization)}]
+  set high [expr {$target + $tolerance - ($projected - $utilization)}]
+  set text [format "utilization %.1f%% placed (%.1f%% to %.1f%% allowed), %.1f%% at routing with %.1f%% more cell area,\
+    target %s%% within %s point(s)" $utilization $low $high $projected [expr {100.0 * ($growth - 1.0)}] $target $tolerance]
+  if {abs($projected - $target) <= $tolerance} {
+    result PASS $text
+  } else {
+    result FAIL $text
+  }
 }
 
 # Find the edge that a pin lies on

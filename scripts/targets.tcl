@@ -64,7 +64,7 @@ if {$level eq "sjp_partition"} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * $used_area / $core_area}]
   set tolerance $::env(TARGET_UTILIZATION_TOLERANCE)
-  set text [format "utilization %.1f%%, target 48%% within %s points" $utilization $tolerance]
+  set text [format "utilization %.1f%%, target 48%% within %s point%s" $utilization $tolerance [expr {$tolerance == 1 ? "" : "s"}]]
   result [expr {abs($utilization - 48.0) <= $tolerance ? "PASS" : "FAIL"}] $text
 }
 
