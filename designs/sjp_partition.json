@@ -63,7 +63,8 @@
       "+test=reset_apb +seed=7 +verilator+rand+reset+2",
       "+test=reset_crossing +seed=8 +verilator+rand+reset+2",
       "+test=reset_both +seed=9 +verilator+rand+reset+2",
-      "+test=edges +seed=10"
+      "+test=edges +seed=10",
+      "+test=reorder_full +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -420,8 +420,9 @@ The testbench checks the following against every cycle.
 * ``apb_pready`` is 1 only in the access phase of a transfer, never in a setup phase or between transfers.
 * STATUS and CONFIG complete in the first access cycle, and unmapped addresses fail there, as does a clk-domain access that starts while STATUS.ready is 0.
 * A conflict-free batch taken while the engine holds no other batch, with ``result_ready`` at 1, is offered on the result port just after the 15th edge after it is taken. The requirement's bound is 18 cycles.
+* A batch that finds all eight reorder-buffer slots of its partition busy enters the window at the edge at which the oldest batch there retires (the edge that sets ``res_valid``), so the full buffer costs it no cycle. With ``result_ready`` held at 1 and no build beat or seed write in the stream, each result beat is then offered just after the edge that follows from this rule and from the pipeline, the arbiter and the credits given in the specification (sections Pipeline, Probe window and arbiter, and Queues and credits).
 
-The rest is defined only as an outcome: the content and order of result beats, the number of cycles any other batch takes, how long a build beat or seed write waits, the order in which lanes share a bank, the wait states of clk-domain accesses, the edges around a reset (within the bounds in the table of reset timing), and the counter values seen by a read during traffic.
+The rest is defined only as an outcome: the content and order of result beats, the number of cycles any other batch takes while ``result_ready`` is 0 at some edge or a build beat or seed write is in the stream, how long a build beat or seed write waits, the order in which lanes share a bank, the wait states of clk-domain accesses, the edges around a reset (within the bounds in the table of reset timing), and the counter values seen by a read during traffic.
 
 
 Partition ports

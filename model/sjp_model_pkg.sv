@@ -159,4 +159,137 @@ package sjp_model_pkg;
     endfunction
   endclass
 
+  localparam int BANKS = 8;
+  localparam int REORDER_SLOTS = 8;
+  localparam int RESULT_CREDITS = 6;
+
+  // Result edges while result_ready stays at 1
+  class sjp_timing;
+    int window_keys;
+    bit reuse_at_retire;
+    int reuses;
+
+    // Batches, indexed by id, with one entry per partition
+    longint taken [$];
+    logic [2:0] bank [$][TABLES][LANES];
+    int granted [$][TABLES];
+    longint written [$][TABLES];
+    longint retired [$][TABLES];
+    longint beat_edges [$];
+
+    // Partition state
+    int queue [TABLES][$];
+    int hash_batch [TABLES];
+    longint hash_loaded [TABLES];
+    int bank_wait [TABLES][BANKS][$];
+    longint bank_ready [TABLES][BANKS][$];
+    int buffer [TABLES][$];
+    int credits [TABLES];
+    longint credit_back [TABLES][$];
+
+    // Result FIFOs
+    int fifo [TABLES][$];
+
+    function new(int window_keys, bit reuse_at_retire = 1);
+      this.window_keys = window_keys;
+      this.reuse_at_retire = reuse_at_retire;
+      reuses = 0;
+      for (int t = 0; t < TABLES; t++) begin
+        hash_batch[t] = -1;
+        hash_loaded[t] = 0;
+        credits[t] = RESULT_CREDITS;
+      end
+    endfunction
+
+    function void take(longint edge_number, logic [2:0] lane_bank [TABLES][LANES]);
+      int id;
+      id = taken.size();
+      taken.push_back(edge_number);
+      bank.push_back(lane_bank);
+      granted.push_back('{default: 0});
+      written.push_back('{default: 0});
+      retired.push_back('{default: -1});
+      for (int t = 0; t < TABLES; t++) queue[t].push_back(id);
+    endfunction
+
+    function int pending_keys(int t);
+      int count;
+      count = 0;
+      for (int b = 0; b < BANKS; b++) count += bank_wait[t][b].size();
+      return count;
+    endfunction
+
+    // One partition at one edge
+    function void step_partition(int t, longint edge_number);
+      int id;
+      int held;
+      bit retire;
+
+      // Grant each bank to its oldest waiting key
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_wait[t][b].size() > 0 && bank_ready[t][b][0] <= edge_number) begin
+          id = bank_wait[t][b].pop_front();
+          void'(bank_ready[t][b].pop_front());
+          granted[id][t]++;
+          if (edge_number + 4 > written[id][t]) written[id][t] = edge_number + 4;
+        end
+      end
+
+      // Retire the head batch once all its lanes are written, on a credit
+      while (credit_back[t].size() > 0 && credit_back[t][0] <= edge_number) begin
+        void'(credit_back[t].pop_front());
+        credits[t]++;
+      end
+      held = buffer[t].size();
+      retire = 0;
+      if (held > 0) begin
+        id = buffer[t][0];
+        if (granted[id][t] == LANES && written[id][t] < edge_number && credits[t] > 0) begin
+          void'(buffer[t].pop_front());
+          credits[t]--;
+          retired[id][t] = edge_number;
+          fifo[t].push_back(id);
+          retire = 1;
+        end
+      end
+
+      // Admit the hash register into the window
+      if (hash_batch[t] >= 0 && hash_loaded[t] < edge_number
+          && pending_keys(t) <= window_keys - LANES
+          && (held < REORDER_SLOTS || (retire && reuse_at_retire))) begin
+        id = hash_batch[t];
+        if (held == REORDER_SLOTS) reuses++;
+        for (int r = 0; r < LANES; r++) begin
+          bank_wait[t][bank[id][t][r]].push_back(id);
+          bank_ready[t][bank[id][t][r]].push_back(edge_number + 1);
+        end
+        buffer[t].push_back(id);
+        hash_batch[t] = -1;
+      end
+
+      // Load the hash register from the input queue
+      if (hash_batch[t] < 0 && queue[t].size() > 0 && taken[queue[t][0]] + 2 < edge_number) begin
+        hash_batch[t] = queue[t].pop_front();
+        hash_loaded[t] = edge_number;
+      end
+    endfunction
+
+    // Pop the result FIFOs together, then step every partition
+    function void step(longint edge_number);
+      bit ready;
+      ready = 1;
+      for (int t = 0; t < TABLES; t++) begin
+        if (fifo[t].size() == 0 || retired[fifo[t][0]][t] + 2 >= edge_number) ready = 0;
+      end
+      if (ready) begin
+        for (int t = 0; t < TABLES; t++) begin
+          void'(fifo[t].pop_front());
+          credit_back[t].push_back(edge_number + 2);
+        end
+        beat_edges.push_back(edge_number + 2);
+      end
+      for (int t = 0; t < TABLES; t++) step_partition(t, edge_number);
+    endfunction
+  endclass
+
 endpackage

@@ -79,6 +79,8 @@ module sjp_tb;
   );
 
   sjp_model model;
+  sjp_timing timing;
+  sjp_timing timing_late;
   sjp_host host;
   string test_name;
   int unsigned seed;
@@ -216,6 +218,10 @@ module sjp_tb;
   longint last_result_edge;
   int last_latency;
   int rows_seen [9];
+  bit timing_on;
+  int timing_first;
+  int timing_checked;
+  int timing_later;
 
   function automatic void accept_batch(batch_t batch);
     sjp_expectation record;
@@ -271,6 +277,35 @@ module sjp_tb;
     end
     if (record.epoch.size() == 0) text = {text, "\n    no seed set was possible"};
     fail(text);
+  endfunction
+
+  // Result edges against the timing model
+  function automatic void take_timing(batch_t batch);
+    logic [2:0] lane_bank [TABLES][LANES];
+    logic [10:0] address;
+    for (int t = 0; t < TABLES; t++) begin
+      for (int r = 0; r < LANES; r++) begin
+        address = model.hash(t, batch.key[t][r]);
+        lane_bank[t][r] = address[2:0];
+      end
+    end
+    timing.take(edge_index, lane_bank);
+    timing_late.take(edge_index, lane_bank);
+  endfunction
+
+  function automatic void check_beat_edge(sjp_expectation record);
+    int index;
+    index = record.id - timing_first;
+    if (index < 0) return;
+    timing_checked++;
+    if (index >= timing.beat_edges.size()) begin
+      fail($sformatf("batch %0d (taken at edge %0d) offered after edge %0d, before the timing model has it",
+                     record.id, record.accept_edge, record.first_valid_edge));
+    end else if (timing.beat_edges[index] != record.first_valid_edge) begin
+      fail($sformatf("batch %0d (taken at edge %0d) offered after edge %0d, expected after edge %0d",
+                     record.id, record.accept_edge, record.first_valid_edge, timing.beat_edges[index]));
+    end
+    if (index >= timing_late.beat_edges.size() || timing_late.beat_edges[index] != record.first_valid_edge) timing_later++;
   endfunction
 
   // Probe port driver
@@ -368,12 +403,16 @@ module sjp_tb;
       if (rst_n && probe_valid && !probe_ready && core_ready_seen) bench_stalls++;
       if (result_valid && pending.size() > 0) begin
         head = pending[0];
-        if (head.first_valid_edge < 0) head.first_valid_edge = edge_index - 1;
+        if (head.first_valid_edge < 0) begin
+          head.first_valid_edge = edge_index - 1;
+          if (timing_on) check_beat_edge(head);
+        end
       end
 
       // Transfers at this edge
       if (probe_valid && probe_ready) begin
         accept_batch(probe_presented);
+        if (timing_on) take_timing(probe_presented);
         last_accept_edge = edge_index;
         probe_taken = 1;
         last_progress_edge = edge_index;
@@ -389,6 +428,10 @@ module sjp_tb;
         last_progress_edge = edge_index;
       end
       if (!result_ready || pending.size() == 0) last_progress_edge = edge_index;
+      if (timing_on) begin
+        timing.step(edge_index);
+        timing_late.step(edge_index);
+      end
       if (edge_index - last_progress_edge > 4000) begin
         fail($sformatf("no result for 4000 edges with %0d batches outstanding", pending.size()));
         last_progress_edge = edge_index;
@@ -1658,6 +1701,117 @@ module sjp_tb;
     wait_idle();
   endtask
 
+  // One bucket in each bank of each table, for the reorder-buffer run
+  logic [10:0] bank_bucket [TABLES][8];
+
+  function automatic batch_t banked_batch(int lane_bank [LANES], int hit_percent);
+    batch_t batch;
+    batch.row_base = $urandom();
+    for (int t = 0; t < TABLES; t++) begin
+      for (int r = 0; r < LANES; r++) begin
+        if ($urandom_range(99) < hit_percent) batch.key[t][r] = host.stored_key_in_bank(t, lane_bank[r]);
+        else batch.key[t][r] = host.key_for_bucket(t, bank_bucket[t][lane_bank[r]]);
+      end
+    end
+    return batch;
+  endfunction
+
+  function automatic void shuffle_lanes(ref int lane_bank [LANES]);
+    int other;
+    int swap;
+    for (int r = LANES - 1; r > 0; r--) begin
+      other = $urandom_range(r);
+      swap = lane_bank[r];
+      lane_bank[r] = lane_bank[other];
+      lane_bank[other] = swap;
+    end
+  endfunction
+
+  task automatic test_reorder_full();
+    logic [31:0] data;
+    logic [31:0] key0;
+    logic [31:0] key1;
+    bit error;
+    bit done;
+    int window;
+    int lane_bank [LANES];
+    int slow_bank;
+    int crowd_bank;
+    int crowd;
+    int spare [$];
+
+    // Write only the buckets that the run probes, to keep it short
+    $display("seeds and one bucket in each bank of each table");
+    for (int t = 0; t < TABLES; t++) begin
+      host.random_seeds(t);
+      for (int b = 0; b < 8; b++) begin
+        bank_bucket[t][b] = {8'($urandom()), 3'(b)};
+        key0 = host.key_for_bucket(t, bank_bucket[t][b]);
+        do key1 = host.key_for_bucket(t, bank_bucket[t][b]); while (key1 == key0);
+        send_bucket(t, bank_bucket[t][b], make_entry(1'b1, 24'($urandom()), key0), make_entry(1'b1, 24'($urandom()), key1));
+      end
+    end
+    fork
+      write_all_seeds();
+      wait_builds();
+    join
+    apb_read(CONFIG_ADDRESS, data, error, done);
+    if (!done || error) fail($sformatf("CONFIG read failed (pslverr %b)", error));
+    window = int'(data[7:0]);
+    $display("probe window of %0d keys", window);
+    ready_percent = 100;
+    probe_gap_percent = 0;
+    wait_idle();
+
+    timing = new(window);
+    timing_late = new(window, 0);
+    timing_first = batches_accepted;
+    timing_checked = 0;
+    timing_later = 0;
+    timing_on = 1;
+
+    // A batch on one bank, seven conflict-free batches behind it, then a
+    // batch that waits for a reorder-buffer slot with several keys on one bank
+    for (int round = 0; round < 12; round++) begin
+      slow_bank = $urandom_range(7);
+      do crowd_bank = $urandom_range(7); while (crowd_bank == slow_bank);
+      crowd = $urandom_range(3, 8);
+      $display("round %0d: head batch on bank %0d, waiting batch with %0d keys on bank %0d", round, slow_bank, crowd, crowd_bank);
+      foreach (lane_bank[r]) lane_bank[r] = slow_bank;
+      probe_queue.push_back(banked_batch(lane_bank, 85));
+      for (int n = 0; n < 7; n++) begin
+        foreach (lane_bank[r]) lane_bank[r] = r;
+        shuffle_lanes(lane_bank);
+        probe_queue.push_back(banked_batch(lane_bank, 85));
+      end
+      spare.delete();
+      for (int b = 0; b < 8; b++) if (b != slow_bank && b != crowd_bank) spare.push_back(b);
+      spare.shuffle();
+      foreach (lane_bank[r]) lane_bank[r] = r < crowd ? crowd_bank : spare[r - crowd];
+      shuffle_lanes(lane_bank);
+      probe_queue.push_back(banked_batch(lane_bank, 85));
+      for (int n = 0; n < 2; n++) begin
+        foreach (lane_bank[r]) lane_bank[r] = r;
+        shuffle_lanes(lane_bank);
+        probe_queue.push_back(banked_batch(lane_bank, 85));
+      end
+
+      // Start every other round from an empty engine
+      if (round % 2 == 0) wait_idle();
+    end
+    wait_idle();
+    timing_on = 0;
+
+    $display("%0d result beats at the model's edge, %0d slot reuses at a retire edge over the four partitions",
+             timing_checked, timing.reuses);
+    $display("with each slot reused one edge after its retire, %0d of these beats would move", timing_later);
+    if (timing_checked != batches_accepted - timing_first) begin
+      fail($sformatf("%0d of %0d result beats compared with the timing model", timing_checked, batches_accepted - timing_first));
+    end
+    if (timing.reuses == 0) fail("the reorder buffer was never full when a batch waited");
+    if (timing_later == 0) fail("no result beat depends on a slot reused at its retire edge");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     #400000;
@@ -1703,6 +1857,10 @@ module sjp_tb;
     probe_taken = 0;
     build_taken = 0;
     last_latency = -1;
+    timing_on = 0;
+    timing_first = 0;
+    timing_checked = 0;
+    timing_later = 0;
     zero_key = '0;
     ready_percent = 100;
     ready_hold_low = 1;
@@ -1747,6 +1905,7 @@ module sjp_tb;
       "reset_crossing": test_reset_crossing();
       "reset_both": test_reset_both();
       "edges": test_edges();
+      "reorder_full": test_reorder_full();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
