@@ -69,7 +69,7 @@ Probe window and arbiter
 
 The probe window holds ``PROBE_WINDOW`` keys. Each key carries its bank, row, key value, lane and the reorder-buffer slot of its batch. Each cycle the arbiter grants every bank to the oldest key in the window that wants it. Keys of one batch are of the same age, and among them the lower lane is older. A key leaves the window when it is granted.
 
-A batch enters the window from the hash register when eight slots are free, counting the slots granted in the same cycle, and when the reorder buffer has a free slot. The slot count of the reorder buffer is registered, so a slot freed by a retire can be used from the next cycle.
+A batch enters the window from the hash register when eight slots are free, counting the slots granted in the same cycle, and when the reorder buffer has a free slot. A slot that the head batch leaves at its retire edge counts as free at that edge, so when all eight slots are busy the waiting batch enters the window at the edge at which the head batch retires.
 
 With a window of 8 a batch waits until the last of its keys is granted, so the rate falls to that of the most loaded bank. A larger window lets the next batch fill the banks that the older one leaves idle.
 
@@ -123,7 +123,7 @@ The Liberty view of the SRAM is typical only, so every SRAM timing figure in thi
 Throughput
 ----------
 
-The cycle model ``model/cycle/throughput.py`` follows the window, the arbiter, the six-batch input queues, the five-cycle credit loops, the four partitions admitting independently, the reorder buffer, the result FIFOs and the egress, cycle by cycle. Keys are uniformly random 32-bit values, hashed by H3 with random seed rows for each table. The conflict-free stream steers the eight keys of every batch onto the eight banks of each table. The rate counts rows probed, eight for each batch taken, over 20,000 cycles after 1,000 cycles of warm-up. ``result_ready`` is held at 1, and no build beats or seed writes are mixed in. The table's load does not enter the model, because every probe is one bucket read whether it matches or not.
+The cycle model ``model/cycle/throughput.py`` follows the window, the arbiter, the six-batch input queues, the five-cycle credit loops, the four partitions admitting independently, the reorder buffer, the result FIFOs and the egress, cycle by cycle. Keys are uniformly random 32-bit values, hashed by H3 with random seed rows for each table. The conflict-free stream steers the eight keys of every batch onto the eight banks of each table. The rate counts rows probed, eight for each batch taken, over 20,000 cycles after 1,000 cycles of warm-up. ``result_ready`` is held at 1, and no build beats or seed writes are mixed in. The table's load does not enter the model, because every probe is one bucket read whether it matches or not. Note that the model frees a reorder-buffer slot one edge after its batch retires, one edge later than the RTL does (section Probe window and arbiter). At the window of 12 this changes no figure (4.85 rows per cycle either way, with the model changed in a scratch copy), but from a window of 14 up the model understates the rate, for example 5.59 against 5.70 rows per cycle at 16.
 
 You can run it with the Python 3 standard library, on two processes, in about 25 seconds:
 
@@ -222,9 +222,46 @@ The cell counts below are estimates at the planned window of 16. The flop counts
 
 That is about 26,900 cells and 6,700 flops for each partition, and 21,000 cells and 13,800 flops for the spine, against the requirement's estimates of 24,000 and 15,000. The spine's flop count alone shows that its estimate is low. Each key of the window costs about 50 flops and 280 cells.
 
-Synthesis is run once at the planned window and the cells are counted. ``PROBE_WINDOW`` is then set within 12 to 24 to come nearest 24,000 cells for each partition. Because the 8-slot reorder buffer caps the rate above a window of 16, a window above 16 is taken only together with a larger reorder buffer. Where a level is still off its estimate, the planned size is corrected in this specification, and the design is neither padded nor cut. The chosen window is recorded in section Figures from the layout.
+Synthesis is run once at the planned window and the cells are counted. The requirements accept a ``PROBE_WINDOW`` from 8 to 24 keys, and the window is set within that range to come nearest 24,000 cells for each partition while the sustained rate keeps a margin over 4 rows per cycle for build beats and back-pressure. Because the 8-slot reorder buffer caps the rate above a window of 16, a window above 16 is taken only together with a larger reorder buffer. Where a level is still off its estimate, the planned size is corrected in this specification, and the design is neither padded nor cut. The chosen window is recorded in section Figures from the layout.
 
-The first synthesis gave 29,425 cells per partition at a window of 16 and 26,835 at 12, the nearest to 24,000 within the range, so the window is 12. The reorder buffer came to 9,400 cells, about 3,000 over its estimate, because each of its 64 lane entries takes its result from any of eight banks. The spine came to 28,870 cells with 13,785 flops, of which about 8,000 cells are inverters behind flops, since every ASAP7 scan flop has an inverted output only. The planned sizes are therefore corrected to about 27,000 cells for each partition and about 29,000 for the spine. The run record First synthesis and the choice of window gives the count by unit.
+The first synthesis gave 29,425 cells per partition at a window of 16 and 26,835 at 12. The reorder buffer came to 9,400 cells, about 3,000 over its estimate, because each of its 64 lane entries takes its result from any of eight banks. The spine came to 28,870 cells with 13,785 flops, of which about 8,000 cells are inverters behind flops, since every ASAP7 scan flop has an inverted output only. The planned sizes are therefore corrected to about 27,000 cells for each partition and about 29,000 for the spine. The run record First synthesis and the choice of window gives the count by unit.
+
+The window is 12. An earlier version of this section gave the accepted range as 12 to 24, so the first synthesis took 12 as the smallest window and did not try 10 or 11. The table below gives the sustained rates from 8 to 12. Windows of 8 and 9 miss the target of 4 rows per cycle in the cycle model, so the testbench was not run at them. For 10 and 11 the testbench ran as parameter trials on a copy of the package ``sjp_pkg`` with ``PROBE_WINDOW`` changed, compiled in place of the RTL's, so the RTL stays at 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 21 33 33
+
+   * - Window
+     - Cycle model
+     - Testbench, ``result_ready`` high
+     - Testbench, back-pressure
+   * - 8
+     - 3.04
+     - not run
+     - not run
+   * - 9
+     - 3.67
+     - not run
+     - not run
+   * - 10
+     - 4.13
+     - 4.096, passed
+     - 3.492, passed
+   * - 11
+     - 4.53
+     - 4.496, passed
+     - 3.719, passed
+   * - 12
+     - 4.85
+     - 4.812, passed
+     - 3.859, passed
+
+The cycle model's column was made at commit a9a2171 in ``build/window_model`` by ``taskset -c 4 python3 model/cycle/throughput.py --windows 8:12 --jobs 1``, and it equals the table in section Throughput. The testbench columns come from the ``workload`` run (``+test=workload +seed=1``) and the ``backpressure`` run (``+test=backpressure +seed=3``), each with ``+period_ns=0.941``, on the RTL and testbench of commit a9a2171, whose RTL is that of the freeze at 35012f5. Each run went through the simulator's ``SIM_RTL`` line of the tool include with ``PD_CPUS=4``, in ``build/window_10``, ``build/window_11`` and ``build/window_12``, where ``workload.cmd`` and ``backpressure.cmd`` hold the command lines and the logs lie beside them. Every run ended with BENCH PASS, so every result beat matched the reference model and every port check held.
+
+With ``result_ready`` high the figure is the testbench's own, rows probed per cycle over batches 200 to 2,200. The back-pressure run holds ``result_ready`` high on 10% to 100% of cycles and leaves the probe port idle in about 10% of cycles, and it prints no rate. Its figure is therefore the rows probed per cycle in which a batch was presented, counted at the ports by a monitor compiled beside the testbench, and the target does not apply to it. The same monitor gives the workload figures within 0.01. Over seeds 1 to 5 the workload figures move by at most 0.06, from 4.09 to 4.12 at a window of 10, 4.48 to 4.52 at 11 and 4.79 to 4.84 at 12. At 12 the sign-off run of the testbench measures 4.885 instead of 4.812, because Verilator, in which the sign-off command runs it, draws other keys and another clock phase from the same seed.
+
+These figures decide the window. A window of 10 meets the target by 2.4% in the workload run, which leaves nothing for build beats, since each one waits until no batch is in flight, or for ``result_ready`` low. A window of 11 meets it by 12%, and 12 by 20%. The first synthesis shows about 650 cells for each key of the window (2,590 cells between 16 and 12), so 11 would save about 650 cells and 10 about 1,300. These two counts are estimates, because 10 and 11 were not synthesized. Against 11, a window of 12 gives 7% more rate in the workload run and 4% more with back-pressure for about 2.5% more cells, and the layout and sign-off were done at 12, so the window stays at 12.
 
 
 Floorplan
@@ -271,6 +308,38 @@ The die is a rectangle of about 420 x 384 um, with the spine running north to so
      - 384 um
 
 The aspect ratio is 1.09, and the 10 um channel is within the 12 um limit for plain channels. Partition utilization counts standard cells, taps and SRAMs over the partition's core, which is the figure the partition's sign-off reports. About a quarter of the cells are scan flops of 0.36 um², hence the average of 0.16 um².
+
+The first layouts on these figures routed the partition at 50.7% of its core, because the core was sized on the cells of the synthesized netlist. Placement repair, the clock tree, hold repair and the ECO add cells after the floorplan, so the partition's core is now sized on the cell area expected after routing, at 47.5% utilization. The growth comes from the recorded stages of run S6 (standard cells without taps and SRAMs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Stage of run S6
+     - Cell area
+     - Growth
+   * - Synthesis
+     - 4,344.3 um²
+     -
+   * - Scan swap, at the floorplan
+     - 4,812.2 um²
+     - 1.000
+   * - Global placement, with design repair and port buffers
+     - 5,080.0 um²
+     - 1.056
+   * - Clock tree and hold repair
+     - 5,551.3 um²
+     - 1.154
+   * - Global route repair
+     - 5,561.4 um²
+     - 1.156
+   * - ECO on the routed layout
+     - 5,589.7 um²
+     - 1.162
+
+The floorplan script multiplies the cell area after the scan swap by 1.162, adds the SRAMs (11,235.8 um²) and an estimate of the taps, and divides by 0.475 to get the core area. The partition height is the next height that the top's 8.64 um stack step admits with a channel of at most 12 um: 188.46 um, in a step of 198.72 um that leaves 10.26 um. The core is then 192.24 x 186.30 um and the die 194.40 x 188.46 um, or 36,636 um², within the 36,100 to 37,000 um² that the specification's limits give for 47% to 48%. The taller partition keeps the top's outline at about 1.1:1, where a wider one would have taken it to 1.18:1.
+
+The same growth sets the tolerance of the floorplan check on the placed partition. The check projects the placed layout to routing by adding 10.0% (1.162 / 1.056) to its standard cells and holds the projection to 48% within 1 point, the same as the targets check on the routed partition. On the placed layout of the first 48% run, 46.0% projects to 47.4%. The placed layout of S6, at 49.2%, projects to 50.7% and fails, which is what it routed to.
 
 Inside a partition, drawn for the west orientation, the SRAMs stand in four columns of two along the outer edge. They are grouped in facing pairs, MY then R0, so that each pair's pins face a 14 um channel. The channel holds the request, compare and result registers of its four banks and their shared write register. The probe logic takes the band along the spine-facing edge, where the ports are. The read words never leave the channels.
 
