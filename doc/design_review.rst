@@ -40,7 +40,7 @@ The plan of the engine was checked before design work by working concrete cases 
    * - 6
      - The planned rates were for one partition alone. With four partitions admitting independently, a window of 10 gives about 4.1 rows per cycle, which leaves no margin for build beats or back-pressure.
      - medium
-     - The cell count chooses the window only within 12 to 24 (4.85 rows per cycle at 12).
+     - The cell count chooses the window only within 12 to 24 of the 8 to 24 that the requirements accept (4.85 rows per cycle at 12). Testbench trials at 10 and 11 measured 4.096 and 4.496 (specification, section Size).
      - workload (at least 4 rows per cycle on uniformly random keys at half table load), and the cycle model.
    * - 7
      - The hash was estimated below its gate count. Eight lanes of 11 bits need 5,544 gates and 344 flops, about 5,900 cells against 4,000, which would push the window to its floor.

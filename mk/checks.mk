@@ -23,7 +23,7 @@ FLAT_ENV = FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top FLAT_PARTITION_DIR=$(SIGNOFF_OUT)
 # Continuous integration: every step runs, and any failed step fails the whole
 CI_STEPS := ci-signoff-top ci-signoff-partition ci-flow $(CI_EQUIV_TARGET) \
             ci-early-partition ci-early-top ci-floorplan check-floorplan-cases \
-            check-flat-cases check-targets-cases check-scan-cases
+            check-flat-cases check-targets-cases check-scan-cases check-pin-orders-cases
 
 ci:
 	@mkdir -p $(CI_DIR)

@@ -9,8 +9,11 @@ table. The reorder buffer is the largest unit. Each of its 64 lane entries
 takes its result from any of the eight banks, so its write side alone is
 about 3,000 cells over the plan's figure.
 
-The window sets the partition's size within a range of 12 to 24. At 12 the
-partition has 26,835 cells, still the nearest to 24,000 in that range, so
+The requirements accept a window of 8 to 24. The plan took it within 12 to
+24, because below 12 the sustained rate keeps little margin over 4 rows per
+cycle (design review, finding 6; the testbench measured 4.096 at 10 and
+4.496 at 11 in later parameter trials, specification section Size). At 12
+the partition has 26,835 cells, still the nearest to 24,000 in that range, so
 ``PROBE_WINDOW`` was set to 12 (commit a85db91). The cycle model gives 4.85
 rows per cycle there and the workload run of the testbench measured 4.885,
 against the goal of 4.0.
