@@ -40,9 +40,12 @@ layout: layout-partition layout-top
 SIGNOFF_CPUS ?= 0-13
 SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
 
-# SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, which must then be committed
-SIGNOFF_RECORD ?=
-SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record)
+# SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, which must then be
+# committed. SIGNOFF_RELEASE=1 applies the release bars, under which an open
+# item fails.
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
 signoff:
 	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top
@@ -54,6 +57,14 @@ signoff:
 	$(MAKE) --no-print-directory checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
 	exit $$status
+
+# The DRC check samples a fifth of the top's 10 um windows in a run: check
+# other samples of the same layout, each seed in a folder of its own
+DRC_SEEDS ?= 2 3
+signoff-drc-seeds:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF_RUN) signoff/sjp_top.toml --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed_$$seed || status=1; \
+	done; exit $$status
 
 # Continuous integration: the partition through global placement
 ci-flow: sjp_partition-gplace
@@ -71,12 +82,14 @@ help:
 	@echo "make layout-top           top routing, ECO and the GDS merged with the partition's"
 	@echo "make layout               both levels to GDS"
 	@echo "make signoff              both levels from a clean build, sign-off and the project's checks"
+	@echo "                          (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
+	@echo "make signoff-drc-seeds    the top's DRC on other samples of windows (DRC_SEEDS)"
 	@echo "make ci-flow              the partition through global placement"
 	@echo "make BLOCK-STAGE          one stage of a block: synth floorplan gplace place cts grt route eco final"
 	@echo "                          gds views picture picture-routed"
 
 .PHONY: help synth-partition floorplan-partition place-partition layout-partition ci-flow \
-        synth-top floorplan-top place-top cts-top grt-top layout-top layout signoff
+        synth-top floorplan-top place-top cts-top grt-top layout-top layout signoff signoff-drc-seeds
 
 # Small copy of the routed top for the README
 readme-picture: sjp_top-picture-routed
