@@ -1,0 +1,215 @@
+# Hand-off views for chip integration
+
+# Inputs: the routed databases and the sign-off run of both levels
+HANDOFF_BUILD         ?= $(BUILD)
+HANDOFF_SIGNOFF       ?= $(HANDOFF_BUILD)/signoff
+HANDOFF_TOP_DB        ?= $(HANDOFF_BUILD)/sjp_top/6_final.odb
+HANDOFF_TOP_GDS       ?= $(HANDOFF_BUILD)/sjp_top/6_final.gds
+HANDOFF_PARTITION_DB  ?= $(HANDOFF_BUILD)/sjp_partition/6_final.odb
+HANDOFF_PARTITION_GDS ?= $(HANDOFF_BUILD)/sjp_partition/6_final.gds
+HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_BUILD)/sjp_partition/abstract
+HANDOFF_TOP_SIGNOFF   ?= $(HANDOFF_SIGNOFF)/sjp_top
+HANDOFF_PARTITION_SIGNOFF ?= $(HANDOFF_SIGNOFF)/sjp_partition
+
+# Name of the sign-off run, recorded in the manifest (S6, say)
+HANDOFF_RUN ?=
+
+# Outputs
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_WORK      ?= $(BUILD)/handoff_work
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+handoff_role     = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_libs     = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
+
+HANDOFF_TOP       := $(HANDOFF_DIR)/sjp_top
+HANDOFF_PARTITION := $(HANDOFF_DIR)/sjp_partition
+HANDOFF_LOGS      := $(HANDOFF_WORK)/logs
+
+# Copies: the partition's views that the top was signed off with, and the
+# parasitics that each sign-off run extracted
+define handoff_copies
+$(HANDOFF_PARTITION)/sjp_partition_$(1).lib: $(HANDOFF_PARTITION_VIEWS)/sjp_partition_$(call handoff_role,$(1)).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_TOP)/sjp_top_$(1).spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_PARTITION)/sjp_partition_$(1).spef: $(HANDOFF_PARTITION_SIGNOFF)/parasitics/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copies,$(corner))))
+
+$(HANDOFF_PARTITION)/sjp_partition.lef: $(HANDOFF_PARTITION_VIEWS)/sjp_partition.lef $(HANDOFF_PARTITION)/sjp_partition.v \
+                                        scripts/handoff_lef
+	@mkdir -p $(HANDOFF_LOGS)
+	$(CHECKS_PIN) $(PYTHON) scripts/handoff_lef --lef $< \
+	  --netlist $(HANDOFF_PARTITION)/sjp_partition.v --top sjp_partition --signal-layers "M4 M5 M6" \
+	  --obstruct "M1 M2 M3 M4 M5 M6" --supply-layer M6 > $(HANDOFF_LOGS)/sjp_partition_lef.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/sjp_partition_lef.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/sjp_partition_lef.log
+	cp $< $@
+
+# Partition: netlists, from its own session
+$(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_PARTITION)/sjp_partition.pg.v &: $(HANDOFF_PARTITION_DB) flow/common/handoff_views.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: sjp_partition netlists"
+	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_partition HANDOFF_CORNER=SS HANDOFF_OUT=$(@D) HANDOFF_WRITE=netlist \
+	  HANDOFF_DB=$(HANDOFF_PARTITION_DB) \
+	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_partition_netlist.log flow/common/handoff_views.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_partition_netlist.log; exit 1; }
+
+# Top: Liberty, one session a corner with the partition's view of that
+# corner. The slow session also writes the netlists and the abstract
+define handoff_top_views
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
+	@echo "handoff: sjp_top views at $(1)"
+	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=$(1) HANDOFF_OUT=$(HANDOFF_TOP) \
+	  HANDOFF_WRITE="liberty $(if $(filter SS,$(1)),netlist abstract)" HANDOFF_RAW_LEF=$(HANDOFF_WORK)/sjp_top.raw.lef \
+	  HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_LIBS="$(call handoff_libs,$(1)) $(HANDOFF_PARTITION)/sjp_partition_$(1).lib" \
+	  HANDOFF_SDC=constraints/sjp_top.views.sdc HANDOFF_SPEF=$(HANDOFF_TOP)/sjp_top_$(1).spef \
+	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_top_$(1).log flow/common/handoff_views.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_top_$(1).log; exit 1; }
+endef
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_DB) constraints/sjp_top.views.sdc constraints/sjp_top.func.sdc flow/common/handoff_views.tcl
+
+$(HANDOFF_TOP)/sjp_top_SS.lib $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_TOP)/sjp_top.pg.v $(HANDOFF_WORK)/sjp_top.raw.lef &: \
+    $(HANDOFF_PARTITION)/sjp_partition_SS.lib $(HANDOFF_TOP)/sjp_top_SS.spef $(HANDOFF_TOP_INPUTS)
+	$(call handoff_top_views,SS)
+
+$(HANDOFF_TOP)/sjp_top_%.lib: $(HANDOFF_PARTITION)/sjp_partition_%.lib $(HANDOFF_TOP)/sjp_top_%.spef $(HANDOFF_TOP_INPUTS)
+	$(call handoff_top_views,$*)
+
+# Top: the abstract. The layout tool covers every occupied layer whole, M8
+# among them, and M9 too; the M9 cover is cut back to the gaps between the
+# supply pins, so that the chip's pads can land on them
+$(HANDOFF_TOP)/sjp_top.lef: $(HANDOFF_WORK)/sjp_top.raw.lef $(HANDOFF_TOP)/sjp_top.v scripts/handoff_lef
+	@mkdir -p $(HANDOFF_LOGS)
+	$(CHECKS_PIN) $(PYTHON) scripts/handoff_lef --lef $< --out $@ --netlist $(HANDOFF_TOP)/sjp_top.v --top sjp_top \
+	  --signal-layers "M4 M5 M6 M7" --obstruct "M1 M2 M3 M4 M5 M6 M7 M8" --supply-layer M9 --around-supply \
+	  > $(HANDOFF_LOGS)/sjp_top_lef.log 2>&1 || { cat $(HANDOFF_LOGS)/sjp_top_lef.log; rm -f $@; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/sjp_top_lef.log
+
+# GDS of both levels; the top's must hold the partition's four times
+$(HANDOFF_PARTITION)/sjp_partition.gds: $(HANDOFF_PARTITION_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/sjp_top.gds: $(HANDOFF_TOP_GDS) $(HANDOFF_PARTITION)/sjp_partition.gds scripts/handoff_gds
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(CHECKS_PIN) $(PYTHON) scripts/handoff_gds --top $< --partition $(HANDOFF_PARTITION)/sjp_partition.gds \
+	  > $(HANDOFF_LOGS)/sjp_top_gds.log 2>&1 || { cat $(HANDOFF_LOGS)/sjp_top_gds.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/sjp_top_gds.log
+	cp $< $@
+
+# Constraints of each mode and corner, written out by the timer with every
+# variable and helper resolved
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+    constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl $(if $(filter sjp_top,$(1)),$(HANDOFF_PARTITION)/sjp_partition_$(3).lib)
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: $(1) constraints of $(2) at $(3)"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ROLE=$(call handoff_role,$(3)) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(3)) $(if $(filter sjp_top,$(1)),$(HANDOFF_PARTITION)/sjp_partition_$(3).lib,$(SRAM_LIB))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_OUT=$$@ \
+	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).sdc.log 2>&1 \
+	  || { tail -30 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).sdc.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,sjp_top sjp_partition,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+HANDOFF_FILES := \
+  $(foreach level,sjp_top sjp_partition,$(HANDOFF_DIR)/$(level)/$(level).gds $(HANDOFF_DIR)/$(level)/$(level).lef \
+    $(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+# Manifest of every file, with the commit and the sign-off runs
+$(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest FORCE
+	$(CHECKS_PIN) $(PYTHON) scripts/handoff_manifest --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --build-root $(HANDOFF_BUILD) \
+	  --signoff sjp_top=$(HANDOFF_TOP_SIGNOFF)/report.json --signoff sjp_partition=$(HANDOFF_PARTITION_SIGNOFF)/report.json \
+	  --source sjp_top/sjp_top.gds=$(HANDOFF_TOP_GDS) --source sjp_partition/sjp_partition.gds=$(HANDOFF_PARTITION_GDS) \
+	  --source sjp_partition/sjp_partition.lef=$(HANDOFF_PARTITION_VIEWS)/sjp_partition.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--source sjp_partition/sjp_partition_$(corner).lib=$(HANDOFF_PARTITION_VIEWS)/sjp_partition_$(call handoff_role,$(corner)).lib \
+	    --source sjp_top/sjp_top_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef \
+	    --source sjp_partition/sjp_partition_$(corner).spef=$(HANDOFF_PARTITION_SIGNOFF)/parasitics/$(corner).spef \
+	    --made "sjp_top/sjp_top_$(corner).lib=write_timing_model on $(HANDOFF_TOP_DB), constraints/sjp_top.views.sdc, sjp_partition_$(corner).lib and sjp_top_$(corner).spef") \
+	  $(foreach level,sjp_top sjp_partition,--made "$(level)/$(level).v=write_verilog on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), without cells that have no signal pin" \
+	    --made "$(level)/$(level).pg.v=write_verilog -include_pwr_gnd on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), every cell" \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--made "$(level)/$(level).$(mode).$(corner).sdc=write_sdc after constraints/$(level).$(mode).sdc on $(level).v and $(level)_$(corner).spef"))) \
+	  --same sjp_top/sjp_top.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
+	  --same sjp_partition/sjp_partition.v=$(HANDOFF_PARTITION_SIGNOFF)/layout/final.v \
+	  --made "sjp_top/sjp_top.lef=write_abstract_lef -bloat_occupied_layers on $(HANDOFF_TOP_DB), M9 cover cut back to the gaps between the supply pins" \
+	  --out $@
+
+handoff: $(HANDOFF_DIR)/manifest.json
+
+# The top's Liberty view against flat timing of the same layout, by port group
+HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_LIMIT_PS      ?= 5
+HANDOFF_FLAT_ENV = FLAT_TOP_DIR=$(HANDOFF_TOP_SIGNOFF) FLAT_PARTITION_DIR=$(HANDOFF_PARTITION_SIGNOFF) \
+                   FLAT_CONFIG=signoff/sjp_top.toml FLAT_WORK=$(HANDOFF_CHECK_DIR)/flat FLOW_HOME=$(FLOW_HOME)
+
+# Port figures of the flat layout, one corner a session
+$(HANDOFF_CHECK_DIR)/flat_%.txt: scripts/handoff_ports.tcl scripts/flat_read.tcl constraints/sjp_top.func.sdc
+	@mkdir -p $(@D)
+	@echo "check-handoff: flat timing at $*"
+	@$(HANDOFF_FLAT_ENV) HANDOFF_SIDE=flat HANDOFF_CORNER=$* HANDOFF_FIGURES=$@.new \
+	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_ports.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -30 $(@D)/flat_$*.log; exit 1; }
+	@mv $@.new $@
+
+# Port figures of a Liberty view: $(call handoff_view_ports,LIB,CORNER,FIGURES,LOG)
+handoff_view_ports = HANDOFF_SIDE=model HANDOFF_CORNER=$(2) HANDOFF_FIGURES=$(3) HANDOFF_LIB=$(1) \
+  HANDOFF_NETLIST=$(HANDOFF_TOP)/sjp_top.v HANDOFF_SDC=constraints/sjp_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
+  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_ports.tcl > $(4) 2>&1
+
+check-handoff: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).txt $(HANDOFF_TOP)/sjp_top_$(corner).lib) \
+               $(HANDOFF_TOP)/sjp_top.v
+	@status=0; for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  echo "check-handoff: sjp_top_$$corner.lib at $$corner"; \
+	  $(call handoff_view_ports,$(HANDOFF_TOP)/sjp_top_$$corner.lib,$$corner,$(HANDOFF_CHECK_DIR)/view_$$corner.txt,$(HANDOFF_CHECK_DIR)/view_$$corner.log) \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/view_$$corner.log; status=1; continue; }; \
+	  $(CHECKS_PIN) $(PYTHON) scripts/handoff_compare --corner $$corner --limit $(HANDOFF_LIMIT_PS) \
+	    --flat $(HANDOFF_CHECK_DIR)/flat_$$corner.txt --model $(HANDOFF_CHECK_DIR)/view_$$corner.txt \
+	    --report $(HANDOFF_CHECK_DIR)/compare_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL"; else echo "check-handoff: PASS"; fi; exit $$status
+
+# Bad inputs: a view with one output arc made 10 ps slower, a missing view,
+# the partition's abstract held to the top's supply layer, the partition's
+# GDS taken for the top's, and a hand-off file that is not its source. Each
+# must fail its check, for the reason named.
+HANDOFF_CASE_PORT ?= result_valid
+check-handoff-cases: $(HANDOFF_CHECK_DIR)/flat_SS.txt $(HANDOFF_TOP)/sjp_top_SS.lib $(HANDOFF_PARTITION)/sjp_partition.lef \
+                     $(HANDOFF_PARTITION)/sjp_partition.gds $(HANDOFF_WORK)/sjp_top.raw.lef
+	@set -e; cases=$(HANDOFF_CHECK_DIR)/cases; mkdir -p $$cases; \
+	expect() { name=$$1; message=$$2; shift 2; \
+	  if "$$@" > $$cases/$$name.log 2>&1; then cat $$cases/$$name.log; echo "$$name passed the check"; exit 1; fi; \
+	  grep -q "FAIL $$message" $$cases/$$name.log || { cat $$cases/$$name.log; echo "$$name failed for another reason"; exit 1; }; \
+	  echo "fails as it must: $$message"; }; \
+	view() { $(call handoff_view_ports,$$1,SS,$$2,$$3); }; \
+	compare() { status=0; $(CHECKS_PIN) $(PYTHON) scripts/handoff_compare --corner SS --limit $(HANDOFF_LIMIT_PS) \
+	  --flat $(HANDOFF_CHECK_DIR)/flat_SS.txt --model $$1 --report $$1.compare > /dev/null || status=$$?; \
+	  cat $$1.compare; return $$status; }; \
+	$(PYTHON) scripts/handoff_slow_arc --lib $(HANDOFF_TOP)/sjp_top_SS.lib --pin $(HANDOFF_CASE_PORT) --add 10 \
+	  --out $$cases/slow_arc.lib; \
+	view $$cases/slow_arc.lib $$cases/slow_arc.txt $$cases/slow_arc_view.log || { tail -20 $$cases/slow_arc_view.log; exit 1; }; \
+	expect slow_arc "result clock_to_output at $(HANDOFF_CASE_PORT)" compare $$cases/slow_arc.txt; \
+	expect missing "missing $$cases/none.lib" view $$cases/none.lib $$cases/none.txt /dev/stdout; \
+	expect lef_supply "VDD has no shape on M9" $(PYTHON) scripts/handoff_lef --lef $(HANDOFF_PARTITION)/sjp_partition.lef \
+	  --netlist $(HANDOFF_PARTITION)/sjp_partition.v --top sjp_partition --signal-layers "M4 M5 M6" \
+	  --obstruct "M1 M2 M3 M4 M5 M6" --supply-layer M9; \
+	expect gds_top "top cells" $(CHECKS_PIN) $(PYTHON) scripts/handoff_gds \
+	  --top $(HANDOFF_PARTITION)/sjp_partition.gds --partition $(HANDOFF_PARTITION)/sjp_partition.gds; \
+	expect manifest_source "sjp_top/sjp_top.lef differs from" $(CHECKS_PIN) $(PYTHON) scripts/handoff_manifest \
+	  --dir $(HANDOFF_DIR) --build-root $(HANDOFF_BUILD) --source sjp_top/sjp_top.lef=$(HANDOFF_WORK)/sjp_top.raw.lef \
+	  --out $$cases/manifest.json
+
+.PHONY: handoff check-handoff check-handoff-cases
