@@ -54,7 +54,7 @@ signoff:
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/sjp_partition.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_partition || status=1; \
 	$(SIGNOFF_RUN) signoff/sjp_top.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
 	exit $$status
 

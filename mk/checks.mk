@@ -17,8 +17,17 @@ PARTITION_ABSTRACT   ?= build/sjp_partition/sjp_partition.lef
 SIGNOFF_OUT          ?= build/signoff
 CI_EQUIV_TARGET      ?= ci-equiv
 
-FLAT_ENV = FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top FLAT_PARTITION_DIR=$(SIGNOFF_OUT)/sjp_partition \
-           FLAT_CONFIG=signoff/sjp_top.toml FLAT_WORK=$(CHECKS_DIR)/flat
+FLAT_TOP_DIR         ?= $(SIGNOFF_OUT)/sjp_top
+FLAT_PARTITION_DIR   ?= $(SIGNOFF_OUT)/sjp_partition
+SIGNOFF_CORNERS      ?= SS TT FF
+
+# The top's configuration names the partition's Liberty views; PARTITION_LIBERTY
+# takes them from another folder
+PARTITION_LIBERTY    ?=
+
+FLAT_ENV = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
+           FLAT_CONFIG=signoff/sjp_top.toml FLAT_PARTITION_CONFIG=signoff/sjp_partition.toml \
+           FLAT_PARTITION_LIBERTY=$(PARTITION_LIBERTY) FLAT_WORK=$(CHECKS_DIR)/flat
 
 # Continuous integration: every step runs, and any failed step fails the whole
 CI_STEPS := ci-signoff-top ci-signoff-partition ci-flow $(CI_EQUIV_TARGET) \
@@ -101,18 +110,39 @@ $(CHECKS_DIR):
 
 check-floorplan-cases: | $(CHECKS_DIR)
 
-# Flat timing and the clock report on the sign-off outputs of both levels
+# Flat timing and the clock report on the sign-off outputs of both levels, one
+# corner a session and the corners side by side
 check-flat-timing: | $(CHECKS_DIR)
-	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_REPORTS=$(CHECKS_DIR)/flat \
-	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
-	done; done; exit $$status
+	@status=0; jobs=""; for corner in $(SIGNOFF_CORNERS); do \
+	  ( failed=0; for mode in func shift; do \
+	      $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_REPORTS=$(CHECKS_DIR)/flat \
+	        $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || failed=1; \
+	    done; exit $$failed ) & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 check-clock-report: | $(CHECKS_DIR)
-	@status=0; for corner in SS FF; do \
+	@status=0; jobs=""; for corner in $(SIGNOFF_CORNERS); do \
 	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNERS=$$corner FLAT_REPORTS=$(CHECKS_DIR)/clock \
-	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
-	done; exit $$status
+	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/clock_report.tcl & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+
+# Worst functional paths of each level alone and flat, in the func mode
+PATH_LEVELS := partition top flat
+check-worst-paths: | $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_DIR)/paths; rm -f $(CHECKS_DIR)/paths/*.txt; \
+	status=0; jobs=""; for corner in $(SIGNOFF_CORNERS); do \
+	  ( failed=0; for level in $(PATH_LEVELS); do \
+	      $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_MODE=func FLAT_CORNERS=$$corner FLAT_REPORTS=$(CHECKS_DIR)/paths \
+	        $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/worst_paths.tcl || failed=1; \
+	    done; exit $$failed ) & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	table=$(CHECKS_DIR)/paths/worst_paths.txt; \
+	printf '%-10s %-4s %-6s %-9s %9s  %s\n' level corner check kind "slack ps" "start -> end" > $$table; \
+	for level in $(PATH_LEVELS); do for corner in $(SIGNOFF_CORNERS); do \
+	  cat $(CHECKS_DIR)/paths/$${level}_$$corner.txt >> $$table 2>/dev/null || \
+	    { echo "FAIL no table of $$level at $$corner"; status=1; }; \
+	done; done; \
+	echo "check-worst-paths: $$table"; cat $$table; exit $$status
 
 # The small two-level layout misses setup, hold, insertion and skew, and each check must say so
 MINI_FLAT_ENV = FLAT_TOP_DIR=$(MINI)/sjp_top FLAT_PARTITION_DIR=$(MINI)/sjp_partition \
@@ -134,7 +164,15 @@ check-flat-cases: | $(CHECKS_DIR)
 	cp $(MINI)/sjp_partition/layout/final.v $$bare/layout/; \
 	sed '/^\*D_NET/,$$d' $(MINI)/sjp_partition/parasitics/SS.spef > $$bare/parasitics/SS.spef; \
 	expect flat_bare "driven nets without parasitics" $(MINI_FLAT_ENV) FLAT_PARTITION_DIR=$$bare FLAT_MODE=func FLAT_CORNERS=SS \
-	  FLAT_REPORTS=$(CHECKS_DIR)/cases/flat $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+	  FLAT_REPORTS=$(CHECKS_DIR)/cases/flat $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl; \
+	expect flat_two_corners "run one corner a session" $(MINI_FLAT_ENV) FLAT_CORNERS="SS FF" \
+	  FLAT_REPORTS=$(CHECKS_DIR)/cases/flat $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl; \
+	expect paths_setup "setup slack of the worst register path in func at SS (flat)" $(MINI_FLAT_ENV) FLAT_LEVEL=flat \
+	  FLAT_CORNERS=SS FLAT_REPORTS=$(CHECKS_DIR)/cases/paths $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/worst_paths.tcl; \
+	expect paths_hold "hold slack of the worst port path in func at FF (flat)" $(MINI_FLAT_ENV) FLAT_LEVEL=flat \
+	  FLAT_CORNERS=FF FLAT_REPORTS=$(CHECKS_DIR)/cases/paths $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/worst_paths.tcl; \
+	expect paths_missing "missing $(MINI)/sjp_partition/parasitics/TT.spef" $(MINI_FLAT_ENV) FLAT_LEVEL=partition \
+	  FLAT_CORNERS=TT FLAT_REPORTS=$(CHECKS_DIR)/cases/paths $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/worst_paths.tcl
 
 # Targets that the sign-off command leaves to the project
 check-targets: | $(CHECKS_DIR)
@@ -204,10 +242,11 @@ check-xprop: | $(CHECKS_DIR)
 	$(call simulate,$(call SIM_RTL,$(CHECKS_DIR)/xprop/files.f,xprop_tb),$(CHECKS_DIR)/xprop/sim.log,XPROP)
 
 # Every own check on the signed-off layouts, and every check on its bad inputs
-checks: check-floorplan-top check-flat-timing check-clock-report check-targets check-scan check-xprop
+checks: check-floorplan-top check-flat-timing check-clock-report check-worst-paths check-targets check-scan \
+        check-xprop
 checks-cases: check-floorplan-cases check-flat-cases check-targets-cases check-scan-cases
 
 .PHONY: ci ci-signoff-top ci-signoff-partition ci-early-partition ci-early-top ci-floorplan \
-        check-floorplan-top check-floorplan-cases check-flat-timing check-clock-report check-flat-cases \
-        check-targets check-targets-cases check-scan check-scan-partition check-scan-top check-scan-cases \
-        check-xprop checks checks-cases
+        check-floorplan-top check-floorplan-cases check-flat-timing check-clock-report check-worst-paths \
+        check-flat-cases check-targets check-targets-cases check-scan check-scan-partition check-scan-top \
+        check-scan-cases check-xprop checks checks-cases

@@ -7,10 +7,6 @@ set insertion_limit [env_or CLOCK_INSERTION_LIMIT 600]
 set skew_limit [env_or CLOCK_SKEW_LIMIT 100]
 set report_dir [env_or FLAT_REPORTS build/checks/clock]
 file mkdir $report_dir
-set corner [lindex $corners 0]
-if {[llength $corners] != 1} {
-  stop "run one corner a session, so that each arrival is that corner's (FLAT_CORNERS=$corners)"
-}
 
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
