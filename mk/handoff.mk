@@ -64,26 +64,37 @@ $(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_PARTITION)/sjp_partition.pg.v &: 
 	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_partition_netlist.log flow/common/handoff_views.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_partition_netlist.log; exit 1; }
 
-# Top: Liberty, one session a corner with the partition's view of that
-# corner. The slow session also writes the netlists and the abstract
-define handoff_top_views
+# Top: netlists and the abstract, from the routed database
+$(HANDOFF_TOP)/sjp_top.v $(HANDOFF_TOP)/sjp_top.pg.v $(HANDOFF_WORK)/sjp_top.raw.lef &: $(HANDOFF_TOP_DB) flow/common/handoff_views.tcl
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
-	@echo "handoff: sjp_top views at $(1)"
-	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=$(1) HANDOFF_OUT=$(HANDOFF_TOP) \
-	  HANDOFF_WRITE="liberty $(if $(filter SS,$(1)),netlist abstract)" HANDOFF_RAW_LEF=$(HANDOFF_WORK)/sjp_top.raw.lef \
-	  HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_LIBS="$(call handoff_libs,$(1)) $(HANDOFF_PARTITION)/sjp_partition_$(1).lib" \
-	  HANDOFF_SDC=constraints/sjp_top.views.sdc HANDOFF_SPEF=$(HANDOFF_TOP)/sjp_top_$(1).spef \
-	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_top_$(1).log flow/common/handoff_views.tcl \
-	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_top_$(1).log; exit 1; }
-endef
-HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_DB) constraints/sjp_top.views.sdc constraints/sjp_top.func.sdc flow/common/handoff_views.tcl
+	@echo "handoff: sjp_top netlists and abstract"
+	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=SS HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WRITE="netlist abstract" \
+	  HANDOFF_RAW_LEF=$(HANDOFF_WORK)/sjp_top.raw.lef HANDOFF_DB=$(HANDOFF_TOP_DB) \
+	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_top_layout.log flow/common/handoff_views.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_top_layout.log; exit 1; }
 
-$(HANDOFF_TOP)/sjp_top_SS.lib $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_TOP)/sjp_top.pg.v $(HANDOFF_WORK)/sjp_top.raw.lef &: \
-    $(HANDOFF_PARTITION)/sjp_partition_SS.lib $(HANDOFF_TOP)/sjp_top_SS.spef $(HANDOFF_TOP_INPUTS)
-	$(call handoff_top_views,SS)
+# Parasitics of both levels joined into one file a corner, for the timing model
+HANDOFF_PARTITION_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
+$(HANDOFF_WORK)/sjp_top_flat_%.spef: $(HANDOFF_TOP)/sjp_top_%.spef $(HANDOFF_PARTITION)/sjp_partition_%.spef scripts/flat_spef
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: joining the parasitics of both levels at $*"
+	@$(CHECKS_PIN) $(PYTHON) scripts/flat_spef --top $< --partition $(word 2,$^) \
+	  --instances $(HANDOFF_PARTITION_INSTANCES) --out $@.partial > $(HANDOFF_LOGS)/sjp_top_flat_$*.spef.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/sjp_top_flat_$*.spef.log; rm -f $@.partial; exit 1; }
+	@mv $@.partial $@
 
-$(HANDOFF_TOP)/sjp_top_%.lib: $(HANDOFF_PARTITION)/sjp_partition_%.lib $(HANDOFF_TOP)/sjp_top_%.spef $(HANDOFF_TOP_INPUTS)
-	$(call handoff_top_views,$*)
+# Top: Liberty, one session a corner, on the netlists and parasitics of both
+# levels, with the memory's typical view as the flat timing reads it
+$(HANDOFF_TOP)/sjp_top_%.lib: $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_WORK)/sjp_top_flat_%.spef \
+    constraints/sjp_top.views.sdc constraints/sjp_top.func.sdc flow/common/handoff_views.tcl
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
+	@echo "handoff: sjp_top Liberty at $*"
+	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WRITE=liberty \
+	  HANDOFF_NETLISTS="$(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_TOP)/sjp_top.v" \
+	  HANDOFF_LIBS="$(call handoff_libs,$*) $(SRAM_LIB)" HANDOFF_SDC=constraints/sjp_top.views.sdc \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/sjp_top_flat_$*.spef \
+	  $(PNR_RUN) -threads $(PD_THREADS) -log $(HANDOFF_LOGS)/sjp_top_$*.log flow/common/handoff_views.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(HANDOFF_LOGS)/sjp_top_$*.log; exit 1; }
 
 # Top: the abstract. The layout tool covers every occupied layer whole, M8
 # among them, and M9 too; the M9 cover is cut back to the gaps between the
@@ -139,7 +150,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest FORCE
 	  $(foreach corner,$(HANDOFF_CORNERS),--source sjp_partition/sjp_partition_$(corner).lib=$(HANDOFF_PARTITION_VIEWS)/sjp_partition_$(call handoff_role,$(corner)).lib \
 	    --source sjp_top/sjp_top_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef \
 	    --source sjp_partition/sjp_partition_$(corner).spef=$(HANDOFF_PARTITION_SIGNOFF)/parasitics/$(corner).spef \
-	    --made "sjp_top/sjp_top_$(corner).lib=write_timing_model on $(HANDOFF_TOP_DB), constraints/sjp_top.views.sdc, sjp_partition_$(corner).lib and sjp_top_$(corner).spef") \
+	    --made "sjp_top/sjp_top_$(corner).lib=write_timing_model on sjp_top.v and sjp_partition.v, constraints/sjp_top.views.sdc, sjp_top_$(corner).spef and sjp_partition_$(corner).spef joined") \
 	  $(foreach level,sjp_top sjp_partition,--made "$(level)/$(level).v=write_verilog on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), without cells that have no signal pin" \
 	    --made "$(level)/$(level).pg.v=write_verilog -include_pwr_gnd on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), every cell" \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--made "$(level)/$(level).$(mode).$(corner).sdc=write_sdc after constraints/$(level).$(mode).sdc on $(level).v and $(level)_$(corner).spef"))) \
@@ -153,8 +164,14 @@ handoff: $(HANDOFF_DIR)/manifest.json
 # The top's Liberty view against flat timing of the same layout, by port group
 HANDOFF_CHECK_CORNERS ?= SS FF
 HANDOFF_LIMIT_PS      ?= 5
+
+# Both sides drive every input by this ramp (ps) instead of the functional
+# constraints' driving cells, which the view can't take the same way. The
+# buffer that those name gives about 20 ps on a short port net at SS.
+HANDOFF_PORT_SLEW_PS  ?= 20
 HANDOFF_FLAT_ENV = FLAT_TOP_DIR=$(HANDOFF_TOP_SIGNOFF) FLAT_PARTITION_DIR=$(HANDOFF_PARTITION_SIGNOFF) \
-                   FLAT_CONFIG=signoff/sjp_top.toml FLAT_WORK=$(HANDOFF_CHECK_DIR)/flat FLOW_HOME=$(FLOW_HOME)
+                   FLAT_CONFIG=signoff/sjp_top.toml FLAT_WORK=$(HANDOFF_CHECK_DIR)/flat FLOW_HOME=$(FLOW_HOME) \
+                   HANDOFF_PORT_SLEW=$(HANDOFF_PORT_SLEW_PS)
 
 # Port figures of the flat layout, one corner a session
 $(HANDOFF_CHECK_DIR)/flat_%.txt: scripts/handoff_ports.tcl scripts/flat_read.tcl constraints/sjp_top.func.sdc
@@ -167,7 +184,7 @@ $(HANDOFF_CHECK_DIR)/flat_%.txt: scripts/handoff_ports.tcl scripts/flat_read.tcl
 
 # Port figures of a Liberty view: $(call handoff_view_ports,LIB,CORNER,FIGURES,LOG)
 handoff_view_ports = HANDOFF_SIDE=model HANDOFF_CORNER=$(2) HANDOFF_FIGURES=$(3) HANDOFF_LIB=$(1) \
-  HANDOFF_NETLIST=$(HANDOFF_TOP)/sjp_top.v HANDOFF_SDC=constraints/sjp_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
+  HANDOFF_NETLIST=$(HANDOFF_TOP)/sjp_top.v HANDOFF_SDC=constraints/sjp_top.func.sdc HANDOFF_PORT_SLEW=$(HANDOFF_PORT_SLEW_PS) \
   $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_ports.tcl > $(4) 2>&1
 
 check-handoff: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).txt $(HANDOFF_TOP)/sjp_top_$(corner).lib) \
@@ -183,9 +200,9 @@ check-handoff: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/fl
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL"; else echo "check-handoff: PASS"; fi; exit $$status
 
 # Bad inputs: a view with one output arc made 10 ps slower, a missing view,
-# the partition's abstract held to the top's supply layer, the partition's
-# GDS taken for the top's, and a hand-off file that is not its source. Each
-# must fail its check, for the reason named.
+# a view timed without the port slew, the partition's abstract held to the
+# top's supply layer, the partition's GDS taken for the top's, and a hand-off
+# file that is not its source. Each must fail its check, for the reason named.
 HANDOFF_CASE_PORT ?= result_valid
 check-handoff-cases: $(HANDOFF_CHECK_DIR)/flat_SS.txt $(HANDOFF_TOP)/sjp_top_SS.lib $(HANDOFF_PARTITION)/sjp_partition.lef \
                      $(HANDOFF_PARTITION)/sjp_partition.gds $(HANDOFF_WORK)/sjp_top.raw.lef
@@ -203,6 +220,9 @@ check-handoff-cases: $(HANDOFF_CHECK_DIR)/flat_SS.txt $(HANDOFF_TOP)/sjp_top_SS.
 	view $$cases/slow_arc.lib $$cases/slow_arc.txt $$cases/slow_arc_view.log || { tail -20 $$cases/slow_arc_view.log; exit 1; }; \
 	expect slow_arc "result clock_to_output at $(HANDOFF_CASE_PORT)" compare $$cases/slow_arc.txt; \
 	expect missing "missing $$cases/none.lib" view $$cases/none.lib $$cases/none.txt /dev/stdout; \
+	expect port_slew "give the input slew" env HANDOFF_SIDE=model HANDOFF_CORNER=SS HANDOFF_FIGURES=$$cases/port_slew.txt \
+	  HANDOFF_LIB=$(HANDOFF_TOP)/sjp_top_SS.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/sjp_top.v HANDOFF_SDC=constraints/sjp_top.func.sdc \
+	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_ports.tcl; \
 	expect lef_supply "VDD has no shape on M9" $(PYTHON) scripts/handoff_lef --lef $(HANDOFF_PARTITION)/sjp_partition.lef \
 	  --netlist $(HANDOFF_PARTITION)/sjp_partition.v --top sjp_partition --signal-layers "M4 M5 M6" \
 	  --obstruct "M1 M2 M3 M4 M5 M6" --supply-layer M9; \

@@ -5,6 +5,18 @@ set corner $::env(HANDOFF_CORNER)
 set figures $::env(HANDOFF_FIGURES)
 file mkdir [file dirname $figures]
 
+# Drive every input by the same ramp on both sides, without driving cells.
+# The view's pin is one lumped capacitance and its input arcs already hold
+# the port's own wire, so on a long port net a driving cell is timed one way
+# flat and another way through the view.
+if {![info exists ::env(HANDOFF_PORT_SLEW)] || ![string is double -strict $::env(HANDOFF_PORT_SLEW)]} {
+  puts "handoff_ports: FAIL give the input slew of the ports in ps as HANDOFF_PORT_SLEW"
+  exit 1
+}
+set port_slew $::env(HANDOFF_PORT_SLEW)
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {}
+
 if {$side eq "flat"} {
   # Read both levels flat, as the project's flat timing does
   set check_name handoff_flat
@@ -27,14 +39,7 @@ if {$side eq "flat"} {
     }
   }
 
-  # Read the port drivers' library and the view
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set drivers [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
-  if {[llength $drivers] != 1} {
-    puts "handoff_ports: FAIL no single RVT buffer library for $corner in $platform/lib/NLDM"
-    exit 1
-  }
-  read_liberty [lindex $drivers 0]
+  # Read the view
   read_liberty $model
 
   # Write a wrapper with the top's own ports, each tied to the view's pin
@@ -88,6 +93,10 @@ if {$side eq "flat"} {
   puts "handoff_ports: FAIL unknown side $side"
   exit 1
 }
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
+set_input_transition $port_slew [all_inputs]
+puts "handoff_ports: every input driven by a $port_slew ps ramp"
 
 # Write each port's figures. Inputs give the latest and earliest arrival
 # that the port allows, outputs their latest and earliest arrival, so that

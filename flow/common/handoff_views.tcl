@@ -15,13 +15,30 @@ if {"liberty" in $write} {
     read_liberty $lib
   }
 }
-read_db $::env(HANDOFF_DB)
+
+# Read the routed database, or for a timing model the netlists of both
+# levels. The model is timed through the partitions' own cells and wires,
+# because their Liberty views are a few picoseconds slow where a partition
+# output drives a long top-level wire (the scan chain ends).
+if {[info exists ::env(HANDOFF_NETLISTS)]} {
+  if {$write ne "liberty"} {
+    error "from netlists only the Liberty view can be written, not $write"
+  }
+  foreach netlist $::env(HANDOFF_NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $level
+  set source $::env(HANDOFF_NETLISTS)
+} else {
+  read_db $::env(HANDOFF_DB)
+  set source $::env(HANDOFF_DB)
+}
 set block [ord::get_db_block]
 if {[$block getName] ne $level} {
-  error "$::env(HANDOFF_DB) holds [$block getName], not $level"
+  error "$source holds [$block getName], not $level"
 }
 
-# Write the timing model on the sign-off run's parasitics
+# Write the timing model on the sign-off run's parasitics, both levels joined
 if {"liberty" in $write} {
   set ::clock_tree_built 1
   read_checked_sdc $::env(HANDOFF_SDC)
