@@ -42,12 +42,13 @@ SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
 
 # SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, which must then be
 # committed. SIGNOFF_RELEASE=1 applies the release bars, under which an open
-# item fails.
+# item fails and the figures must match the committed record.
 SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
 signoff:
+	$(if $(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),$(error a release run compares with the record, so record in a run of its own))
 	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory sjp_top-power-sources
