@@ -263,6 +263,39 @@ With ``result_ready`` high the figure is the testbench's own, rows probed per cy
 
 These figures decide the window. A window of 10 meets the target by 2.4% in the workload run, which leaves nothing for build beats, since each one waits until no batch is in flight, or for ``result_ready`` low. A window of 11 meets it by 12%, and 12 by 20%. The first synthesis shows about 650 cells for each key of the window (2,590 cells between 16 and 12), so 11 would save about 650 cells and 10 about 1,300. These two counts are estimates, because 10 and 11 were not synthesized. Against 11, a window of 12 gives 7% more rate in the workload run and 4% more with back-pressure for about 2.5% more cells, and the layout and sign-off were done at 12, so the window stays at 12.
 
+The requirements' 111,000 cells count the cells as placed. The layout of run S7 places 185,685 standard cells, taps and fill left out, against 136,121 after synthesis (four partitions of 26,835 and a spine of 28,781). The table gives the cells that the layout adds, counted by their instance names in the final DEF of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - Partition
+     - Top
+     - Block (4 partitions and the top)
+   * - From synthesis, with the scan swap and the top's clock-gate copies
+     - 26,819
+     - 28,880
+     - 136,156
+   * - Hold buffers
+     - 5,744
+     - 8,356
+     - 31,332
+   * - Repair buffers (slew, capacitance, setup)
+     - 2,490
+     - 5,647
+     - 15,607
+   * - Clock tree, trunk and spine padding
+     - 387
+     - 1,042
+     - 2,590
+   * - As placed
+     - 35,440
+     - 43,925
+     - 185,685
+
+Hold buffers are most of the growth. They are small, so they take only 8.1% of the partition's cell area and 8.8% of the top's, under the 10% target, but they are 16% and 19% of the cells. Hold is repaired at both corners with a margin of 10 ps in the partition and 5 ps at the top (15 ps more on the top's inputs), for the reasons that the flow settings and the run records give. Where the hold buffers sit was not counted. The requirements' estimate was a plan figure, and the cell count is not a target, so the design was neither padded nor cut to meet it.
+
 
 Floorplan
 ---------
@@ -464,7 +497,7 @@ The RTL is frozen at commit 35012f5, after the peak run of the testbench found t
 Figures from the layout
 -----------------------
 
-The right-hand column gives the figures of the layout at commit b7c71c0, from make signoff and the flow's reports (records First sign-off runs of both levels and First synthesis and the choice of window). Figures marked S6 come from make signoff at commit 51ffa40, after the top's power grid was redrawn (record Top sign-off: power grid, input hold and flat timing).
+The right-hand column gives the figures of run S7, ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269 on the 48% outline, from the sign-off command's reports and the project's own checks (record Closure on the 48% outline). The planned column is that of the sections above.
 
 .. list-table::
    :header-rows: 1
@@ -478,40 +511,40 @@ The right-hand column gives the figures of the layout at commit b7c71c0, from ma
      - 12 (commit a85db91)
    * - Cells, partition
      - 26,900 (24,000 aimed)
-     - 26,835 after synthesis, 34,779 placed with buffers, fill excluded
+     - 26,835 after synthesis, 35,440 placed with buffers, taps and fill excluded
    * - Cells, spine
      - 21,000
-     - 28,870 after synthesis, 42,930 placed
+     - 28,781 after synthesis, 43,925 placed
    * - Flops, partition and spine
      - 6,700 and 13,800
      - 6,418 and 13,785
    * - Die outline
      - 420 x 384 um
-     - 440.96 x 394.20 um (1.12:1), channel 10.26 um
+     - 448.85 x 411.48 um (1.09:1, 184,692 um²), channel 10.26 um
    * - Partition outline
      - 180 x 175 um
-     - 190.46 x 179.82 um
+     - 194.40 x 188.46 um (36,637 um²)
    * - Partition utilization
      - 48%
-     - 50.7% routed (49.2% placed)
+     - 47.6% routed (46.0% placed)
    * - Trunk insertion at SS
      - at most 300 ps
-     - 258 to 267 ps at the partition pins, flat on the routed layout (S6); the clock tree stage estimated 310 to 312 ps
+     - 266.1 to 279.8 ps at the partition pins, flat
    * - Partition insertion at SS
      - 200 to 250 ps
-     - about 229 ps mean to the registers
+     - 211 to 261 ps, 224 ps mean to the registers
    * - Flat insertion and skew
      - 600 ps and 90 ps
-     - 516.1 ps and 72.3 ps at SS, 329.9 ps and 52.3 ps at FF, flat (S6)
+     - 546.0 ps and 82.1 ps at SS, 426.5 ps and 76.1 ps at TT, 358.6 ps and 72.0 ps at FF, flat
    * - SLVT share, partition and top
      - at most 32%
-     - 0.5% and 1.6%
+     - 0.2% and 2.0%
    * - Hold buffer area
      - under 10%
-     - 7.1% and 8.7%
+     - 8.1% and 8.8%
    * - Static IR drop, partition and top (estimate)
      - 1.5% each
-     - 0.57% and 1.07% VDD, 1.33% VSS (S6)
+     - 0.56% and 1.30% VDD, 0.58% and 1.28% VSS
    * - Longest scan chain
      - 3,400 flops
      - 3,424 flops (top clk chains); 1,605 in a partition

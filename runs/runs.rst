@@ -31,6 +31,12 @@ T8     sjp_top        routed, GDS   n/a      n/a       -3.2 (TT)              0 
 T9     sjp_top        signed off    +48.6    0         +5.7 (FF)              0         144  7,743 (8.5%)          ``top_signoff.rst`` (S5)
 P5     sjp_partition  signed off    +63.6    0         +4.6 (FF)              0         0    5,590 (7.1%)          ``top_signoff.rst`` (S6)
 T10    sjp_top        signed off    +9.1     0         +5.8 (FF)              0         0    7,770 (8.7%)          ``top_signoff.rst`` (S6)
+P6     sjp_partition  routed, GDS   +38.7    0         +12.0 (FF)             0         0    5,631 (8.0%)          ``outline_48.rst``
+T11    sjp_top        routed, GDS   +16.1    0         +10.1 (FF)             0         0    8,307 (14.2%)         ``outline_48.rst``
+P7     sjp_partition  routed, GDS   +31.7    0         +9.4 (FF)              0         0    5,646 (8.1%)          ``outline_48.rst``
+T12    sjp_top        routed, GDS   +5.4     0         +4.9 (FF)              0         0    7,782 (8.8%)          ``outline_48.rst``
+P8     sjp_partition  signed off    +31.7    0         +9.4 (FF)              0         0    5,646 (8.1%)          ``outline_48.rst`` (S7)
+T13    sjp_top        signed off    +5.4     0         +4.9 (FF)              0         0    7,782 (8.8%)          ``outline_48.rst`` (S7)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -53,3 +59,16 @@ report. P5 and T10 are ``make signoff`` at commit 51ffa40, with M8 at
 1.7 um, and both passed every check. From T8 on, 21 to 26 gcell edges of
 the global route exceed the adjusted capacity, all with free tracks, and
 no overflow is left.
+
+P6 to T12 are the first layouts on the 48% outline (commit cb98638 and
+its first trial). P6 and T11 are the flow's figures. T11 missed the hold
+buffer target with 14.2%, because the partition's clock tree of P6 had
+grown by two levels. P7 and T12 were judged by full sign-off runs of the
+command outside ``make signoff``, which passed every check but the record
+of the moved figures and the pending row of the partition's area goal.
+P8 and T13 are ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269
+(run S7), whose layouts are bit for bit those of P7 and T12 (same GDS
+SHA-256). In T12 and T13, 30 gcell edges of the top's global route exceed
+the adjusted capacity by 31 tracks in all, every one with free tracks, and
+no overflow is left.
+
