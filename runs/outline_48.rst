@@ -104,21 +104,21 @@ compared nothing; CI and the release run R1 compare it. A first attempt
 at the same commit asked for the record and the release bars together,
 which the command refuses, and was stopped before any sign-off ran.
 
-=======================================  ===================  ===================
-Figure                                   S6 (50.7% outline)   S7 (48% outline)
-=======================================  ===================  ===================
-Partition die                            34,248 um²           36,637 um²
-Partition utilization, routed            50.7%                47.6%
-Top die                                  173,828 um² (1.12)   184,692 um² (1.09)
-Setup at SS, partition / top             +63.6 / +9.1 ps      +31.7 / +5.4 ps
-Hold, partition / top (FF)               +4.6 / +5.8 ps       +9.4 / +4.9 ps
-Hold buffers, partition / top            7.1% / 8.7%         8.1% / 8.8%
-Static drop VDD, partition + top         0.57% + 1.07%        0.56% + 1.30%
-Static drop VSS, partition + top         0.47% + 1.33%        0.58% + 1.28%
-Power at the workload                    243.7 mW             244.0 mW
-Flat setup / hold, func (SS / FF)        +12.6 / +5.8 ps      +5.2 / +4.9 ps
-Flat insertion / skew at SS              516.1 / 72.3 ps      546.0 / 82.1 ps
-=======================================  ===================  ===================
+=================================  ==================  ==================
+Figure                             S6 (50.7% outline)  S7 (48% outline)
+=================================  ==================  ==================
+Partition die                      34,248 um²          36,637 um²
+Partition utilization, routed      50.7%               47.6%
+Top die                            173,828 um² (1.12)  184,692 um² (1.09)
+Setup at SS, partition / top       +63.6 / +9.1 ps     +31.7 / +5.4 ps
+Hold, partition / top (FF)         +4.6 / +5.8 ps      +9.4 / +4.9 ps
+Hold buffers, partition / top      7.1% / 8.7%         8.1% / 8.8%
+Static drop VDD, partition + top   0.57% + 1.07%       0.56% + 1.30%
+Static drop VSS, partition + top   0.47% + 1.33%       0.58% + 1.28%
+Power at the workload              243.7 mW            244.0 mW
+Flat setup / hold, func (SS / FF)  +12.6 / +5.8 ps     +5.2 / +4.9 ps
+Flat insertion / skew at SS        516.1 / 72.3 ps     546.0 / 82.1 ps
+=================================  ==================  ==================
 
 The own checks passed on the outputs of both runs. The flat timing at
 SS, TT and FF (``runs/signoff/flat_timing.txt``)::

@@ -1,0 +1,351 @@
+Mildura-SJP integration notes
+=============================
+
+The star-join probe engine ``sjp_top`` is delivered as one hardened block in
+ASAP7. It contains the spine, the APB registers, the clock tree and the power
+mesh, around four copies of the hardened partition ``sjp_partition``. In the
+accelerator the scan unit sits south of the block, the gather unit north of
+it across a channel, and the accelerator's clock block at its southwest
+corner.
+
+The Run column of each table names the run that made the figure. Run S7
+is ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269, recorded in the
+run record Closure on the 48% outline. The release run R1 rebuilt the same
+layout bit for bit (section Hand-off views). The budgets, the reset
+lengths, the layer use and the chain map come from the specification and
+the constraints, and do not depend on the layout.
+
+
+Outline and placement
+---------------------
+
+The block is a rectangle with its origin at the southwest corner. You place
+it unrotated (R0), because the pin edges below face the neighbours in that
+orientation only.
+
+=====================================  ==============================  ====
+Figure                                 Value                           Run
+=====================================  ==============================  ====
+Outline, width x height                448.848 x 411.480 um (1.09:1)   S7
+Origin                                 (0, 0), southwest corner        S7
+Partition outline                      194.400 x 188.460 um            S7
+``u_partition0``, southwest, R0        at (5.022, 12.150) um           S7
+``u_partition1``, northwest, R0        at (5.022, 210.870) um          S7
+``u_partition2``, southeast, MY        at (249.426, 12.150) um         S7
+``u_partition3``, northeast, MY        at (249.426, 210.870) um        S7
+Spine                                  x from 199.422 to 249.426 um    S7
+Partition utilization                  47.6% (48% is the target)       S7
+=====================================  ==============================  ====
+
+The standard-cell rows start 1.08 um inside the outline. Leave room outside
+the south, north and west edges for your wires to reach the pins.
+
+
+Pins
+----
+
+Every signal pin lies on the outline, on a routing track of its layer. Pins
+alternate between two layers along an edge, one pin every 0.096 um, so each
+layer carries one pin every 0.192 um. That leaves three free tracks between
+pins on M4 and M5, and two on M6 and M7. The east edge has no pins.
+
+==============================  =====  ========  =====  ===========================  ====
+Interface                       Edge   Layers    Pins   Span along the edge (um)     Run
+==============================  =====  ========  =====  ===========================  ====
+Scan (``scan_*``)               south  M5, M7    43     167.436 to 171.468           S7
+Probe (``probe_*``)             south  M5, M7    1,058  173.676 to 275.152           S7
+Build (``build_*``)             south  M5, M7    130    277.260 to 289.616           S7
+Result (``result_*``)           north  M5, M7    1,030  175.020 to 273.808           S7
+Clocks and resets               west   M6, M4    4      1.030 to 1.308               S7
+APB (``apb_*``)                 west   M6, M4    81     1.606 to 9.286               S7
+==============================  =====  ========  =====  ===========================  ====
+
+Spans on the south and north edges are measured from the west end, and on
+the west edge from the south end. The pin shapes are 0.024 x 0.084 um on M5,
+0.032 x 0.070 um on M7, 0.070 x 0.032 um on M6 and 0.084 x 0.024 um on M4.
+Your wires must reach each pin from outside the outline, on the pin's layer
+and track.
+
+The position, layer and track of every pin are listed in the tables South
+edge pin order, North edge pin order and West edge pin order, which
+``make pin-orders`` writes from the block's final DEF. ``make
+check-pin-orders`` compares the committed tables with a DEF and fails on a
+missing pin, a pin on the wrong edge or off its track, and a pin that moved.
+The tables were written from the DEF of run S7.
+
+
+Routing over the block
+----------------------
+
+You may route no chip wire over the block on any layer. Treat the whole
+outline as a routing blockage on M1 to M9.
+
+=========  ==================================================================
+Layers     Use inside the outline
+=========  ==================================================================
+M1 to M6   partitions and spine: signals, clock and the lower power grid
+M7         the top's signals and clock trunk, and power straps at 5.4 um
+M8         power mesh, horizontal straps 1.7 um wide at 5.4 um
+M9         power mesh, vertical straps 2.0 um wide at 21.6 um, the supply pins
+=========  ==================================================================
+
+The margins inside the outline are not free either. The 12 um south and
+north margins carry the turns from the pins into the spine, and the south
+margin also carries the clock trunk and the APB, clock and reset wires from
+the west pins to the spine.
+
+
+Clocks
+------
+
+``clk`` is the core clock, 941 ps (1.0625 GHz) at SS in functional mode.
+``pclk`` is the APB clock at 10 ns, asynchronous to ``clk``. In shift mode
+both come from the tester at 10 ns. Both pins are on M6 at the southwest
+corner of the west edge.
+
+========  =====  ===============================  ====
+Pin       Layer  Centre, from the south end (um)  Run
+========  =====  ===============================  ====
+``clk``   M6     1.030                            S7
+``pclk``  M6     1.222                            S7
+========  =====  ===============================  ====
+
+The block owns the tree from the ``clk`` pin to every flop and SRAM clock
+pin. Your clock block drives the pin and must balance its own registers
+against the block's insertion delay, taken as the mean arrival at the
+block's registers, because every port budget below counts from that mean.
+The figures are from the flat clock report over all 39,401 clock pins of
+``clk`` with the 32 SRAM clock pins, in the functional mode on parasitics
+extracted from the routed layout.
+
+==================================  =============  =============  =============  ====
+Figure                              SS             TT             FF             Run
+==================================  =============  =============  =============  ====
+Mean arrival, the top's registers   497.6 ps       378.3 ps       311.8 ps       S7
+Mean arrival, each partition        494 to 508 ps  382 to 395 ps  320 to 331 ps  S7
+Latest pin (an SRAM clock pin)      546.0 ps       426.5 ps       358.6 ps       S7
+Flat skew                           82.1 ps        76.1 ps        72.0 ps        S7
+==================================  =============  =============  =============  ====
+
+The specification's limits are 600 ps of insertion and 100 ps of flat skew.
+The figures are those of the flat clock report of run S7, one corner a
+session. ``pclk`` has a tree of its own to the APB registers, with a mean
+arrival of 232.4 ps at SS, 172.0 ps at TT and 138.4 ps at FF (sign-off of
+run S7), which its 5 ns budgets absorb.
+
+The timing of the block assumes 30 ps of setup and 8 ps of hold
+uncertainty on every clock, and 5% early and late derates on cells and
+wires. Your clock block's jitter and its skew to the block must stay within
+that uncertainty.
+
+
+Port budgets
+------------
+
+Each input and output delay counts from the mean arrival of its clock at the
+block's registers, which the constraints take at the register nearest that
+mean. An input delay is the time that your logic takes from that
+clock edge to the block's pin, and an output delay is the time that your logic
+needs from the pin to its capturing edge, setup included. Every minimum delay
+is 0. Your side must therefore hold each input until that clock edge, and
+the block's outputs may change as early as that edge, so your capturing
+registers must need no hold time beyond it.
+The ready of each interface has the same budget as its data.
+
+===========================================  =====  =========  ===========
+Ports                                        Clock  Max delay  Output load
+===========================================  =====  =========  ===========
+Probe (``probe_*``)                          clk    376 ps     4 fF
+Build (``build_*``)                          clk    470 ps     4 fF
+Result (``result_*``)                        clk    423 ps     8 fF
+``scan_en``, chains 0 to 19                  clk    470.5 ps   4 fF
+Chain 20                                     pclk   5 ns       4 fF
+APB (``apb_*``)                              pclk   5 ns       4 fF
+Every port, shift mode                       own    5 ns       4 fF
+===========================================  =====  =========  ===========
+
+The output load is the capacitance that each output drives outside the
+outline. Every input is taken as driven by ``BUFx4_ASAP7_75t_R``. No input
+reaches an output without passing a register. Every crossing between
+``clk`` and ``pclk`` is inside the block, so you need no synchronizer
+between the APB and the other ports.
+
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each passes a
+two-flop synchronizer of its own clock on assertion and on release, so the
+block's outputs change only just after an edge of their own clock. The
+clock of each reset must run while the reset is asserted.
+
+=============  =====================  ========================================================
+Reset          Minimum length         Alone, it does this
+=============  =====================  ========================================================
+``rst_n``      48 ``clk`` cycles      Drops every batch in flight and sets every seed and
+                                      counter to 0. The SRAMs keep their content, which counts
+                                      as a table change. The APB slave stays up and ends
+                                      accesses to ``clk``-domain registers with
+                                      ``apb_pslverr`` until the engine is ready.
+``presetn``    4 ``pclk`` cycles      Clears the APB slave and the ``pclk`` side of the
+                                      crossings. The engine keeps its state and its traffic.
+                                      A seed write cut by the reset is applied at most once.
+=============  =====================  ========================================================
+
+``probe_ready``, ``build_ready`` and ``result_valid`` fall at the 3rd or 4th
+``clk`` edge after ``rst_n`` falls, and rise no earlier than the 9th edge
+after it rises. The reasons for each minimum length, and the port behaviour
+in every cycle around a reset, are given in the specification (section
+Resets) and the interface (section Resets at the ports).
+
+
+Scan
+----
+
+Every flop is on a scan chain except the reset synchronizers. The block has
+21 chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses
+between clocks. The chains of a partition pass through the top without
+further flops, so for k up to 15 chain k of the tester is chain k mod 4 of
+partition k div 4.
+
+=========  ===========================  ======  =============  ====
+Chain      Where                        Clock   Flops          Run
+=========  ===========================  ======  =============  ====
+4p         partition p, chain 0         clk     1,604          S7
+4p + 1     partition p, chain 1         clk     1,605          S7
+4p + 2     partition p, chain 2         clk     1,604          S7
+4p + 3     partition p, chain 3         clk     1,605          S7
+16         top, south band              clk     3,423          S7
+17         top                          clk     3,424          S7
+18         top                          clk     3,424          S7
+19         top, north band              clk     3,424          S7
+20         top, APB registers           pclk    86             S7
+=========  ===========================  ======  =============  ====
+
+Here p runs from 0 to 3 (``u_partition0`` to ``u_partition3``). The top's
+chains cut its ``clk`` flops into four bands from south to north. Every scan
+flop passes its inverted output to the next, so a chain of odd length
+returns its pattern inverted at ``scan_out`` (chains 4p + 1, 4p + 3 and 16
+in run S7). The flop order inside each chain follows from the netlists, in
+which each flop's ``SI`` pin is driven by the previous flop's ``QN``.
+
+Shift at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns from the tester.
+The longest chain sets the load time, 3,424 shifts or 34.24 us (S7), so
+the patterns of every shorter chain are padded at their start to that
+length. Sign-off times ``scan_en`` as a constant in each mode (1 in shift
+mode, 0 in functional mode), so its change between shift and capture is not
+timed. Change it only while both clocks are stopped. In shift mode every scan port
+has half the tester period, 5 ns, as its input and output delay. In run S7
+the project's scan shift simulation passed through all 21 chains on the
+routed netlists (run record Closure on the 48% outline).
+
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the M9
+straps, which run from 1.071 um to 410.630 um above the south edge (S7).
+The drop figures below are percentages of 0.7 V.
+
+======  ======  ======================================  ====
+Net     Straps  Centres from the west end (um)          Run
+======  ======  ======================================  ====
+VDD     20      17.880 to 428.280, every 21.6 um        S7
+VSS     21      7.080 to 439.080, every 21.6 um         S7
+======  ======  ======================================  ====
+
+No bump plan was given, so the static drop assumes one. A 16 um bump lands
+on every second M9 strap of each net, 43.2 um apart, in 9 rows 43.2 um apart
+from 21.6 um above the south edge, each bump taken as three points along its
+strap. If your bump plan is sparser, the block's drop will be higher than
+the figures below.
+
+=====================================================  ===================  ====
+Figure                                                 Value                Run
+=====================================================  ===================  ====
+Power at the testbench's workload, whole block         244.0 mW             S7
+Power of one partition                                 56.8 mW              S7
+Power of the top's own cells                           17.0 mW              S7
+=====================================================  ===================  ====
+
+The specification's 3% static drop is split between the two levels, 1.5%
+inside a partition and 1.5% at the top, because their drops add. The block
+uses the whole 3% between its assumed bump points and its cells, so any
+drop in the package or in your grid above the bumps is outside it.
+
+======  ==============  ==============  =====  ====
+Net     Partition       Top             Sum    Run
+======  ==============  ==============  =====  ====
+VDD     0.56% (3.9 mV)  1.30% (9.1 mV)  1.86%  S7
+VSS     0.58% (4.0 mV)  1.28% (8.9 mV)  1.86%  S7
+======  ==============  ==============  =====  ====
+
+
+Estimates
+---------
+
+The following figures rest on models that are not sign-off grade, and are
+estimates:
+
+* Every timing path through an SRAM. The SRAM's Liberty view is typical
+  only, and its delays carry a 10% derate at every corner.
+* The static drop and the power. Each SRAM is taken at 3 mW at one access
+  per cycle, the logic's activity comes from the testbench's workload run,
+  the bump plan is assumed, and the top's analysis takes each partition as
+  one current source on its supply pins.
+
+
+Hand-off views
+--------------
+
+``make signoff`` rebuilds both levels from a clean build folder, runs the
+sign-off of the partition and of the top, and then the project's own checks,
+among them the flat timing and the clock report. ``make handoff`` then
+writes the views of that build into ``build/handoff``, one folder for each
+level. ``HANDOFF_BUILD`` points it at another build folder and
+``HANDOFF_RUN`` names the sign-off run in the manifest.
+
+==========================  ==============================================================
+View                        What it holds and how it is made
+==========================  ==============================================================
+``sjp_top.gds``             The block, merged with the partition's GDS by the flow. The
+                            hand-off checks that the partition is placed four times and
+                            that each of its cells matches the partition's own GDS layer
+                            by layer. The SRAMs are empty cells (``fakeram_256x128``).
+``sjp_top.lef``             Outline, signal pins on M4 to M7, M1 to M8 obstructed over
+                            the whole outline, and the VDD and VSS straps on M9 as pins,
+                            with M9 obstructed between them. Your supply connects to the
+                            M9 straps from above.
+``sjp_top_SS.lib``,         One view for each corner, each written in a session of its
+``_TT.lib``, ``_FF.lib``    own from the netlists and extracted parasitics of both
+                            levels, with the same 5% derates as sign-off and no port
+                            drivers. Input checks hold the wire from each pin to its first
+                            cells, timed from a ramp at the pin, and each pin is one
+                            lumped capacitance.
+``sjp_top.v``,              The final netlist, for timing and simulation, and the same
+``sjp_top.pg.v``            netlist with every cell and its supply connections, for a
+                            chip-level LVS.
+``sjp_top_SS.spef`` and so  The parasitics that the sign-off run of the top extracted. The
+on                          kit has one set of extraction rules, so the three corners'
+                            files are the same.
+``sjp_top.func.SS.sdc``     The constraints of each mode at each corner, as sign-off
+and so on                   applies them, with every variable resolved. They name pins
+                            inside the block, so they serve the netlist with its SPEF,
+                            not the Liberty view. Replace the port drivers and loads with
+                            your own.
+``manifest.json``           Every file with its size and SHA-256, the commit, and the
+                            verdict of each level's sign-off run.
+==========================  ==============================================================
+
+The partition's folder holds the same views of ``sjp_partition``, with the
+Liberty views with which the top was signed off.
+
+``make check-handoff`` times the top's Liberty view at SS and FF against the
+flat timing of the same layout, with the func constraints and every input
+driven by the same 20 ps ramp, and fails where setup, hold or
+clock-to-output at any port group differs by more than 5 ps. With a driving
+cell on the lumped pin instead, the long probe and scan input nets (up to
+26 fF) read up to 13 ps pessimistic for setup and 12 ps optimistic for hold
+against a distributed load (run S6), so time those pins from a ramp or a
+slew limit. On the build of the release run R1, the check passed with every port group within 4.6 ps at SS and 2.0 ps at FF. The TT view is written but not compared. ``make pin-orders``
+with the final DEF writes the pin order tables.
