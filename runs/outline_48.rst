@@ -155,6 +155,14 @@ levels together. Scan shift passed through all 21 chains of the top and
 the 4 of the partition, and the four-state simulation left no control
 output unknown after reset.
 
+The clock report runs in the func mode only. The clock network is the
+same cells and wires in both modes, but in the shift mode ``scan_en``
+holds the test enable of every clock gate at 1, which OpenSTA takes as a
+gate that passes no rising edge. Run once in the shift mode at SS on the
+outputs of R1, the report gave the same taps, SRAM pins and latest pin
+(546.0 ps) but no arrival at the flops behind clock gates, and failed on
+the skew as it must.
+
 Not checked in S7: the lock (above), and DRC beyond the window sample of
 the sign-off command; the top's DRC on two other samples is in the
 release record.
