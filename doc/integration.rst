@@ -11,7 +11,7 @@ corner.
 The Run column of each table names the run that made the figure. Run S7
 is ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269, recorded in the
 run record Closure on the 48% outline. The release run R1 rebuilt the same
-layout bit for bit (section Hand-off views). The budgets, the reset
+layout bit for bit (run record Release 1.0). The budgets, the reset
 lengths, the layer use and the chain map come from the specification and
 the constraints, and do not depend on the layout.
 
