@@ -34,10 +34,11 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
 
-# The outline that 48% utilization gives: standard cells, taps and SRAMs
-# of the signed-off partition (about 16,960 um2) over 47% to 48% of the core,
-# with the core ring
+# The outline that 48% utilization gives. The ceiling is release 1.0's
+# standard cells, taps and SRAMs (about 16,960 um2) over 47% of the core, with
+# the core ring; the floor leaves room for the outline to shrink with the
+# cells that a recovery removes (SRAMs alone are 11,236 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 36100
+min = 34000
 max = 37000
