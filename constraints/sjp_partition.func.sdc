@@ -30,21 +30,26 @@ if {![info exists ::sdc_no_port_drivers]} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Hold at the ports is timed with a margin only where the layout's flow asks for one
+set boundary_hold 0
+if {[info exists ::sdc_boundary_hold_margin]} {
+  set boundary_hold [expr {-$::sdc_boundary_hold_margin}]
+}
+
 # Spine hops: 188 ps outside, both directions
 set from_spine [get_ports {reset_in cfg_valid cfg_addr* cfg_data* col_valid col_keys* wr_valid wr_addr* wr_bucket* res_credit}]
 set_input_delay {*}$core -max 188 $from_spine
-set_input_delay {*}$core -min 0 $from_spine
+set_input_delay {*}$core -min $boundary_hold $from_spine
 
 set to_spine [get_ports {ready_out col_credit res_valid res_hit* res_attr*}]
 set_output_delay {*}$core -max 188 $to_spine
-set_output_delay {*}$core -min 0 $to_spine
+set_output_delay {*}$core -min $boundary_hold $to_spine
 
-# Scan ports
-# Give the chain ends three quarters of the period outside, because the top
-# carries them about 280 um from the south edge to the north partitions
+# Scan ports, half the period outside: the top registers each chain end on
+# spine flops beside the partition's pins
 set_input_delay {*}$core -max 470.5 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 705.75 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 705.75 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max 470.5 [get_ports scan_in*]
+set_input_delay {*}$core -min $boundary_hold [get_ports scan_in*]
+set_output_delay {*}$core -max 470.5 [get_ports scan_out*]
+set_output_delay {*}$core -min $boundary_hold [get_ports scan_out*]

@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/scan.tcl
 
 open_stage 3_place
 source $flow_dir/$block_name/clock.tcl
@@ -28,6 +29,9 @@ foreach pin $sram_clocks {
 }
 detailed_placement
 
+# Regroup the scan hops by the leaves of the tree just built
+scan_group_by_leaf
+
 # Time behind the tree, with the port budgets at the mean arrival
 set ::clock_tree_built 1
 read_constraints
@@ -37,7 +41,7 @@ report_clock_min_period >> $reports/4_cts.clock.txt
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -397,3 +397,18 @@ proc buffer_logic_ports {buffer} {
   }
   puts "ports: $count ports buffered from their logic"
 }
+
+# Repair hold with the kit's delay cells freed for this repair alone. One
+# delay cell gives the delay of two or three small buffers in the area of
+# one, so a hop or port that needs tens of picoseconds takes one or two
+# cells. They stay barred for every other repair, which would use them as
+# weak buffers on late paths.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  if {[llength $delay_cells] == 0} {
+    error "no delay cells match $::hold_delay_cells"
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $delay_cells
+}

@@ -71,6 +71,26 @@ proc output_net {iterm} {
   return $net
 }
 
+# The net that feeds the next flop's scan input: the output of the inverter
+# that follows QN where there is one, since its delay stands in for a hold
+# buffer on the hop, and QN itself otherwise
+proc scan_next_net {flop} {
+  set qn [output_net [$flop findITerm QN]]
+  foreach iterm [$qn getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        return [$out getNet]
+      }
+    }
+  }
+  return $qn
+}
+
 # Remove the constant drivers of a net, and the ties that then drive nothing
 proc strip_drivers {net} {
   foreach iterm [$net getITerms] {
@@ -154,7 +174,7 @@ proc scan_stitch {chains column_width buffer} {
     foreach flop $order {
       [$flop findITerm SE] connect $enable
       [$flop findITerm SI] connect $previous
-      set previous [output_net [$flop findITerm QN]]
+      set previous [scan_next_net $flop]
     }
     set last [lindex $order end]
     if {[scan_excluded [$last getName]]} {
@@ -174,4 +194,102 @@ proc scan_stitch {chains column_width buffer} {
   close $report
   global_connect
   puts "scan: $chain chains stitched, see $::reports/scan_chains.txt"
+}
+
+# Once the tree is built, regroup each run of flops that follow one another
+# directly on a chain by the leaf net that clocks them, so that a hop crosses
+# between leaves only where a group ends. The first and last flop of every
+# run stay, so ports, partition pins, buffered hops and chain ends keep their
+# place; inside a group the flops keep their order along the chain.
+proc scan_group_by_leaf {} {
+  set block [ord::get_db_block]
+  set flops {}
+  set by_source [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      dict set by_source [[scan_next_net $inst] getName] $inst
+    }
+  }
+  # Successor of each flop over a direct hop
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL" && [dict exists $by_source [$net getName]]} {
+      set previous [dict get $by_source [$net getName]]
+      if {$previous ne $inst} {
+        dict set next [$previous getName] $inst
+        dict set has_previous [$inst getName] 1
+      }
+    }
+  }
+  set runs 0
+  set moved 0
+  set crossings_before 0
+  set crossings_after 0
+  foreach inst $flops {
+    if {[dict exists $has_previous [$inst getName]] || ![dict exists $next [$inst getName]]} {
+      continue
+    }
+    # A run starts here
+    set run [list $inst]
+    set current $inst
+    while {[dict exists $next [$current getName]]} {
+      set current [dict get $next [$current getName]]
+      lappend run $current
+    }
+    incr runs
+    foreach a [lrange $run 0 end-1] b [lrange $run 1 end] {
+      if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+        incr crossings_before
+      }
+    }
+    if {[llength $run] < 4} {
+      foreach a [lrange $run 0 end-1] b [lrange $run 1 end] {
+        if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+          incr crossings_after
+        }
+      }
+      continue
+    }
+    set inner [lrange $run 1 end-1]
+    set groups [dict create]
+    set index 0
+    foreach flop $inner {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $flop $index]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 1]
+      }
+      lappend keyed [list $leaf [expr {double($sum) / [llength $members]}]]
+    }
+    set order [list [lindex $run 0]]
+    foreach entry [lsort -real -index 1 $keyed] {
+      foreach member [dict get $groups [lindex $entry 0]] {
+        lappend order [lindex $member 0]
+      }
+    }
+    lappend order [lindex $run end]
+    # Connect the scan inputs in the new order
+    set sources [lmap flop [lrange $order 0 end-1] {scan_next_net $flop}]
+    foreach flop [lrange $order 1 end] source $sources {
+      set pin [$flop findITerm SI]
+      if {[$pin getNet] ne $source} {
+        $pin disconnect
+        $pin connect $source
+        incr moved
+      }
+    }
+    foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+      if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+        incr crossings_after
+      }
+    }
+  }
+  puts "scan: $runs runs regrouped by clock leaf, $moved scan inputs moved, hops between leaves $crossings_before before and $crossings_after after"
 }

@@ -63,6 +63,10 @@ proc save_stage {} {
 
 source $flow_dir/$block_name/setup.tcl
 
+# Delay cells that hold repair may use: the kit's LVT delay cells, which the
+# platform's bar on fractional drives otherwise keeps out
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Take the router's own options of hold repair
 set hold_repair_options {}
 tool_hook hold_repair

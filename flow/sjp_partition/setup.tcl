@@ -6,12 +6,14 @@
 set die_height       188.46
 
 # The core is sized for the routed layout. Placement repair, the clock
-# tree, hold buffers and the ECO grew the standard cells of run S6 from
-# 4,812.2 um2 after the scan swap to 5,589.7 um2 routed, and to 5,080.0 um2
-# by global placement, where the floorplan check reads the layout.
+# tree, hold cells and the ECO grew the standard cells from 4,812.2 um2
+# after the scan swap to 5,399.1 um2 routed in trial P8 (the first layout
+# with hold margins by path class and delay cells; release 1.0 grew them to
+# 5,589.7 um2), and to 5,076.5 um2 by global placement, where the floorplan
+# check reads the layout.
 set routed_utilization 0.475
-set routed_growth      1.162
-set placed_growth      1.056
+set routed_growth      1.122
+set placed_growth      1.055
 set core_margin      1.08
 set sram_columns     4
 set sram_rows        2
@@ -58,11 +60,18 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Clock wires
 set clock_wire_layer M5
 
-# Repair. Hold is repaired at both corners with a margin, because flat
-# timing across the levels reads hold inside the partition 4 to 6 ps worse.
+# Repair. Hold is repaired at both corners with a margin for each class of
+# path, from the differences measured on release 1.0 (runs/buffer_census_1.0.rst).
+# Placement and global routing repair with a small margin, and the ECO on
+# extracted wires sets the margin that sign-off needs: sign-off read hold
+# inside the partition up to 6.9 ps below the flow's own extraction (SRAM
+# pins; 6.7 ps between registers, 4.2 ps on scan hops) at FF. Flat timing
+# across the levels reads the boundary paths 4 to 6 ps worse than the
+# partition alone, so the ports take 6 ps more through their minimum delays
+# in the flow's constraints.
 set setup_margin 0
-set hold_margin  10
+set hold_margin  4
+set boundary_hold_margin 6
 
 # ECO on the routed design, on extracted wires
-# Sign-off read hold on input ports up to 7 ps worse than this extraction
-set eco_hold_margin 12
+set eco_hold_margin 7

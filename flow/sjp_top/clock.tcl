@@ -10,6 +10,11 @@ set trunk_step 140.0
 # FIFOs, and its wire makes up much of the partition branches' delay
 set spine_tap_offset 60.0
 set clock_skew_target 20
+
+# Port registers that feed only the boundary registers are clocked this much
+# before the spine's target, at SS
+set port_register_lead 30
+set port_register_loads u_boundary*
 set register_bands 3
 set gate_bands 3
 
@@ -218,7 +223,93 @@ proc feed_in_bands {iterms bands name} {
   return $roots
 }
 lappend feed_points [list $spine_tap $centre_x [expr {$centre_y + $spine_tap_offset}]]
-set roots [feed_in_bands $registers $register_bands registers]
+
+# Registers that take an input port straight from the pin and pass it only
+# to boundary registers beside a partition, over the long haul up the
+# spine, are clocked early on a root of their own. Their input hold, which
+# counts from the mean arrival, then needs less delay, and the long haul
+# that follows keeps their own hold.
+proc through_buffers_back {net} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 8} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    incr seen
+  }
+  return ""
+}
+proc loads_through_buffers {net} {
+  set loads {}
+  set queue [list $net]
+  set seen 0
+  while {[llength $queue] > 0 && $seen < 64} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr seen
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+proc is_port_register {iterm} {
+  set inst [$iterm getInst]
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set source [through_buffers_back [$data getNet]]
+  if {$source eq "" || [llength [$source getBTerms]] == 0} {
+    return 0
+  }
+  set far 0
+  foreach load [loads_through_buffers [[$inst findITerm QN] getNet]] {
+    set pin [[$load getMTerm] getName]
+    if {$pin in {SI SE}} {
+      continue
+    }
+    if {![string match $::port_register_loads [[$load getInst] getName]]} {
+      return 0
+    }
+    set far 1
+  }
+  return $far
+}
+set port_registers {}
+set other_registers {}
+foreach iterm $registers {
+  if {[is_port_register $iterm]} {
+    lappend port_registers $iterm
+  } else {
+    lappend other_registers $iterm
+  }
+}
+puts "clock: [llength $port_registers] port registers clocked $port_register_lead ps early"
+set roots [feed_in_bands $other_registers $register_bands registers]
+set port_roots {}
+if {[llength $port_registers] > 0} {
+  set port_roots [feed_in_bands $port_registers 1 ports]
+  lappend roots {*}$port_roots
+}
 lappend roots {*}[feed_in_bands [lmap gate $gates {$gate findITerm CLK}] $gate_bands gates]
 
 # Legalize the new cells, give them their supplies, and keep the trunk
@@ -313,13 +404,17 @@ foreach root $roots {
       lassign [$iterm getAvgXY] found root_x root_y
     }
   }
-  while {[clock_arrival $pins] < $target - 10.0 && $padding < 40} {
+  set goal $target
+  if {$root in $port_roots} {
+    set goal [expr {$target - $port_register_lead}]
+  }
+  while {[clock_arrival $pins] < $goal - 10.0 && $padding < 40} {
     insert_buffer -net [$root getName] -buffer_cell $trunk_buffer -buffer_name clock_pad_$padding \
       -net_name clock_pad_${padding}_out -location [list [microns $root_x] [microns $root_y]]
     incr padding
     estimate_parasitics -placement
   }
-  puts [format "clock: %s at %.1f ps, target %.1f ps" [$root getName] [clock_arrival $pins] $target]
+  puts [format "clock: %s at %.1f ps, target %.1f ps" [$root getName] [clock_arrival $pins] $goal]
 }
 detailed_placement
 global_connect

@@ -27,7 +27,7 @@ repair_design
 # Mend hold where either corner misses the margin kept for flat timing, and
 # setup where it fails. Ends that meet both are left alone.
 if {[worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  repair_hold $eco_hold_margin
 }
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0

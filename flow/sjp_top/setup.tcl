@@ -27,13 +27,14 @@ set routing_adjustment 0.25
 set pin_layer_horizontal M6
 set pin_layer_vertical   M5
 
-# Placement and repair. Hold is repaired at both corners with a margin of
-# 5 ps. The partitions keep their own margin for flat timing, and 10 ps here
-# took hold buffers over a tenth of the cell area, most of them on the
-# probe inputs.
+# Placement and repair. Hold is repaired at both corners with a small margin
+# on placed and globally routed wires, and the ECO on extracted wires sets
+# the margin that sign-off needs: on release 1.0 sign-off read the top's
+# hold up to 10.2 ps below the flow's own extraction between registers,
+# and 10.4 ps at the probe inputs, at FF (runs/buffer_census_1.0.rst).
 set place_density 0.55
 set setup_margin 0
-set hold_margin  5
+set hold_margin  4
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_L
@@ -41,9 +42,10 @@ set port_buffer BUFx4_ASAP7_75t_L
 # ECO on the routed design, on extracted wires
 set eco_hold_margin 10
 
-# Input hold gets 15 ps more, because sign-off picks the launch register of
-# each corner in a session of its own and read up to 12 ps less slack there
-set eco_input_hold_margin 15
+# Input hold gets 2 ps more, because sign-off picks the launch register of
+# each corner in a session of its own, which read the probe inputs up to
+# 10.4 ps below the flow at FF in release 1.0
+set eco_input_hold_margin 2
 
 # Scan: four core chains and one APB chain, after the partitions' sixteen
 set scan_chain_ports {16 17 18 19 20}
