@@ -65,13 +65,14 @@ set clock_wire_layer M5
 # Placement and global routing repair with a small margin, and the ECO on
 # extracted wires sets the margin that sign-off needs: sign-off read hold
 # inside the partition up to 6.9 ps below the flow's own extraction (SRAM
-# pins; 6.7 ps between registers, 4.2 ps on scan hops) at FF. Flat timing
-# across the levels reads the boundary paths 4 to 6 ps worse than the
-# partition alone, so the ports take 6 ps more through their minimum delays
-# in the flow's constraints.
+# pins; 6.7 ps between registers, 5.3 ps at the input ports, 4.2 ps on scan
+# hops) at FF. Flat timing across the levels read the paths inside the
+# partition as the partition alone does, and its boundary paths with more
+# slack, so the ports need no margin of their own for it. The flow's
+# constraints can give them one through their minimum delays; it is 0.
 set setup_margin 0
 set hold_margin  4
-set boundary_hold_margin 6
+set boundary_hold_margin 0
 
 # ECO on the routed design, on extracted wires
 set eco_hold_margin 7

@@ -5,6 +5,8 @@ PARTITION_LEF      ?= $(BUILD)/sjp_partition/abstract/sjp_partition.lef
 PARTITION_LIB      ?= $(BUILD)/sjp_partition/abstract/sjp_partition_slow.lib
 PARTITION_FAST_LIB ?= $(BUILD)/sjp_partition/abstract/sjp_partition_fast.lib
 PARTITION_GDS      ?= $(BUILD)/sjp_partition/6_final.gds
+# The partition's chain lengths, which the top's stitching reads beside its views
+PARTITION_CHAINS   ?= $(patsubst %/abstract/sjp_partition_clock.txt,%/reports/scan_chains.txt,$(PARTITION_CLOCK))
 
 sjp_top_SOURCES := rtl/sjp_pkg.sv rtl/sjp_clock_gate.sv rtl/sjp_sync.sv \
                    $(sort $(wildcard rtl/sjp_s_*.sv)) rtl/sjp_partition.sv rtl/sjp_top.sv
@@ -16,9 +18,12 @@ sjp_top_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)
 sjp_top_GDS       := $(PARTITION_GDS)
 sjp_top_BLACKBOXES := sjp_partition
 sjp_top_EXTRA_ENV := PARTITION_CLOCK=$(PARTITION_CLOCK)
-sjp_top_STAGE_INPUTS := $(PARTITION_CLOCK)
+sjp_top_STAGE_INPUTS := $(PARTITION_CLOCK) $(PARTITION_CHAINS)
 
 BLOCKS += sjp_top
+
+# The partition's chain report is written by its global placement stage
+$(BUILD)/sjp_partition/reports/scan_chains.txt: $(BUILD)/sjp_partition/3_1_gplace.odb ;
 
 # Bump sources of the top's sign-off, written from its final DEF
 sjp_top-power-sources: $(BUILD)/sjp_top/6_final.odb

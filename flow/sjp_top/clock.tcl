@@ -11,10 +11,11 @@ set trunk_step 140.0
 set spine_tap_offset 60.0
 set clock_skew_target 20
 
-# Port registers that feed only the boundary registers are clocked this much
-# before the spine's target, at SS
+# Port registers that feed only boundary registers at least this far away
+# (um) are clocked this much before the spine's target, at SS
 set port_register_lead 30
 set port_register_loads u_boundary*
+set port_register_reach 120.0
 set register_bands 3
 set gate_bands 3
 
@@ -282,12 +283,17 @@ proc is_port_register {iterm} {
     return 0
   }
   set far 0
+  lassign [$inst getLocation] x y
   foreach load [loads_through_buffers [[$inst findITerm QN] getNet]] {
     set pin [[$load getMTerm] getName]
     if {$pin in {SI SE}} {
       continue
     }
     if {![string match $::port_register_loads [[$load getInst] getName]]} {
+      return 0
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < $::port_register_reach * [dbu]} {
       return 0
     }
     set far 1

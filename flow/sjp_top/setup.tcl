@@ -42,13 +42,20 @@ set port_buffer BUFx4_ASAP7_75t_L
 # ECO on the routed design, on extracted wires
 set eco_hold_margin 10
 
-# Input hold gets 2 ps more, because sign-off picks the launch register of
+# Input hold gets 4 ps more, because sign-off picks the launch register of
 # each corner in a session of its own, which read the probe inputs up to
-# 10.4 ps below the flow at FF in release 1.0
-set eco_input_hold_margin 2
+# 10.4 ps below the flow at FF in release 1.0, and a trial with 14 ps in all
+# kept 2.4 ps at FF on the build inputs
+set eco_input_hold_margin 4
 
-# Scan: four core chains and one APB chain, after the partitions' sixteen
+# Scan: four spine chains on clk and one APB chain, after the partitions'
+# sixteen, which take spine flops before and after the partition. Every
+# clk chain comes within the balance of the mean length. The legs of a
+# partition chain take their spine flops along the route in pieces of 24.
+# Pieces of 12 left half again as many hold buffers on the scan paths.
 set scan_chain_ports {16 17 18 19 20}
+set scan_chain_balance 0.05
+set scan_route_piece 24
 set scan_exclude {
   u_reset.u_reset_sync.*
   u_apb.u_preset_sync.*
