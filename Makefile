@@ -59,13 +59,11 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
 	exit $$status
 
-# The DRC check samples a fifth of the top's 10 um windows in a run: check
-# other samples of the same layout, each seed in a folder of its own
+# The DRC check samples a fifth of the 10 um windows in a run: check other
+# samples of the same layouts, each level and seed in a folder of its own
+# (check-drc-seeds in mk/checks.mk)
 DRC_SEEDS ?= 2 3
-signoff-drc-seeds:
-	@status=0; for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF_RUN) signoff/sjp_top.toml --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed_$$seed || status=1; \
-	done; exit $$status
+signoff-drc-seeds: check-drc-seeds
 
 # Continuous integration: the partition through global placement
 ci-flow: sjp_partition-gplace
@@ -84,7 +82,7 @@ help:
 	@echo "make layout               both levels to GDS"
 	@echo "make signoff              both levels from a clean build, sign-off and the project's checks"
 	@echo "                          (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
-	@echo "make signoff-drc-seeds    the top's DRC on other samples of windows (DRC_SEEDS)"
+	@echo "make signoff-drc-seeds    DRC of both levels on other samples of windows (DRC_SEEDS)"
 	@echo "make ci-flow              the partition through global placement"
 	@echo "make BLOCK-STAGE          one stage of a block: synth floorplan gplace place cts grt route eco final"
 	@echo "                          gds views picture picture-routed"

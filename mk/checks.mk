@@ -32,7 +32,8 @@ FLAT_ENV = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR)
 # Continuous integration: every step runs, and any failed step fails the whole
 CI_STEPS := ci-signoff-top ci-signoff-partition ci-flow $(CI_EQUIV_TARGET) \
             ci-early-partition ci-early-top ci-floorplan check-floorplan-cases \
-            check-flat-cases check-targets-cases check-scan-cases check-pin-orders-cases
+            check-flat-cases check-targets-cases check-scan-cases check-pin-orders-cases \
+            check-drc-seeds-cases
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -76,7 +77,8 @@ ci-floorplan:
 
 check-floorplan-top:
 	$(CHECKS_PIN) $(PYTHON) scripts/check_floorplan --level sjp_top --def $(TOP_PLACED_DEF) \
-	  --settings flow/sjp_top/setup.tcl --lef $(PARTITION_ABSTRACT) --sram $(SRAM_MASTER) --openroad $(OPENROAD)
+	  --settings flow/sjp_top/setup.tcl --lef $(PARTITION_ABSTRACT) --sram $(SRAM_MASTER) --openroad $(OPENROAD) \
+	  --partition-def $(PARTITION_PLACED_DEF)
 
 # Each floorplan fault must fail the check, and the clean cases must pass it
 MINI := tests/cases/check_inputs
@@ -84,10 +86,11 @@ check-floorplan-cases:
 	@set -e; \
 	run() { $(CHECKS_PIN) $(PYTHON) scripts/check_floorplan --openroad $(OPENROAD) "$$@"; }; \
 	partition="--level sjp_partition --settings $(MINI)/floorplan/partition_setup.tcl"; \
-	top="--level sjp_top --settings $(MINI)/floorplan/top_setup.tcl --lef $(MINI)/floorplan/sjp_partition.lef"; \
+	top="--level sjp_top --settings $(MINI)/floorplan/top_setup.tcl --lef $(MINI)/floorplan/sjp_partition.lef \
+	  --partition-def $(MINI)/floorplan/partition.def"; \
 	run $$partition --def $(MINI)/floorplan/partition.def > $(CHECKS_DIR)/cases.log 2>&1 || \
 	  { cat $(CHECKS_DIR)/cases.log; echo "the clean partition case failed"; exit 1; }; \
-	run $$top --def $(MINI)/floorplan/top.def > $(CHECKS_DIR)/cases.log 2>&1 || \
+	run $$top --def $(MINI)/floorplan/top_balanced.def > $(CHECKS_DIR)/cases.log 2>&1 || \
 	  { cat $(CHECKS_DIR)/cases.log; echo "the clean top case failed"; exit 1; }; \
 	echo "clean partition and top cases pass"; \
 	for case in "partition_pin_west:pin col_valid is on the west edge" \
@@ -95,7 +98,9 @@ check-floorplan-cases:
 	            "partition_keepout:ready_inv lies in the keep-out of u_bank0" \
 	            "partition_dense:utilization 50.9% placed" \
 	            "top_partition_orient:u_partition3 is northeast R0" \
-	            "top_pin_south:pin result_valid is on the south edge"; do \
+	            "top_pin_south:pin result_valid is on the south edge" \
+	            "top:chain 0 holds 2 flops" \
+	            "top_unbalanced:chain 16 holds 8 flops"; do \
 	  name=$${case%%:*}; message=$${case#*:}; \
 	  case $$name in top*) level="$$top";; *) level="$$partition";; esac; \
 	  if run $$level --def $(MINI)/floorplan/$$name.def > $(CHECKS_DIR)/cases.log 2>&1; then \
@@ -226,6 +231,9 @@ check-scan-cases: | $(CHECKS_DIR)
 	$(PYTHON) scripts/scan_shift --top sjp_top --netlist $(MINI)/sjp_top/layout/final.v \
 	  --blocks $(MINI)/sjp_partition/layout/final.v --chains 21 --out $(SCAN_CASES)/good
 	$(call simulate,$(call SIM_NETLIST,$(SCAN_CASES)/good/files.f,scan_shift_tb),$(SCAN_CASES)/good/sim.log,SCAN)
+	$(PYTHON) scripts/scan_shift --top sjp_top --netlist $(MINI)/scan/sjp_top_balanced.v \
+	  --blocks $(MINI)/sjp_partition/layout/final.v --chains 21 --out $(SCAN_CASES)/balanced
+	$(call simulate,$(call SIM_NETLIST,$(SCAN_CASES)/balanced/files.f,scan_shift_tb),$(SCAN_CASES)/balanced/sim.log,SCAN)
 	$(PYTHON) scripts/scan_shift --top sjp_partition --netlist $(MINI)/scan/sjp_partition_se_low.v \
 	  --chains 4 --out $(SCAN_CASES)/se_low
 	@if $(call SIM_NETLIST,$(SCAN_CASES)/se_low/files.f,scan_shift_tb) > $(SCAN_CASES)/se_low/sim.log 2>&1; then \
@@ -241,6 +249,226 @@ check-xprop: | $(CHECKS_DIR)
 	  --bench scripts/xprop_tb.sv --out $(CHECKS_DIR)/xprop/files.f
 	$(call simulate,$(call SIM_RTL,$(CHECKS_DIR)/xprop/files.f,xprop_tb),$(CHECKS_DIR)/xprop/sim.log,XPROP)
 
+# DRC of each level on other samples of its windows, one output folder a run.
+# The sign-off configurations read the layouts under build/. To judge another
+# build's layouts (a release's, say), name its folder in DRC_LAYOUT: the runs
+# then start from a tree of links to this checkout whose build/ is that folder.
+DRC_LEVELS    ?= sjp_partition sjp_top
+DRC_LAYOUT    ?=
+DRC_JOBS      ?= $(SIGNOFF_JOBS)
+DRC_SEEDS_OUT ?= $(BUILD)/drc_seeds
+
+# Summary of the runs named in DRC_RUNS (LEVEL:SEED) under DRC_OUT
+define DRC_SUMMARY
+import json
+import os
+import re
+import sys
+
+folder = os.environ["DRC_OUT"]
+window_note = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+failures = 0
+rows = []
+
+for run in os.environ["DRC_RUNS"].split():
+    level, seed = run.split(":")
+    name = f"{level}_seed{seed}"
+    path = os.path.join(folder, name, "report.json")
+
+    # read the DRC check of one run
+    try:
+        with open(path) as source:
+            report = json.load(source)
+        drc = report["checks"]["drc"]
+        status = drc["status"]
+        violations = drc["figures"]["drc_violations"]["value"]
+        seconds = float(drc["seconds"])
+        counts = [window_note.search(note) for note in drc["notes"]]
+        counts = [match.groups() for match in counts if match]
+        if len(counts) != 1:
+            raise ValueError("no count of windows among the notes")
+        layouts = [digest for file, digest in report["inputs"].items()
+                   if f"/{level}/" in file and file.endswith(".gds")]
+        if len(layouts) != 1:
+            raise ValueError(f"no single GDS of {level} among the inputs")
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        print(f"FAIL {level} seed {seed}: cannot read {path}: {error}")
+        failures += 1
+        rows.append((level, seed, "?", "?", "?", "?", "?"))
+        continue
+
+    # judge it
+    if report.get("name") != level:
+        print(f"FAIL {level} seed {seed}: the report is of {report.get('name')}")
+        failures += 1
+    elif status != "pass" or violations != 0:
+        print(f"FAIL {level} seed {seed}: {violations} violations, DRC check {status}")
+        failures += 1
+    wall = "-"
+    if os.path.exists(os.path.join(folder, f"{name}.seconds")):
+        with open(os.path.join(folder, f"{name}.seconds")) as source:
+            wall = source.read().strip()
+    rows.append((level, seed, f"{counts[0][0]} of {counts[0][1]}", str(violations),
+                 f"{seconds:.0f}", wall, layouts[0][:8]))
+
+print(f"{'level':<14} {'seed':>4}  {'windows':<12} {'violations':>10} {'drc s':>7} {'wall s':>7}  gds")
+for row in rows:
+    print(f"{row[0]:<14} {row[1]:>4}  {row[2]:<12} {row[3]:>10} {row[4]:>7} {row[5]:>7}  {row[6]}")
+print(f"check-drc-seeds: {len(rows) - failures} passed, {failures} failed")
+sys.exit(1 if failures else 0)
+endef
+export DRC_SUMMARY
+
+check-drc-seeds:
+	@out=$(abspath $(DRC_SEEDS_OUT)); root=$(CURDIR); mkdir -p $$out; \
+	if [ -n "$(DRC_LAYOUT)" ]; then \
+	  test -d $(DRC_LAYOUT) || { echo "check-drc-seeds: no build folder $(DRC_LAYOUT)"; exit 1; }; \
+	  root=$$out/root; rm -rf $$root; mkdir -p $$root; \
+	  for entry in $(CURDIR)/*; do ln -s $$entry $$root/; done; \
+	  rm -f $$root/build; ln -s $(abspath $(DRC_LAYOUT)) $$root/build; \
+	fi; \
+	status=0; runs=""; \
+	for level in $(DRC_LEVELS); do for seed in $(DRC_SEEDS); do \
+	  run=$$out/$${level}_seed$$seed; runs="$$runs $$level:$$seed"; \
+	  echo "check-drc-seeds: $$level seed $$seed on $$(readlink -f $$root/build), into $$run"; \
+	  start=$$(date +%s); \
+	  ( cd $$root && $(SIGNOFF_RUN) signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) --out $$run ) \
+	    > $$run.log 2>&1 || { echo "FAIL $$level seed $$seed: the sign-off run exited with $$?"; status=1; }; \
+	  echo $$(( $$(date +%s) - start )) > $$run.seconds; \
+	  grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $$run.log || tail -5 $$run.log; \
+	done; done; \
+	DRC_OUT=$$out DRC_RUNS="$$runs" $(PYTHON) -c "$$DRC_SUMMARY" > $$out/summary.txt 2>&1 || status=1; \
+	cat $$out/summary.txt; exit $$status
+
+# Bad reports: violations, no count of windows, no report, a report cut short
+DRC_CASES := tests/cases/drc_seeds
+check-drc-seeds-cases: | $(CHECKS_DIR)
+	@set -e; log=$(CHECKS_DIR)/drc_seeds_cases.log; \
+	summary() { DRC_OUT=$(DRC_CASES) DRC_RUNS="$$1" $(PYTHON) -c "$$DRC_SUMMARY" > $$log 2>&1; }; \
+	summary "sjp_partition:2 sjp_top:2" || { cat $$log; echo "the clean runs failed the summary"; exit 1; }; \
+	echo "the clean runs pass"; \
+	for case in "sjp_partition:3:2 violations, DRC check fail" "sjp_partition:4:cannot read" \
+	            "sjp_top:3:cannot read" "sjp_top:4:cannot read"; do \
+	  level=$${case%%:*}; rest=$${case#*:}; seed=$${rest%%:*}; message="$$level seed $$seed: $${rest#*:}"; \
+	  if summary "$$level:$$seed"; then cat $$log; echo "$$level seed $$seed passed the summary"; exit 1; fi; \
+	  grep -q "FAIL $$message" $$log || { cat $$log; echo "$$level seed $$seed failed for another reason"; exit 1; }; \
+	  echo "fails as it must: $$(grep -m1 '^FAIL' $$log | cut -c6-)"; \
+	done
+
+checks-cases: check-drc-seeds-cases
+
+# Hold buffers, repair buffers and inverters behind QN outputs of each level
+# by cause. The hold paths of each level come from its sign-off parasitics, one
+# corner a session, and give the slack before repair of each class.
+CENSUS_DIR     ?= $(CHECKS_DIR)/census
+CENSUS_CORNERS ?= FF SS
+CENSUS_RUN     ?=
+CENSUS_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+CENSUS_STAGES  := 3_1_gplace 3_place 4_cts 5_1_grt 5_3_eco
+
+hold-paths:
+	@mkdir -p $(CENSUS_DIR); status=0; jobs=""; for corner in $(CENSUS_CORNERS); do \
+	  ( failed=0; for level in partition top; do \
+	      $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_MODE=func FLAT_CORNERS=$$corner HOLD_OUT=$(CENSUS_DIR) \
+	        $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/hold_slack.tcl \
+	        > $(CENSUS_DIR)/$${level}_$$corner.log 2>&1 || { tail -5 $(CENSUS_DIR)/$${level}_$$corner.log; failed=1; }; \
+	      tail -1 $(CENSUS_DIR)/$${level}_$$corner.log; \
+	    done; exit $$failed ) & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+
+buffer-census: hold-paths
+	@status=0; for level in partition top; do \
+	  block=$(BUILD)/sjp_$$level; lefs="$(CENSUS_LEFS)"; \
+	  if [ $$level = top ]; then lefs="$$lefs $(PARTITION_ABSTRACT)"; fi; \
+	  $(CHECKS_PIN) $(PYTHON) scripts/buffer_census --level sjp_$$level --netlist $$block/6_final.v \
+	    --def $$block/6_final.def --lef $$lefs \
+	    --stage-defs $(foreach stage,$(CENSUS_STAGES),$(stage)=$$block/$(stage).def) \
+	    --paths $(foreach corner,$(CENSUS_CORNERS),$(corner)=$(CENSUS_DIR)/$${level}_func_$(corner).tsv) \
+	    --run "$(CENSUS_RUN)" --rst $(CENSUS_DIR)/sjp_$$level.rst --json $(CENSUS_DIR)/sjp_$$level.json \
+	    > $(CENSUS_DIR)/census_$$level.log 2>&1 || status=1; \
+	  cat $(CENSUS_DIR)/census_$$level.log; \
+	done; exit $$status
+
+# Hold slack of the flow's own last timing and of flat timing against sign-off,
+# by endpoint class. The flow times the slow and fast corners in one session,
+# and a session of its own takes the typical views on the same parasitics.
+HOLD_FLOW_TYPICAL_sjp_partition = $(TYPICAL_LIBS) $(SRAM_LIB)
+HOLD_FLOW_TYPICAL_sjp_top       = $(TYPICAL_LIBS) $(PARTITION_LIB:_slow.lib=_typical.lib)
+
+define hold_flow_sessions
+	$($(1)_ENV) HOLD_DB=$(BUILD)/$(1)/6_final.odb HOLD_SPEF=$(BUILD)/$(1)/6_final.spef HOLD_OUT=$(CENSUS_DIR) \
+	  $(PNR_RUN) -threads $(PD_THREADS) scripts/hold_flow.tcl > $(CENSUS_DIR)/flow_$(1).log 2>&1 \
+	  || { tail -20 $(CENSUS_DIR)/flow_$(1).log; exit 1; }
+	$($(1)_ENV) CORNERS=typical LIB_FILES="$(HOLD_FLOW_TYPICAL_$(1))" HOLD_DB=$(BUILD)/$(1)/6_final.odb \
+	  HOLD_SPEF=$(BUILD)/$(1)/6_final.spef HOLD_OUT=$(CENSUS_DIR) \
+	  $(PNR_RUN) -threads $(PD_THREADS) scripts/hold_flow.tcl > $(CENSUS_DIR)/flow_$(1)_typical.log 2>&1 \
+	  || { tail -20 $(CENSUS_DIR)/flow_$(1)_typical.log; exit 1; }
+	@grep "^hold_flow:" $(CENSUS_DIR)/flow_$(1).log $(CENSUS_DIR)/flow_$(1)_typical.log
+endef
+
+hold-margins:
+	@mkdir -p $(CENSUS_DIR)
+	$(call hold_flow_sessions,sjp_partition)
+	$(call hold_flow_sessions,sjp_top)
+	@status=0; jobs=""; for corner in $(SIGNOFF_CORNERS); do \
+	  $(FLAT_ENV) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNERS=$$corner HOLD_OUT=$(CENSUS_DIR) \
+	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/hold_slack.tcl \
+	    > $(CENSUS_DIR)/flat_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in $(SIGNOFF_CORNERS); do tail -1 $(CENSUS_DIR)/flat_$$corner.log; done; exit $$status
+	$(PYTHON) scripts/hold_margins --level sjp_partition --signoff $(FLAT_PARTITION_DIR) --flow $(CENSUS_DIR) \
+	  --flat $(CENSUS_DIR) --corners $(SIGNOFF_CORNERS) --run "$(CENSUS_RUN)" \
+	  --rst $(CENSUS_DIR)/margins_sjp_partition.rst --json $(CENSUS_DIR)/margins_sjp_partition.json
+	$(PYTHON) scripts/hold_margins --level sjp_top --signoff $(FLAT_TOP_DIR) --flow $(CENSUS_DIR) \
+	  --corners $(SIGNOFF_CORNERS) --run "$(CENSUS_RUN)" \
+	  --rst $(CENSUS_DIR)/margins_sjp_top.rst --json $(CENSUS_DIR)/margins_sjp_top.json
+
+# The small partition must give its three classes, and a hold buffer that
+# drives nothing, or a missing input, must fail the census
+CENSUS_CASES := tests/cases/buffer_census
+check-census-cases: | $(CHECKS_DIR)
+	@set -e; out=$(CHECKS_DIR)/census_cases; mkdir -p $$out; \
+	lefs="$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(SRAM_LEF)"; \
+	run() { $(PYTHON) scripts/buffer_census --level sjp_partition --lef $$lefs --rst $$out/case.rst \
+	          --json $$out/case.json "$$@" > $$out/case.log 2>&1; }; \
+	run --netlist $(CENSUS_CASES)/sjp_partition.v --def $(CENSUS_CASES)/sjp_partition.def || \
+	  { cat $$out/case.log; echo "the clean census case failed"; exit 1; }; \
+	for row in "partition ports, column  1" "scan hops                1" "SRAM pins                1" \
+	           "register to register  1" "u_queue   1" "u_retire  1"; do \
+	  grep -q "^$$row " $$out/case.rst || { cat $$out/case.rst; echo "no row '$$row' in the census"; exit 1; }; \
+	done; \
+	echo "the clean census case gives its classes"; \
+	for case in "sjp_partition_dangling:cannot classify hold4: its output reaches no load" \
+	            "missing:cannot read $(CENSUS_CASES)/missing.v"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if run --netlist $(CENSUS_CASES)/$$name.v --def $(CENSUS_CASES)/sjp_partition_dangling.def; then \
+	    cat $$out/case.log; echo "$$name passed the census"; exit 1; fi; \
+	  grep -q "FAIL $$message" $$out/case.log || { cat $$out/case.log; echo "$$name failed for another reason"; exit 1; }; \
+	  echo "fails as it must: $$message"; \
+	done
+
+# Release 1.0's hold buffers, and one repair buffer and one inverter behind QN
+# more than the limits, must fail the cell-count rows of the targets check
+check-cell-count-cases: | $(CHECKS_DIR)
+	@set -e; out=$(CHECKS_DIR)/cell_count_cases; \
+	$(PYTHON) $(CENSUS_CASES)/cell_count_case.py --out $$out; \
+	if $(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(MINI)/targets --openroad $(OPENROAD) \
+	     --partition-def $$out/sjp_partition.def --top-def $$out/sjp_top.def \
+	     --lef $(MINI)/floorplan/sjp_partition.lef > $$out/targets.log 2>&1; then \
+	  cat $$out/targets.log; echo "the cell-count case passed"; exit 1; fi; \
+	for message in "sjp_partition: hold-buffer cells 5744, limit 2872" "sjp_top: hold-buffer cells 8356, limit 4178" \
+	               "sjp_partition: repair buffers 2494, limit 2493" "sjp_top: repair buffers 5702, limit 5701" \
+	               "sjp_partition: inverters behind QN outputs 2191, limit 2190" \
+	               "sjp_top: inverters behind QN outputs 6826, limit 6825"; do \
+	  grep -q "^FAIL $$message$$" $$out/targets.log || { cat $$out/targets.log; echo "no failure on: $$message"; exit 1; }; \
+	  echo "fails as it must: $$message"; \
+	done
+
+CI_STEPS += check-census-cases check-cell-count-cases
+checks-cases: check-census-cases check-cell-count-cases
+
+.PHONY: hold-paths buffer-census hold-margins check-census-cases check-cell-count-cases
+
 # Every own check on the signed-off layouts, and every check on its bad inputs
 checks: check-floorplan-top check-flat-timing check-clock-report check-worst-paths check-targets check-scan \
         check-xprop
@@ -249,4 +477,4 @@ checks-cases: check-floorplan-cases check-flat-cases check-targets-cases check-s
 .PHONY: ci ci-signoff-top ci-signoff-partition ci-early-partition ci-early-top ci-floorplan \
         check-floorplan-top check-floorplan-cases check-flat-timing check-clock-report check-worst-paths \
         check-flat-cases check-targets check-targets-cases check-scan check-scan-partition check-scan-top \
-        check-scan-cases check-xprop checks checks-cases
+        check-scan-cases check-xprop checks checks-cases check-drc-seeds check-drc-seeds-cases

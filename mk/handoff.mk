@@ -162,7 +162,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest FORCE
 handoff: $(HANDOFF_DIR)/manifest.json
 
 # The top's Liberty view against flat timing of the same layout, by port group
-HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_CHECK_CORNERS ?= SS TT FF
 HANDOFF_LIMIT_PS      ?= 5
 
 # Both sides drive every input by this ramp (ps) instead of the functional
@@ -199,27 +199,43 @@ check-handoff: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/fl
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL"; else echo "check-handoff: PASS"; fi; exit $$status
 
-# Bad inputs: a view with one output arc made 10 ps slower, a missing view,
-# a view timed without the port slew, the partition's abstract held to the
-# top's supply layer, the partition's GDS taken for the top's, and a hand-off
-# file that is not its source. Each must fail its check, for the reason named.
+# Bad inputs: at each corner, a view with one output arc made 10 ps slower;
+# figures of one corner compared at another; a missing view, a view timed
+# without the port slew, the partition's abstract held to the top's supply
+# layer, the partition's GDS taken for the top's, and a hand-off file that is
+# not its source. Each must fail its check, for the reason named.
 HANDOFF_CASE_PORT ?= result_valid
-check-handoff-cases: $(HANDOFF_CHECK_DIR)/flat_SS.txt $(HANDOFF_TOP)/sjp_top_SS.lib $(HANDOFF_PARTITION)/sjp_partition.lef \
-                     $(HANDOFF_PARTITION)/sjp_partition.gds $(HANDOFF_WORK)/sjp_top.raw.lef
+HANDOFF_CASES     := tests/cases/handoff
+check-handoff-cases: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).txt $(HANDOFF_TOP)/sjp_top_$(corner).lib) \
+                     $(HANDOFF_PARTITION)/sjp_partition.lef $(HANDOFF_PARTITION)/sjp_partition.gds $(HANDOFF_WORK)/sjp_top.raw.lef
 	@set -e; cases=$(HANDOFF_CHECK_DIR)/cases; mkdir -p $$cases; \
 	expect() { name=$$1; message=$$2; shift 2; \
 	  if "$$@" > $$cases/$$name.log 2>&1; then cat $$cases/$$name.log; echo "$$name passed the check"; exit 1; fi; \
 	  grep -q "FAIL $$message" $$cases/$$name.log || { cat $$cases/$$name.log; echo "$$name failed for another reason"; exit 1; }; \
 	  echo "fails as it must: $$message"; }; \
-	view() { $(call handoff_view_ports,$$1,SS,$$2,$$3); }; \
-	compare() { status=0; $(CHECKS_PIN) $(PYTHON) scripts/handoff_compare --corner SS --limit $(HANDOFF_LIMIT_PS) \
-	  --flat $(HANDOFF_CHECK_DIR)/flat_SS.txt --model $$1 --report $$1.compare > /dev/null || status=$$?; \
-	  cat $$1.compare; return $$status; }; \
-	$(PYTHON) scripts/handoff_slow_arc --lib $(HANDOFF_TOP)/sjp_top_SS.lib --pin $(HANDOFF_CASE_PORT) --add 10 \
-	  --out $$cases/slow_arc.lib; \
-	view $$cases/slow_arc.lib $$cases/slow_arc.txt $$cases/slow_arc_view.log || { tail -20 $$cases/slow_arc_view.log; exit 1; }; \
-	expect slow_arc "result clock_to_output at $(HANDOFF_CASE_PORT)" compare $$cases/slow_arc.txt; \
-	expect missing "missing $$cases/none.lib" view $$cases/none.lib $$cases/none.txt /dev/stdout; \
+	view() { $(call handoff_view_ports,$$1,$$2,$$3,$$4); }; \
+	compare() { local status=0 report=$$cases/$$(basename $$3).compare; \
+	  $(CHECKS_PIN) $(PYTHON) scripts/handoff_compare --corner $$1 --limit $(HANDOFF_LIMIT_PS) \
+	    --flat $$2 --model $$3 --report $$report > /dev/null || status=$$?; \
+	  cat $$report 2>/dev/null; return $$status; }; \
+	compare TT $(HANDOFF_CASES)/flat_TT.txt $(HANDOFF_CASES)/view_TT.txt > $$cases/small_TT.log 2>&1 || \
+	  { cat $$cases/small_TT.log; echo "the small TT figures failed the comparison"; exit 1; }; \
+	echo "the small TT figures pass"; \
+	expect corner_flat "$(HANDOFF_CASES)/flat_SS.txt holds figures at SS, not TT" \
+	  compare TT $(HANDOFF_CASES)/flat_SS.txt $(HANDOFF_CASES)/view_TT.txt; \
+	expect corner_view "$(HANDOFF_CASES)/view_FF.txt holds figures at FF, not TT" \
+	  compare TT $(HANDOFF_CASES)/flat_TT.txt $(HANDOFF_CASES)/view_FF.txt; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  echo "check-handoff-cases: the view at $$corner"; \
+	  $(PYTHON) scripts/handoff_slow_arc --lib $(HANDOFF_TOP)/sjp_top_$$corner.lib --pin $(HANDOFF_CASE_PORT) --add 10 \
+	    --out $$cases/slow_arc_$$corner.lib; \
+	  view $$cases/slow_arc_$$corner.lib $$corner $$cases/slow_arc_$$corner.txt $$cases/slow_arc_$${corner}_view.log \
+	    || { tail -20 $$cases/slow_arc_$${corner}_view.log; exit 1; }; \
+	  expect slow_arc_$$corner "result clock_to_output at $(HANDOFF_CASE_PORT)" \
+	    compare $$corner $(HANDOFF_CHECK_DIR)/flat_$$corner.txt $$cases/slow_arc_$$corner.txt; \
+	  expect missing_$$corner "missing $$cases/none_$$corner.lib" \
+	    view $$cases/none_$$corner.lib $$corner $$cases/none_$$corner.txt /dev/stdout; \
+	done; \
 	expect port_slew "give the input slew" env HANDOFF_SIDE=model HANDOFF_CORNER=SS HANDOFF_FIGURES=$$cases/port_slew.txt \
 	  HANDOFF_LIB=$(HANDOFF_TOP)/sjp_top_SS.lib HANDOFF_NETLIST=$(HANDOFF_TOP)/sjp_top.v HANDOFF_SDC=constraints/sjp_top.func.sdc \
 	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/handoff_ports.tcl; \

@@ -518,43 +518,63 @@ proc port_name {bus index} {
   return "$bus\[$index\]"
 }
 
-# Trace one chain back from its scan output; returns {flops inversions clocks error}
-proc trace_chain {scan_out scan_in} {
-  set bterm [$::block findBTerm $scan_out]
+# Trace one chain of a block back from its scan output, through the
+# partitions whose chains are known; returns {flops inversions clocks
+# error passes}, where passes lists each partition chain passed
+proc trace_chain {block scan_out scan_in record} {
+  set bterm [$block findBTerm $scan_out]
   if {$bterm eq "NULL"} {
-    return [list 0 0 {} "no port $scan_out"]
+    return [list 0 0 {} "no port $scan_out" {}]
   }
   set net [$bterm getNet]
   set flops 0
   set inversions 0
   set clocks {}
+  set passes {}
   set seen [dict create]
   while 1 {
     lassign [trace_back $net] driver steps
     incr inversions $steps
     if {$driver eq ""} {
-      return [list $flops $inversions $clocks "the chain is cut after $flops flops"]
+      return [list $flops $inversions $clocks "the chain is cut after $flops flops" $passes]
     }
     if {[string match "*dbBTerm*" $driver]} {
       if {[$driver getName] ne $scan_in} {
-        return [list $flops $inversions $clocks "it starts at [$driver getName], not $scan_in"]
+        return [list $flops $inversions $clocks "it starts at [$driver getName], not $scan_in" $passes]
       }
-      return [list $flops $inversions [lsort -unique $clocks] ""]
+      return [list $flops $inversions [lsort -unique $clocks] "" $passes]
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      return [list $flops $inversions $clocks "it passes through block [$inst getName]/[[$driver getMTerm] getName]"]
+      set pin [[$driver getMTerm] getName]
+      if {[$master getName] ne $::partition_master || ![regexp {^scan_out\[(\d+)\]$} $pin -> lane] ||
+          ![dict exists $::partition_chains $lane]} {
+        return [list $flops $inversions $clocks "it passes through block [$inst getName]/$pin" $passes]
+      }
+      if {[dict exists $seen [$inst getName]/$lane]} {
+        return [list $flops $inversions $clocks "it loops at [$inst getName]/$pin" $passes]
+      }
+      dict set seen [$inst getName]/$lane 1
+      lassign [dict get $::partition_chains $lane] inside inside_inversions inside_clocks
+      incr flops $inside
+      incr inversions $inside_inversions
+      lappend clocks {*}$inside_clocks
+      lappend passes [list [$inst getName] $lane $inside]
+      set net [[$inst findITerm [port_name scan_in $lane]] getNet]
+      continue
     }
     set scan_pin [$inst findITerm SI]
     if {$scan_pin eq "NULL" || ![is_flop $master]} {
-      return [list $flops $inversions $clocks "[$inst getName] ([$master getName]) drives it and is no scan flop"]
+      return [list $flops $inversions $clocks "[$inst getName] ([$master getName]) drives it and is no scan flop" $passes]
     }
     if {[dict exists $seen [$inst getName]]} {
-      return [list $flops $inversions $clocks "it loops at [$inst getName]"]
+      return [list $flops $inversions $clocks "it loops at [$inst getName]" $passes]
     }
     dict set seen [$inst getName] 1
-    dict set ::on_chain [$inst getName] 1
+    if {$record} {
+      dict set ::on_chain [$inst getName] 1
+    }
     if {[[$driver getMTerm] getName] eq "QN"} {
       incr inversions
     }
@@ -562,7 +582,7 @@ proc trace_chain {scan_out scan_in} {
     lassign [trace_back [$enable getNet]] enable_driver
     if {$enable_driver eq "" || ![string match "*dbBTerm*" $enable_driver] ||
         [$enable_driver getName] ne "scan_en"} {
-      return [list $flops $inversions $clocks "[$inst getName]/SE is not driven from scan_en"]
+      return [list $flops $inversions $clocks "[$inst getName]/SE is not driven from scan_en" $passes]
     }
     lappend clocks [clock_root [[$inst findITerm CLK] getNet]]
     incr flops
@@ -570,44 +590,75 @@ proc trace_chain {scan_out scan_in} {
   }
 }
 
-# Trace a partition chain through the top: port to partition pin and back
-proc trace_through {bit partition lane} {
-  set inst [$::block findInst $partition]
-  if {$inst eq "NULL"} {
-    return "no instance $partition"
+# Count the partition's own chains in its placed layout, read into a
+# database of its own
+set partition_chains [dict create]
+set chain_errors 0
+if {$level eq "sjp_top"} {
+  set partition_def $::env(CHECK_PARTITION_DEF)
+  if {$partition_def eq "" || ![file exists $partition_def]} {
+    result FAIL "no placed partition layout to count the partition chains in ([expr {$partition_def eq "" ? "none given" : $partition_def}])"
+    incr chain_errors
+  } else {
+    set partition_db [odb::dbDatabase_create]
+    foreach lef $::env(CHECK_LEFS) {
+      odb::read_lef $partition_db $lef
+    }
+    set partition_block [[odb::read_def [$partition_db getTech] $partition_def] getBlock]
+    if {[$partition_block getName] ne $partition_master} {
+      result FAIL "$partition_def holds [$partition_block getName], not $partition_master"
+      incr chain_errors
+    }
+    set lane_lengths {}
+    for {set lane 0} {[$partition_block findBTerm [port_name scan_out $lane]] ne "NULL"} {incr lane} {
+      lassign [trace_chain $partition_block [port_name scan_out $lane] [port_name scan_in $lane] 0] flops inversions clocks error
+      if {$error ne ""} {
+        result FAIL "partition chain $lane: $error"
+        incr chain_errors
+        continue
+      }
+      dict set partition_chains $lane [list $flops $inversions $clocks]
+      lappend lane_lengths $flops
+    }
+    if {[llength $lane_lengths] == 0} {
+      result FAIL "no scan chain found in $partition_def"
+      incr chain_errors
+    } else {
+      result INFO "partition chains of [join $lane_lengths /] flops in $partition_def"
+    }
   }
-  set pin_in [$inst findITerm [port_name scan_in $lane]]
-  set pin_out [$inst findITerm [port_name scan_out $lane]]
-  if {$pin_in eq "NULL" || $pin_out eq "NULL"} {
-    return "$partition has no scan pins for lane $lane"
-  }
-  lassign [trace_back [$pin_in getNet]] driver
-  if {$driver eq "" || ![string match "*dbBTerm*" $driver] || [$driver getName] ne [port_name scan_in $bit]} {
-    return "$partition/[port_name scan_in $lane] is not fed from [port_name scan_in $bit]"
-  }
-  set port [$::block findBTerm [port_name scan_out $bit]]
-  lassign [trace_back [$port getNet]] driver
-  if {$driver eq "" || [string match "*dbBTerm*" $driver] || [$driver getInst] ne $inst ||
-      [[$driver getMTerm] getName] ne [port_name scan_out $lane]} {
-    return "[port_name scan_out $bit] is not driven from $partition/[port_name scan_out $lane]"
-  }
-  return ""
 }
 
-# Check scan chains
+# Check scan chains. At the top, chain k of the first sixteen passes
+# through chain k mod 4 of partition k div 4, as the RTL wires it.
 set on_chain [dict create]
-set chain_errors 0
 set own_chains $::env(CHECK_CHAINS)
 set first_own [expr {$level eq "sjp_top" ? 16 : 0}]
+set last_chain [expr {$first_own + $own_chains - 1}]
+set clk_lengths [dict create]
 set lengths {}
-for {set bit $first_own} {$bit < $first_own + $own_chains} {incr bit} {
-  lassign [trace_chain [port_name scan_out $bit] [port_name scan_in $bit]] flops inversions clocks error
+for {set bit 0} {$bit <= $last_chain} {incr bit} {
+  lassign [trace_chain $block [port_name scan_out $bit] [port_name scan_in $bit] 1] flops inversions clocks error passes
   if {$error ne ""} {
     result FAIL "chain $bit: $error"
     incr chain_errors
     continue
   }
-  set want [expr {$level eq "sjp_top" && $bit == 20 ? "pclk" : "clk"}]
+  set want [expr {$level eq "sjp_top" && $bit == $last_chain ? "pclk" : "clk"}]
+  set route ""
+  if {$bit < $first_own} {
+    set expected [list u_partition[expr {$bit / 4}] [expr {$bit % 4}]]
+    set passed [lmap pass $passes {join [lrange $pass 0 1] /}]
+    if {$passed ne [list [join $expected /]]} {
+      result FAIL "chain $bit passes [expr {[llength $passed] ? [join $passed {, }] : "no partition"}], expected [join $expected /]"
+      incr chain_errors
+      continue
+    }
+    set route ", [lindex $passes 0 2] of them in [lindex $passes 0 0]"
+  } elseif {[llength $passes] > 0} {
+    result FAIL "chain $bit passes a partition"
+    incr chain_errors
+  }
   if {$flops == 0} {
     result FAIL "chain $bit holds no flop"
     incr chain_errors
@@ -615,20 +666,41 @@ for {set bit $first_own} {$bit < $first_own + $own_chains} {incr bit} {
     result FAIL "chain $bit is clocked by [join $clocks {, }], expected $want alone"
     incr chain_errors
   }
-  lappend lengths $flops
-  result INFO "chain $bit: $flops flops, $inversions inversions, clock [join $clocks {, }]"
-}
-if {$level eq "sjp_top"} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set error [trace_through $bit u_partition[expr {$bit / 4}] [expr {$bit % 4}]]
-    if {$error ne ""} {
-      result FAIL "chain $bit: $error"
-      incr chain_errors
-    }
+  if {$want eq "clk"} {
+    dict set clk_lengths $bit $flops
   }
+  if {$bit >= $first_own} {
+    lappend lengths $flops
+  }
+  result INFO "chain $bit: $flops flops$route, $inversions inversions, clock [join $clocks {, }]"
 }
 if {$chain_errors == 0} {
   result PASS "scan: $own_chains chains of [join $lengths /] flops from scan_in to scan_out[expr {$level eq "sjp_top" ? ", and 16 through the partitions" : ""}]"
+}
+
+# Hold every clk chain of the top within the balance of their mean length
+if {$level eq "sjp_top"} {
+  set balance $::env(CHECK_CHAIN_BALANCE)
+  set counts [dict values $clk_lengths]
+  set off 0
+  if {[llength $counts] != $last_chain} {
+    result FAIL "[llength $counts] of the $last_chain clk chains traced, so their balance is not known"
+    incr off
+  } else {
+    set mean [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]
+    dict for {bit flops} $clk_lengths {
+      set share [expr {100.0 * ($flops - $mean) / $mean}]
+      if {abs($share) > $balance} {
+        result FAIL [format "chain %d holds %d flops, %+.1f%% from the mean of %.1f of the clk chains (%s%% allowed)" \
+          $bit $flops $share $mean $balance]
+        incr off
+      }
+    }
+  }
+  if {$off == 0} {
+    result PASS [format "scan balance: %d clk chains of %d to %d flops, within %s%% of their mean of %.1f" \
+      [llength $counts] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] $balance $mean]
+  }
 }
 
 # Check that every flop but the synchronizers is on a chain

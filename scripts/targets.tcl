@@ -24,6 +24,12 @@ set slvt 0
 set hold_area 0.0
 set hold_count 0
 set used_area 0.0
+set repair_count 0
+set qn_inverters 0
+
+# Names that the router gives the buffers of slew, capacitance, fanout, wire
+# length and setup repair, and the port buffers of the flow
+set repair_pattern {^(rebuffer|split|clone|load_slew|max_cap|fanout|max_length|wire|port_buffer|port_buffer_eco|input|output)[0-9]+$}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -43,6 +49,28 @@ foreach inst [$block getInsts] {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
+
+  # Count the buffers of repair and the inverters behind QN outputs
+  set master_name [$master getName]
+  if {![regexp {^(BUF|CKBUF|INV|CKINV|HB[0-9])} $master_name]} {
+    continue
+  }
+  if {[regexp $repair_pattern [lindex [split [$inst getName] ./] end]]} {
+    incr repair_count
+  }
+  if {[string match INV* $master_name] || [string match CKINV* $master_name]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN" &&
+            [[[$driver getInst] getMaster] isSequential]} {
+          incr qn_inverters
+        }
+      }
+    }
+  }
 }
 if {$cells == 0} {
   result FAIL "no standard cells"
@@ -57,6 +85,26 @@ set hold_share [expr {100.0 * $hold_area / $cell_area}]
 set text [format "hold buffers %.1f%% of cell area (%d cells, %.1f of %.1f um2), limit under 10%%" \
   $hold_share $hold_count $hold_area $cell_area]
 result [expr {$hold_share < 10.0 ? "PASS" : "FAIL"}] $text
+
+# Cell counts. Release 1.0 (commit 93eef3b) placed 5,744 hold buffers in the
+# partition and 8,356 at the top, and the limits are half of that.
+dict set cell_limits sjp_partition hold 2872
+dict set cell_limits sjp_top hold 4178
+
+# Repair buffers no more than release 1.0 (commit 93eef3b) placed
+dict set cell_limits sjp_partition repair 2493
+dict set cell_limits sjp_top repair 5701
+
+# Inverters behind QN outputs no more than release 1.0 (commit 93eef3b) placed
+dict set cell_limits sjp_partition qn 2190
+dict set cell_limits sjp_top qn 6825
+
+set limits [dict get $cell_limits $level]
+foreach {key count text} [list hold $hold_count "hold-buffer cells" repair $repair_count "repair buffers" \
+                            qn $qn_inverters "inverters behind QN outputs"] {
+  set limit [dict get $limits $key]
+  result [expr {$count <= $limit ? "PASS" : "FAIL"}] [format "%s %d, limit %d" $text $count $limit]
+}
 
 # Partition utilization
 if {$level eq "sjp_partition"} {
