@@ -95,13 +95,35 @@ no input ramp given, the partition's abstract held to M9 as its supply
 layer, the partition's GDS given as the top's, and a hand-off file that
 differs from its source.
 
+The TT view was compared afterwards, on 2026-12-25, on the same hand-off
+views of R1 and with the check of commit 8817762,
+which compares SS, TT and FF. ``make check-handoff`` passed at all three
+corners. SS and FF gave the figures of the table above again, and TT gave
+those below, with the largest difference -2.7 ps of setup at
+``probe_valid`` against the limit of 5 ps. ``make check-handoff-cases``
+made the slower arc and the missing view fail at TT as at SS and FF, and
+refused figures of one corner compared at another. This covers the TT
+comparison listed under Not run.
+
+=======  =====  ===========  ===========  ===================
+Group    Ports  Setup (TT)   Hold (TT)    Clock-to-out (TT)
+=======  =====  ===========  ===========  ===================
+probe    1,058  -2.7         -0.9         +0.3
+build    130    -0.4         -0.0         +0.4
+result   1,030  -0.9         -0.6         +0.9
+apb      81     -0.4         -1.6         +0.4
+scan     43     -1.0         -0.4         +1.0
+=======  =====  ===========  ===========  ===================
+
 Not run
 -------
 
 * A chip-level LVS of the hand-off netlist with supply connections, and
   any DRC or LVS deck beyond what the sign-off command runs.
-* A comparison of the TT Liberty view with flat timing (the check covers
-  SS and FF).
-* The partition's DRC on other samples of windows.
+* At the time of the release, a comparison of the TT Liberty view with
+  flat timing (the check covered SS and FF); run afterwards, see above.
+* At the time of the release, the partition's DRC on other samples of
+  windows; run afterwards on seeds 2 and 3 with no violation
+  (``runs/drc_seeds.rst``).
 * A bump plan: the static drop rests on the assumed bumps of the
   specification's section Power.
