@@ -363,7 +363,7 @@ proc hang_clock_pin {pin leaves buffer name} {
 }
 
 # Put a buffer between each port and the logic behind it, where an input
-# meets more than registers and buffers, or an output more than registers,
+# meets more than registers and buffers (delay cells among them), or an output more than registers,
 # buffers and inverters (the registers' QN needs one). The buffer is kept, so that no
 # repair takes it out again.
 proc buffer_logic_ports {buffer} {
@@ -377,7 +377,7 @@ proc buffer_logic_ports {buffer} {
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master isSequential] || [string match BUF* [$master getName]]} {
+      if {[$master isBlock] || [$master isSequential] || [regexp {^(BUF|HB[0-9])} [$master getName]]} {
         continue
       }
       if {[$bterm getIoType] eq "OUTPUT" && [string match INV* [$master getName]]} {

@@ -71,10 +71,8 @@ proc output_net {iterm} {
   return $net
 }
 
-# The net that feeds the next flop's scan input: the output of the inverter
-# that follows QN where there is one, since its delay stands in for a hold
-# buffer on the hop, and QN itself otherwise
-proc scan_next_net {flop} {
+# The inverter that follows a flop's QN, or "" where there is none
+proc qn_inverter {flop} {
   set qn [output_net [$flop findITerm QN]]
   foreach iterm [$qn getITerms] {
     if {![$iterm isInputSignal]} {
@@ -84,11 +82,33 @@ proc scan_next_net {flop} {
     if {[regexp {^INV} [[$inst getMaster] getName]]} {
       set out [$inst findITerm Y]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        return [$out getNet]
+        return $inst
       }
     }
   }
-  return $qn
+  return ""
+}
+
+# The net that feeds the next flop's scan input. Where the next flop stands
+# within reach of the inverter that follows QN, the inverter's output, since
+# its delay stands in for a hold cell on the hop. A longer hop takes QN
+# itself: the inverter is small and also drives the logic, so a long scan
+# wire on it costs repair buffers on that logic.
+proc scan_next_net {flop {next ""}} {
+  set qn [output_net [$flop findITerm QN]]
+  if {$next eq ""} {
+    return $qn
+  }
+  set inverter [qn_inverter $flop]
+  if {$inverter eq ""} {
+    return $qn
+  }
+  lassign [$inverter getLocation] x y
+  lassign [$next getLocation] next_x next_y
+  if {abs($next_x - $x) + abs($next_y - $y) > $::scan_inverter_reach * [dbu]} {
+    return $qn
+  }
+  return [[$inverter findITerm Y] getNet]
 }
 
 # Remove the constant drivers of a net, and the ties that then drive nothing
@@ -171,11 +191,16 @@ proc scan_stitch {chains column_width buffer} {
   set chain 0
   foreach order $orders {
     set previous [scan_port_net "scan_in\[$chain\]"]
+    set last ""
     foreach flop $order {
       [$flop findITerm SE] connect $enable
+      if {$last ne ""} {
+        set previous [scan_next_net $last $flop]
+      }
       [$flop findITerm SI] connect $previous
-      set previous [scan_next_net $flop]
+      set last $flop
     }
+    set previous [scan_next_net $last]
     set last [lindex $order end]
     if {[scan_excluded [$last getName]]} {
       error "scan chain $chain ends on the excluded flop [$last getName]"
@@ -209,6 +234,10 @@ proc scan_group_by_leaf {} {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops $inst
       dict set by_source [[scan_next_net $inst] getName] $inst
+      set inverter [qn_inverter $inst]
+      if {$inverter ne ""} {
+        dict set by_source [[[$inverter findITerm Y] getNet] getName] $inst
+      }
     }
   }
   # Successor of each flop over a direct hop
@@ -276,7 +305,7 @@ proc scan_group_by_leaf {} {
     }
     lappend order [lindex $run end]
     # Connect the scan inputs in the new order
-    set sources [lmap flop [lrange $order 0 end-1] {scan_next_net $flop}]
+    set sources [lmap flop [lrange $order 0 end-1] following [lrange $order 1 end] {scan_next_net $flop $following}]
     foreach flop [lrange $order 1 end] source $sources {
       set pin [$flop findITerm SI]
       if {[$pin getNet] ne $source} {

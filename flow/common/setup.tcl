@@ -67,6 +67,10 @@ source $flow_dir/$block_name/setup.tcl
 # platform's bar on fractional drives otherwise keeps out
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# A scan hop takes its scan input from the inverter after QN only within
+# this reach (um) of the inverter
+set scan_inverter_reach 10.0
+
 # Take the router's own options of hold repair
 set hold_repair_options {}
 tool_hook hold_repair

@@ -10,7 +10,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|HB[0-9])} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }

@@ -417,14 +417,21 @@ lappend chains [list $apb_port "" "" "" "" [fix_chain_end [clock_group_order $ap
 # Link a run of flops from a net; returns the net that the last one drives
 proc link_flops {previous order} {
   set enable [scan_port_net scan_en]
+  set last ""
   foreach flop $order {
     [$flop findITerm SE] connect $enable
     set pin [$flop findITerm SI]
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
     }
+    if {$last ne ""} {
+      set previous [scan_next_net $last $flop]
+    }
     $pin connect $previous
-    set previous [scan_next_net $flop]
+    set last $flop
+  }
+  if {$last ne ""} {
+    set previous [scan_next_net $last]
   }
   return $previous
 }
