@@ -188,9 +188,11 @@ check-targets-cases: | $(CHECKS_DIR)
 	@set -e; \
 	if $(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(MINI)/targets --openroad $(OPENROAD) \
 	     --partition-def $(MINI)/floorplan/partition.def --top-def $(MINI)/targets/top_wide_channel.def \
+	     --pending $(MINI)/targets/pending_met \
 	     --lef $(MINI)/floorplan/sjp_partition.lef > $(CHECKS_DIR)/targets_cases.log 2>&1; then \
 	  cat $(CHECKS_DIR)/targets_cases.log; echo "the bad targets case passed"; exit 1; fi; \
-	for message in "channel between u_partition0 and u_partition1" "IR drop of both levels" "no supply shapes on M8"; do \
+	for message in "channel between u_partition0 and u_partition1" "IR drop of both levels" "no supply shapes on M8" \
+	               "hold-buffer cells listed open in .*, but the row passes: remove it"; do \
 	  grep -q "FAIL.*$$message" $(CHECKS_DIR)/targets_cases.log || \
 	    { cat $(CHECKS_DIR)/targets_cases.log; echo "no failure on: $$message"; exit 1; }; \
 	  echo "fails as it must: $$message"; \
@@ -453,7 +455,7 @@ check-cell-count-cases: | $(CHECKS_DIR)
 	@set -e; out=$(CHECKS_DIR)/cell_count_cases; \
 	$(PYTHON) $(CENSUS_CASES)/cell_count_case.py --out $$out; \
 	if $(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(MINI)/targets --openroad $(OPENROAD) \
-	     --partition-def $$out/sjp_partition.def --top-def $$out/sjp_top.def \
+	     --partition-def $$out/sjp_partition.def --top-def $$out/sjp_top.def --pending $$out/no_pending \
 	     --lef $(MINI)/floorplan/sjp_partition.lef > $$out/targets.log 2>&1; then \
 	  cat $$out/targets.log; echo "the cell-count case passed"; exit 1; fi; \
 	for message in "sjp_partition: hold-buffer cells 5744, limit 2872" "sjp_top: hold-buffer cells 8356, limit 4178" \
@@ -462,6 +464,15 @@ check-cell-count-cases: | $(CHECKS_DIR)
 	               "sjp_top: inverters behind QN outputs 6826, limit 6825"; do \
 	  grep -q "^FAIL $$message$$" $$out/targets.log || { cat $$out/targets.log; echo "no failure on: $$message"; exit 1; }; \
 	  echo "fails as it must: $$message"; \
+	done; \
+	$(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(MINI)/targets --openroad $(OPENROAD) \
+	     --partition-def $$out/sjp_partition.def --top-def $$out/sjp_top.def --pending $(MINI)/targets/pending_listed \
+	     --lef $(MINI)/floorplan/sjp_partition.lef > $$out/targets_listed.log 2>&1 || true; \
+	for message in "OPEN sjp_partition: repair buffers 2494, limit 2493 (listed" "OPEN sjp_top: hold-buffer cells 8356, limit 4178 (listed" \
+	               "OPEN sjp_top: inverters behind QN outputs 6826, limit 6825 (listed" "FAIL sjp_top: repair buffers 5702, limit 5701" \
+	               "targets: FAIL (.* misses, 3 listed open)"; do \
+	  grep -q "^$$message" $$out/targets_listed.log || { cat $$out/targets_listed.log; echo "not reported: $$message"; exit 1; }; \
+	  echo "listed rows reported as open, others still fail: $$message"; \
 	done
 
 CI_STEPS += check-census-cases check-cell-count-cases
