@@ -3,7 +3,11 @@
 # A 16 um pad stands on every second M9 strap of each net, in rows 43.2 um
 # apart from half a row pitch above the die's south edge. Sign-off takes
 # each pad as three points along its strap, at its centre and 7 um to
-# either side.
+# either side. The bump map is symmetric about the die's centre line, as the
+# floorplan is: the west half takes every second strap from the west edge,
+# and the east half the strap of the same net nearest to each west pad's
+# mirror image, so that the mirrored east pair of partitions sees its pads
+# where the west pair does.
 set pad_row_pitch 43.2
 set pad_reach 7.0
 set pad_layer M9
@@ -16,6 +20,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($dbu)}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # Find the centre of every strap of a net on the pad layer, west to east
 proc strap_centres {net_name} {
@@ -57,19 +62,31 @@ foreach net {VDD VSS} {
     error "net $net has [llength $centres] straps on $pad_layer"
   }
   append table "sources.$net = \[\n"
+  set pads {}
   set index 0
   foreach x $centres {
-    if {$index % 2 == 0} {
-      set line {}
-      foreach y $rows {
-        foreach offset [list -$pad_reach 0.0 $pad_reach] {
-          lappend line [format {["%s", %.3f, %.1f]} $pad_layer [expr {$x / double($dbu)}] [expr {$y + $offset}]]
-          incr points
+    if {$index % 2 == 0 && $x <= $centre_x} {
+      lappend pads $x
+      set mirror [expr {2 * $centre_x - $x}]
+      set nearest [lindex $centres 0]
+      foreach candidate $centres {
+        if {abs($candidate - $mirror) < abs($nearest - $mirror)} {
+          set nearest $candidate
         }
       }
-      append table "  [join $line {, }],\n"
+      lappend pads $nearest
     }
     incr index
+  }
+  foreach x [lsort -integer -unique $pads] {
+    set line {}
+    foreach y $rows {
+      foreach offset [list -$pad_reach 0.0 $pad_reach] {
+        lappend line [format {["%s", %.3f, %.1f]} $pad_layer [expr {$x / double($dbu)}] [expr {$y + $offset}]]
+        incr points
+      }
+    }
+    append table "  [join $line {, }],\n"
   }
   append table "\]\n"
 }

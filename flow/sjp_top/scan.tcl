@@ -84,19 +84,25 @@ proc clock_group_order {flops row_height} {
   return $order
 }
 
-# A run of flops must not end on a synchronizer's first stage: swap the last two
-proc fix_chain_end {order} {
-  if {[llength $order] < 2} {
-    return $order
-  }
-  set last [[lindex $order end] getName]
+# A run of flops must not end on a synchronizer's first stage: move the last
+# flop that may end it to the end
+proc no_chain_end {inst} {
   foreach pattern $::scan_no_end {
-    if {[string match $pattern $last]} {
-      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-      break
+    if {[string match $pattern [$inst getName]]} {
+      return 1
     }
   }
-  return $order
+  return 0
+}
+proc fix_chain_end {order} {
+  # Move the last flop that may end a chain to the end
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![no_chain_end [lindex $order $index]]} {
+      set flop [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  error "scan: every flop of a chain piece is a synchronizer's first stage"
 }
 
 proc box_centre {box} {

@@ -42,11 +42,12 @@ set port_buffer BUFx4_ASAP7_75t_L
 # ECO on the routed design, on extracted wires
 set eco_hold_margin 10
 
-# Input hold gets 4 ps more, because sign-off picks the launch register of
-# each corner in a session of its own, which read the probe inputs up to
-# 10.4 ps below the flow at FF in release 1.0, and a trial with 14 ps in all
-# kept 2.4 ps at FF on the build inputs
-set eco_input_hold_margin 4
+# Input hold gets 12 ps more, because sign-off picks the launch register of
+# each corner in a session of its own: it read the probe inputs up to
+# 10.4 ps below the flow at FF in release 1.0 and 15.4 ps below in trial
+# T25, which missed hold by 5.5 ps with 14 ps in all; flat timing read a
+# scan input 6.2 ps below the top alone in run S8
+set eco_input_hold_margin 12
 
 # Scan: four spine chains on clk and one APB chain, after the partitions'
 # sixteen, which take spine flops before and after the partition. Every
