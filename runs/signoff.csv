@@ -4,33 +4,33 @@ sjp_partition,bench_peak_rows_per_cycle,8
 sjp_partition,bench_rows_per_cycle,4.885
 sjp_partition,bench_workload_end_ns,11539
 sjp_partition,bench_workload_start_ns,7817
-sjp_partition,cell_area_um2,5646.21
-sjp_partition,core_area_um2,35814.3
-sjp_partition,die_area_um2,36636.6
+sjp_partition,cell_area_um2,5338.18
+sjp_partition,core_area_um2,35411.9
+sjp_partition,die_area_um2,36229.6
 sjp_partition,excepted_endpoints,0
 sjp_partition,exceptions,2
-sjp_partition,hold_slack_ns,0.009398
+sjp_partition,hold_slack_ns,0.00364
 sjp_partition,period_ns,0.941
-sjp_partition,power_mw,56.7563
-sjp_partition,setup_slack_ns,0.03165
+sjp_partition,power_mw,56.5835
+sjp_partition,setup_slack_ns,0.145192
 sjp_partition,synth_cells,26835
 sjp_partition,timed_endpoints,28234
-sjp_partition,wire_length_um,354203
+sjp_partition,wire_length_um,363553
 sjp_top,bench_conflict_free_latency_cycles,15
 sjp_top,bench_peak_rows_per_cycle,8
 sjp_top,bench_rows_per_cycle,4.885
 sjp_top,bench_workload_end_ns,11539
 sjp_top,bench_workload_start_ns,7817
-sjp_top,cell_area_um2,7781.74
-sjp_top,core_area_um2,182838
-sjp_top,die_area_um2,184692
+sjp_top,cell_area_um2,7480.65
+sjp_top,core_area_um2,181070
+sjp_top,die_area_um2,182914
 sjp_top,excepted_endpoints,444
 sjp_top,exceptions,14
-sjp_top,hold_slack_ns,0.004928
+sjp_top,hold_slack_ns,0.006991
 sjp_top,max_delays_ns,0.941
 sjp_top,period_ns,0.941
-sjp_top,power_mw,243.981
-sjp_top,setup_slack_ns,0.005388
-sjp_top,synth_cells,28781
+sjp_top,power_mw,242.902
+sjp_top,setup_slack_ns,0.017081
+sjp_top,synth_cells,28858
 sjp_top,timed_endpoints,60938
-sjp_top,wire_length_um,646973
+sjp_top,wire_length_um,655527
