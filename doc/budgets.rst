@@ -216,8 +216,8 @@ two levels' budgets meet, hold at FF in particular.
 Figures of the signed-off layout
 --------------------------------
 
-The figures below come from run S7 (``make signoff SIGNOFF_RECORD=1`` at
-commit eaf6269). The partition's views give its own tree, from its
+The figures below come from run S9 (``make signoff SIGNOFF_RECORD=1`` at
+commit 61c5ec8). The partition's views give its own tree, from its
 clock pin to its registers and SRAM clock pins, at SS. The flat clock report
 gives the arrival at each partition's clock pin (the tap) and at every SRAM
 clock pin, from the corner pin, at each corner.
@@ -225,11 +225,11 @@ clock pin, from the corner pin, at each corner.
 =========================================  ==========================================
 Partition figure                           Value
 =========================================  ==========================================
-Own tree at SS, pin to registers           211.1 to 261.0 ps, 223.7 ps mean
-Own tree at SS, pin to SRAM clock pins     243.4 to 261.0 ps
-Skew of its own tree (sign-off, SS)        25.4 ps
+Own tree at SS, pin to registers           191.9 to 261.7 ps, 210.4 ps mean
+Own tree at SS, pin to SRAM clock pins     243.0 to 261.7 ps
+Skew of its own tree (sign-off, SS)        31.5 ps
 Port budgets                               the table above, in every orientation
-Static drop, of its 1.5% share             0.56% VDD, 0.58% VSS
+Static drop, of its 1.5% share             0.85% VDD, 0.74% VSS
 Timing views                               Liberty at SS, TT and FF, each written in a
                                            session of its own from
                                            ``sjp_partition.views.sdc``, and the LEF
@@ -237,23 +237,25 @@ Timing views                               Liberty at SS, TT and FF, each writte
 =========================================  ==========================================
 
 =========================================  ===============  ===============  ===============
-Flat figure (clock report of S7)           SS               TT               FF
+Flat figure (clock report of S9)           SS               TT               FF
 =========================================  ===============  ===============  ===============
-Partition taps, corner pin to clock pin    266.1 to 279.8   210.0 to 221.9   178.1 to 189.0
-Mean arrival at each partition's flops     493.7 to 507.8   382.4 to 394.6   319.9 to 331.0
-Mean arrival at the spine's flops          497.6            378.3            311.8
-SRAM clock pins                            514.3 to 546.0   see the report   see the report
-Flat insertion (limit 600 ps)              546.0            426.5            358.6
-Flat skew (limit 100 ps)                   82.1             76.1             72.0
+Partition taps, corner pin to clock pin    269.8 to 279.8   213.1 to 221.7   180.9 to 188.8
+Mean arrival at each partition's flops     482.6 to 492.9   374.2 to 383.0   313.4 to 321.4
+Mean arrival at the spine's flops          494.4            376.1            310.1
+SRAM clock pins                            515.8 to 544.2   400.0 to 426.0   334.7 to 358.6
+Flat insertion (limit 600 ps)              555.1            426.3            358.6
+Flat skew (limit 100 ps)                   99.1             81.4             75.8
 =========================================  ===============  ===============  ===============
 
-All figures are in ps. The latest pin at every corner is an SRAM clock pin
-of ``u_partition3``, the partition farthest from the corner pin, and the
-earliest is a flop of the spine's row-ID FIFO. The report of every SRAM
-clock pin at each corner is ``runs/signoff/clock_report.txt``. The trunk
-reaches the four taps within 14 ps of each other at SS, over the 10 ps
-planned, and the flat skew stays within its limit.
+All figures are in ps. At SS and TT the latest pin is a flop of the spine's
+result FIFO of ``u_partition3`` (``u_result_fifo3``), and at FF an SRAM
+clock pin of ``u_partition3``, the partition farthest from the corner pin.
+The earliest is a flop of the spine's row-ID FIFO at every corner. ``make
+check-clock-report`` writes the arrival at every SRAM clock pin at each
+corner into ``build/checks/clock``. The trunk reaches the four taps within
+10.0 ps of each other at SS, as planned. The flat skew stays within its
+limit, by 0.9 ps at SS.
 
 The port budgets are held at each level by its own sign-off run, and the
 flat timing of both levels meets them together: the worst flat hold in the
-func mode is +4.9 ps at FF and the worst flat setup +5.2 ps at SS (run S7).
+func mode is +5.5 ps at FF and the worst flat setup +18.7 ps at SS (run S9).

@@ -8,12 +8,11 @@ accelerator the scan unit sits south of the block, the gather unit north of
 it across a channel, and the accelerator's clock block at its southwest
 corner.
 
-The Run column of each table names the run that made the figure. Run S7
-is ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269, recorded in the
-run record Closure on the 48% outline. The release run R1 rebuilt the same
-layout bit for bit (run record Release 1.0). The budgets, the reset
-lengths, the layer use and the chain map come from the specification and
-the constraints, and do not depend on the layout.
+The Run column of each table names the run that made the figure. Run S9
+is ``make signoff SIGNOFF_RECORD=1`` at commit 61c5ec8, from a clean clone
+of that commit. The budgets, the reset lengths, the layer use and the chain
+map come from the specification and the constraints, and do not depend on
+the layout.
 
 
 Outline and placement
@@ -26,15 +25,15 @@ orientation only.
 =====================================  ==============================  ====
 Figure                                 Value                           Run
 =====================================  ==============================  ====
-Outline, width x height                448.848 x 411.480 um (1.09:1)   S7
-Origin                                 (0, 0), southwest corner        S7
-Partition outline                      194.400 x 188.460 um            S7
-``u_partition0``, southwest, R0        at (5.022, 12.150) um           S7
-``u_partition1``, northwest, R0        at (5.022, 210.870) um          S7
-``u_partition2``, southeast, MY        at (249.426, 12.150) um         S7
-``u_partition3``, northeast, MY        at (249.426, 210.870) um        S7
-Spine                                  x from 199.422 to 249.426 um    S7
-Partition utilization                  47.6% (48% is the target)       S7
+Outline, width x height                444.528 x 411.480 um (1.08:1)   S9
+Origin                                 (0, 0), southwest corner        S9
+Partition outline                      192.240 x 188.460 um            S9
+``u_partition0``, southwest, R0        at (5.022, 12.150) um           S9
+``u_partition1``, northwest, R0        at (5.022, 210.870) um          S9
+``u_partition2``, southeast, MY        at (247.266, 12.150) um         S9
+``u_partition3``, northeast, MY        at (247.266, 210.870) um        S9
+Spine                                  x from 197.262 to 247.266 um    S9
+Partition utilization                  47.2% (48% is the target)       S9
 =====================================  ==============================  ====
 
 The standard-cell rows start 1.08 um inside the outline. Leave room outside
@@ -52,12 +51,12 @@ pins on M4 and M5, and two on M6 and M7. The east edge has no pins.
 ==============================  =====  ========  =====  ===========================  ====
 Interface                       Edge   Layers    Pins   Span along the edge (um)     Run
 ==============================  =====  ========  =====  ===========================  ====
-Scan (``scan_*``)               south  M5, M7    43     167.436 to 171.468           S7
-Probe (``probe_*``)             south  M5, M7    1,058  173.676 to 275.152           S7
-Build (``build_*``)             south  M5, M7    130    277.260 to 289.616           S7
-Result (``result_*``)           north  M5, M7    1,030  175.020 to 273.808           S7
-Clocks and resets               west   M6, M4    4      1.030 to 1.308               S7
-APB (``apb_*``)                 west   M6, M4    81     1.606 to 9.286               S7
+Scan (``scan_*``)               south  M5, M7    43     165.276 to 169.308           S9
+Probe (``probe_*``)             south  M5, M7    1,058  171.516 to 272.976           S9
+Build (``build_*``)             south  M5, M7    130    275.100 to 287.504           S9
+Result (``result_*``)           north  M5, M7    1,030  172.860 to 271.632           S9
+Clocks and resets               west   M6, M4    4      1.030 to 1.308               S9
+APB (``apb_*``)                 west   M6, M4    81     1.606 to 9.286               S9
 ==============================  =====  ========  =====  ===========================  ====
 
 Spans on the south and north edges are measured from the west end, and on
@@ -71,7 +70,7 @@ edge pin order, North edge pin order and West edge pin order, which
 ``make pin-orders`` writes from the block's final DEF. ``make
 check-pin-orders`` compares the committed tables with a DEF and fails on a
 missing pin, a pin on the wrong edge or off its track, and a pin that moved.
-The tables were written from the DEF of run S7.
+The tables were written from the DEF of run S9.
 
 
 Routing over the block
@@ -106,8 +105,8 @@ corner of the west edge.
 ========  =====  ===============================  ====
 Pin       Layer  Centre, from the south end (um)  Run
 ========  =====  ===============================  ====
-``clk``   M6     1.030                            S7
-``pclk``  M6     1.222                            S7
+``clk``   M6     1.030                            S9
+``pclk``  M6     1.222                            S9
 ========  =====  ===============================  ====
 
 The block owns the tree from the ``clk`` pin to every flop and SRAM clock
@@ -121,17 +120,20 @@ extracted from the routed layout.
 ==================================  =============  =============  =============  ====
 Figure                              SS             TT             FF             Run
 ==================================  =============  =============  =============  ====
-Mean arrival, the top's registers   497.6 ps       378.3 ps       311.8 ps       S7
-Mean arrival, each partition        494 to 508 ps  382 to 395 ps  320 to 331 ps  S7
-Latest pin (an SRAM clock pin)      546.0 ps       426.5 ps       358.6 ps       S7
-Flat skew                           82.1 ps        76.1 ps        72.0 ps        S7
+Mean arrival, the top's registers   494.4 ps       376.1 ps       310.1 ps       S9
+Mean arrival, each partition        483 to 493 ps  374 to 383 ps  313 to 321 ps  S9
+Latest pin                          555.1 ps       426.3 ps       358.6 ps       S9
+Flat skew                           99.1 ps        81.4 ps        75.8 ps        S9
 ==================================  =============  =============  =============  ====
 
 The specification's limits are 600 ps of insertion and 100 ps of flat skew.
-The figures are those of the flat clock report of run S7, one corner a
-session. ``pclk`` has a tree of its own to the APB registers, with a mean
-arrival of 232.4 ps at SS, 172.0 ps at TT and 138.4 ps at FF (sign-off of
-run S7), which its 5 ns budgets absorb.
+The figures are those of the flat clock report of run S9, one corner a
+session. At SS and TT the latest pin is a flop of the top's result FIFO
+of ``u_partition3`` (``u_result_fifo3``), and at FF an SRAM clock pin of
+``u_partition3``. At SS the flat skew is within 0.9 ps of its limit.
+``pclk`` has a tree of its own to the APB registers, with a mean arrival of
+78.4 ps at SS, 56.9 ps at TT and 45.7 ps at FF (sign-off of run S9), which
+its 5 ns budgets absorb.
 
 The timing of the block assumes 30 ps of setup and 8 ps of hold
 uncertainty on every clock, and 5% early and late derates on cells and
@@ -204,68 +206,108 @@ Scan
 
 Every flop is on a scan chain except the reset synchronizers. The block has
 21 chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses
-between clocks. The chains of a partition pass through the top without
-further flops, so for k up to 15 chain k of the tester is chain k mod 4 of
-partition k div 4.
+between clocks. Chains 0 to 19 run on ``clk`` and chain 20 holds the APB
+registers on ``pclk``. For k up to 15, chain k passes through chain k mod 4
+of partition k div 4, with spine flops before the partition's ``scan_in``
+pin and after its ``scan_out`` pin. Chains 16 to 19 hold spine flops only.
 
-=========  ===========================  ======  =============  ====
-Chain      Where                        Clock   Flops          Run
-=========  ===========================  ======  =============  ====
-4p         partition p, chain 0         clk     1,604          S7
-4p + 1     partition p, chain 1         clk     1,605          S7
-4p + 2     partition p, chain 2         clk     1,604          S7
-4p + 3     partition p, chain 3         clk     1,605          S7
-16         top, south band              clk     3,423          S7
-17         top                          clk     3,424          S7
-18         top                          clk     3,424          S7
-19         top, north band              clk     3,424          S7
-20         top, APB registers           pclk    86             S7
-=========  ===========================  ======  =============  ====
+The ``clk`` chains are balanced with the partition's flops counted, so each
+holds the mean length of the ``clk`` chains to within one flop. The flow and
+the floorplan check hold every one of them within 5% of that mean. The
+columns Before and After give the spine flops on each side of the
+partition, and Total the whole chain as the tester sees it.
 
-Here p runs from 0 to 3 (``u_partition0`` to ``u_partition3``). The top's
-chains cut its ``clk`` flops into four bands from south to north. Every scan
-flop passes its inverted output to the next, so a chain of odd length
-returns its pattern inverted at ``scan_out`` (chains 4p + 1, 4p + 3 and 16
-in run S7). The flop order inside each chain follows from the netlists, in
-which each flop's ``SI`` pin is driven by the previous flop's ``QN``.
+=====  =================================  ========  =========================  ======  =========  =====  =====  =====
+Chain  Ports                              Clock     Passes through             Before  Partition  After  Total  Run
+=====  =================================  ========  =========================  ======  =========  =====  =====  =====
+0      ``scan_in[0]``, ``scan_out[0]``    ``clk``   ``u_partition0``, chain 0  182     1,604      182    1,968  S9
+1      ``scan_in[1]``, ``scan_out[1]``    ``clk``   ``u_partition0``, chain 1  181     1,605      182    1,968  S9
+2      ``scan_in[2]``, ``scan_out[2]``    ``clk``   ``u_partition0``, chain 2  182     1,604      183    1,969  S9
+3      ``scan_in[3]``, ``scan_out[3]``    ``clk``   ``u_partition0``, chain 3  181     1,605      182    1,968  S9
+4      ``scan_in[4]``, ``scan_out[4]``    ``clk``   ``u_partition1``, chain 0  182     1,604      182    1,968  S9
+5      ``scan_in[5]``, ``scan_out[5]``    ``clk``   ``u_partition1``, chain 1  182     1,605      182    1,969  S9
+6      ``scan_in[6]``, ``scan_out[6]``    ``clk``   ``u_partition1``, chain 2  182     1,604      182    1,968  S9
+7      ``scan_in[7]``, ``scan_out[7]``    ``clk``   ``u_partition1``, chain 3  181     1,605      182    1,968  S9
+8      ``scan_in[8]``, ``scan_out[8]``    ``clk``   ``u_partition2``, chain 0  182     1,604      183    1,969  S9
+9      ``scan_in[9]``, ``scan_out[9]``    ``clk``   ``u_partition2``, chain 1  181     1,605      182    1,968  S9
+10     ``scan_in[10]``, ``scan_out[10]``  ``clk``   ``u_partition2``, chain 2  182     1,604      182    1,968  S9
+11     ``scan_in[11]``, ``scan_out[11]``  ``clk``   ``u_partition2``, chain 3  182     1,605      182    1,969  S9
+12     ``scan_in[12]``, ``scan_out[12]``  ``clk``   ``u_partition3``, chain 0  182     1,604      182    1,968  S9
+13     ``scan_in[13]``, ``scan_out[13]``  ``clk``   ``u_partition3``, chain 1  181     1,605      182    1,968  S9
+14     ``scan_in[14]``, ``scan_out[14]``  ``clk``   ``u_partition3``, chain 2  182     1,604      183    1,969  S9
+15     ``scan_in[15]``, ``scan_out[15]``  ``clk``   ``u_partition3``, chain 3  181     1,605      182    1,968  S9
+16     ``scan_in[16]``, ``scan_out[16]``  ``clk``   none (spine)               1,968   0          0      1,968  S9
+17     ``scan_in[17]``, ``scan_out[17]``  ``clk``   none (spine)               1,969   0          0      1,969  S9
+18     ``scan_in[18]``, ``scan_out[18]``  ``clk``   none (spine)               1,968   0          0      1,968  S9
+19     ``scan_in[19]``, ``scan_out[19]``  ``clk``   none (spine)               1,969   0          0      1,969  S9
+20     ``scan_in[20]``, ``scan_out[20]``  ``pclk``  none (APB registers)       86      0          0      86     S9
+=====  =================================  ========  =========================  ======  =========  =====  =====  =====
+
+The spine flops of a partition chain are taken from those nearest the
+straight line between the scan ports and the partition's scan pins, and
+follow that line, so no scan wire runs the length of the spine without a
+register. Each flop passes either its inverted output ``QN`` or the output
+of the inverter behind ``QN`` to the next ``SI`` pin, so a hop may invert
+or not. A chain whose inversions add up to an odd number returns its
+pattern inverted at ``scan_out``. In run S9 these are chains 1, 3, 4, 7, 9,
+10, 13, 14, 16, 17 and 20. Take the order of the flops in each chain, and
+the chains that invert, from the delivered netlist, because the flow
+regroups the flops inside each chain by the leaves of the clock tree.
 
 Shift at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns from the tester.
-The longest chain sets the load time, 3,424 shifts or 34.24 us (S7), so
+The longest chain sets the load time, 1,969 shifts or 19.69 us (S9), so
 the patterns of every shorter chain are padded at their start to that
 length. Sign-off times ``scan_en`` as a constant in each mode (1 in shift
 mode, 0 in functional mode), so its change between shift and capture is not
-timed. Change it only while both clocks are stopped. In shift mode every scan port
-has half the tester period, 5 ns, as its input and output delay. In run S7
-the project's scan shift simulation passed through all 21 chains on the
-routed netlists (run record Closure on the 48% outline).
+timed. Change it only while both clocks are stopped. In shift mode every
+scan port has half the tester period, 5 ns, as its input and output delay.
+In run S9 the project's scan shift simulation passed through all 21 chains
+of the block, on the final netlists of both levels with 2,033 shifts, and
+through the 4 chains of the partition alone.
 
 
 Power
 -----
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the M9
-straps, which run from 1.071 um to 410.630 um above the south edge (S7).
-The drop figures below are percentages of 0.7 V.
+straps, which start 1.071 um above the south edge and end 410.630 um (VDD)
+and 410.409 um (VSS) above it (S9). The drop figures below are percentages
+of 0.7 V.
 
 ======  ======  ======================================  ====
 Net     Straps  Centres from the west end (um)          Run
 ======  ======  ======================================  ====
-VDD     20      17.880 to 428.280, every 21.6 um        S7
-VSS     21      7.080 to 439.080, every 21.6 um         S7
+VDD     20      17.880 to 428.280, every 21.6 um        S9
+VSS     21      7.080 to 439.080, every 21.6 um         S9
 ======  ======  ======================================  ====
 
-No bump plan was given, so the static drop assumes one. A 16 um bump lands
-on every second M9 strap of each net, 43.2 um apart, in 9 rows 43.2 um apart
-from 21.6 um above the south edge, each bump taken as three points along its
-strap. If your bump plan is sparser, the block's drop will be higher than
-the figures below.
+No bump plan was given, so the static drop assumes one that is symmetric
+about the die's north-south centre line (222.264 um from the west end). In
+the west half a 16 um bump lands on every second M9 strap of each net,
+counted from the west edge, so the bumps of a net are 43.2 um apart. In the
+east half each bump lands on the strap of the same net nearest the mirror
+image of a west bump. The straps themselves are not symmetric about the
+centre line, so every east bump sits 1.632 um east of the exact mirror
+image. Each strap with bumps carries 9 of them, in rows 43.2 um apart from
+21.6 um above the south edge, and each bump is taken as three points along
+its strap, 7 um apart. That gives 90 bumps and 270 points for each net.
+
+======  ===========================================  ===========================================  ====
+Net     Straps with bumps, west half (um)            Straps with bumps, east half (um)            Run
+======  ===========================================  ===========================================  ====
+VDD     17.880, 61.080, 104.280, 147.480, 190.680    255.480, 298.680, 341.880, 385.080, 428.280  S9
+VSS     7.080, 50.280, 93.480, 136.680, 179.880      266.280, 309.480, 352.680, 395.880, 439.080  S9
+======  ===========================================  ===========================================  ====
+
+If your bump plan is sparser, the block's drop will be higher than the
+figures below.
 
 =====================================================  ===================  ====
 Figure                                                 Value                Run
 =====================================================  ===================  ====
-Power at the testbench's workload, whole block         244.0 mW             S7
-Power of one partition                                 56.8 mW              S7
-Power of the top's own cells                           17.0 mW              S7
+Power at the testbench's workload, whole block         242.9 mW             S9
+Power of one partition                                 56.6 mW              S9
+Power of the top's own cells                           16.6 mW              S9
 =====================================================  ===================  ====
 
 The specification's 3% static drop is split between the two levels, 1.5%
@@ -276,8 +318,8 @@ drop in the package or in your grid above the bumps is outside it.
 ======  ==============  ==============  =====  ====
 Net     Partition       Top             Sum    Run
 ======  ==============  ==============  =====  ====
-VDD     0.56% (3.9 mV)  1.30% (9.1 mV)  1.86%  S7
-VSS     0.58% (4.0 mV)  1.28% (8.9 mV)  1.86%  S7
+VDD     0.85% (5.9 mV)  1.16% (8.1 mV)  2.00%  S9
+VSS     0.74% (5.2 mV)  1.09% (7.6 mV)  1.83%  S9
 ======  ==============  ==============  =====  ====
 
 

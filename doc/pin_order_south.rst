@@ -1,1242 +1,1242 @@
-.. Written by scripts/pin_orders from the layout of commit eaf6269 (run S7). Do not edit.
+.. Written by scripts/pin_orders from the layout of commit 61c5ec8 (run S9). Do not edit.
 
 South edge pin order
 ====================
 
-The south edge of ``sjp_top`` faces the scan unit. It holds 1,231 signal pins, listed from its west end as placed in the layout of commit eaf6269 (run S7). A position is the pin's centre in um from the west end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M5 from 0.012 um every 0.048 um, M7 from 0.016 um every 0.064 um).
+The south edge of ``sjp_top`` faces the scan unit. It holds 1,231 signal pins, listed from its west end as placed in the layout of commit 61c5ec8 (run S9). A position is the pin's centre in um from the west end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M5 from 0.012 um every 0.048 um, M7 from 0.016 um every 0.064 um).
 
 ==================  =====  =============  =====
 Pin                 Layer  Position (um)  Track
 ==================  =====  =============  =====
-scan_en             M5     167.436        3488
-scan_in[0]          M7     167.504        2617
-scan_out[0]         M5     167.628        3492
-scan_in[1]          M7     167.696        2620
-scan_out[1]         M5     167.820        3496
-scan_in[2]          M7     167.888        2623
-scan_out[2]         M5     168.012        3500
-scan_in[3]          M7     168.080        2626
-scan_out[3]         M5     168.204        3504
-scan_in[4]          M7     168.272        2629
-scan_out[4]         M5     168.396        3508
-scan_in[5]          M7     168.464        2632
-scan_out[5]         M5     168.588        3512
-scan_in[6]          M7     168.656        2635
-scan_out[6]         M5     168.780        3516
-scan_in[7]          M7     168.848        2638
-scan_out[7]         M5     168.972        3520
-scan_in[8]          M7     169.040        2641
-scan_out[8]         M5     169.164        3524
-scan_in[9]          M7     169.232        2644
-scan_out[9]         M5     169.356        3528
-scan_in[10]         M7     169.424        2647
-scan_out[10]        M5     169.548        3532
-scan_in[11]         M7     169.616        2650
-scan_out[11]        M5     169.740        3536
-scan_in[12]         M7     169.808        2653
-scan_out[12]        M5     169.932        3540
-scan_in[13]         M7     170.000        2656
-scan_out[13]        M5     170.124        3544
-scan_in[14]         M7     170.192        2659
-scan_out[14]        M5     170.316        3548
-scan_in[15]         M7     170.384        2662
-scan_out[15]        M5     170.508        3552
-scan_in[16]         M7     170.576        2665
-scan_out[16]        M5     170.700        3556
-scan_in[17]         M7     170.768        2668
-scan_out[17]        M5     170.892        3560
-scan_in[18]         M7     170.960        2671
-scan_out[18]        M5     171.084        3564
-scan_in[19]         M7     171.152        2674
-scan_out[19]        M5     171.276        3568
-scan_in[20]         M7     171.344        2677
-scan_out[20]        M5     171.468        3572
-probe_key0[0]       M5     173.676        3618
-probe_key0[1]       M7     173.776        2715
-probe_key0[2]       M5     173.868        3622
-probe_key0[3]       M7     173.968        2718
-probe_key0[4]       M5     174.060        3626
-probe_key0[5]       M7     174.160        2721
-probe_key0[6]       M5     174.252        3630
-probe_key0[7]       M7     174.352        2724
-probe_key0[8]       M5     174.444        3634
-probe_key0[9]       M7     174.544        2727
-probe_key0[10]      M5     174.636        3638
-probe_key0[11]      M7     174.736        2730
-probe_key0[12]      M5     174.828        3642
-probe_key0[13]      M7     174.928        2733
-probe_key0[14]      M5     175.020        3646
-probe_key0[15]      M7     175.120        2736
-probe_key0[16]      M5     175.212        3650
-probe_key0[17]      M7     175.312        2739
-probe_key0[18]      M5     175.404        3654
-probe_key0[19]      M7     175.504        2742
-probe_key0[20]      M5     175.596        3658
-probe_key0[21]      M7     175.696        2745
-probe_key0[22]      M5     175.788        3662
-probe_key0[23]      M7     175.888        2748
-probe_key0[24]      M5     175.980        3666
-probe_key0[25]      M7     176.080        2751
-probe_key0[26]      M5     176.172        3670
-probe_key0[27]      M7     176.272        2754
-probe_key0[28]      M5     176.364        3674
-probe_key0[29]      M7     176.464        2757
-probe_key0[30]      M5     176.556        3678
-probe_key0[31]      M7     176.656        2760
-probe_key0[32]      M5     176.748        3682
-probe_key0[33]      M7     176.848        2763
-probe_key0[34]      M5     176.940        3686
-probe_key0[35]      M7     177.040        2766
-probe_key0[36]      M5     177.132        3690
-probe_key0[37]      M7     177.232        2769
-probe_key0[38]      M5     177.324        3694
-probe_key0[39]      M7     177.424        2772
-probe_key0[40]      M5     177.516        3698
-probe_key0[41]      M7     177.616        2775
-probe_key0[42]      M5     177.708        3702
-probe_key0[43]      M7     177.808        2778
-probe_key0[44]      M5     177.900        3706
-probe_key0[45]      M7     178.000        2781
-probe_key0[46]      M5     178.092        3710
-probe_key0[47]      M7     178.192        2784
-probe_key0[48]      M5     178.284        3714
-probe_key0[49]      M7     178.384        2787
-probe_key0[50]      M5     178.476        3718
-probe_key0[51]      M7     178.576        2790
-probe_key0[52]      M5     178.668        3722
-probe_key0[53]      M7     178.768        2793
-probe_key0[54]      M5     178.860        3726
-probe_key0[55]      M7     178.960        2796
-probe_key0[56]      M5     179.052        3730
-probe_key0[57]      M7     179.152        2799
-probe_key0[58]      M5     179.244        3734
-probe_key0[59]      M7     179.344        2802
-probe_key0[60]      M5     179.436        3738
-probe_key0[61]      M7     179.536        2805
-probe_key0[62]      M5     179.628        3742
-probe_key0[63]      M7     179.728        2808
-probe_key0[64]      M5     179.820        3746
-probe_key0[65]      M7     179.920        2811
-probe_key0[66]      M5     180.012        3750
-probe_key0[67]      M7     180.112        2814
-probe_key0[68]      M5     180.204        3754
-probe_key0[69]      M7     180.304        2817
-probe_key0[70]      M5     180.396        3758
-probe_key0[71]      M7     180.496        2820
-probe_key0[72]      M5     180.588        3762
-probe_key0[73]      M7     180.688        2823
-probe_key0[74]      M5     180.780        3766
-probe_key0[75]      M7     180.880        2826
-probe_key0[76]      M5     180.972        3770
-probe_key0[77]      M7     181.072        2829
-probe_key0[78]      M5     181.164        3774
-probe_key0[79]      M7     181.264        2832
-probe_key0[80]      M5     181.356        3778
-probe_key0[81]      M7     181.456        2835
-probe_key0[82]      M5     181.548        3782
-probe_key0[83]      M7     181.648        2838
-probe_key0[84]      M5     181.740        3786
-probe_key0[85]      M7     181.840        2841
-probe_key0[86]      M5     181.932        3790
-probe_key0[87]      M7     182.032        2844
-probe_key0[88]      M5     182.124        3794
-probe_key0[89]      M7     182.224        2847
-probe_key0[90]      M5     182.316        3798
-probe_key0[91]      M7     182.416        2850
-probe_key0[92]      M5     182.508        3802
-probe_key0[93]      M7     182.608        2853
-probe_key0[94]      M5     182.700        3806
-probe_key0[95]      M7     182.800        2856
-probe_key0[96]      M5     182.892        3810
-probe_key0[97]      M7     182.992        2859
-probe_key0[98]      M5     183.084        3814
-probe_key0[99]      M7     183.184        2862
-probe_key0[100]     M5     183.276        3818
-probe_key0[101]     M7     183.376        2865
-probe_key0[102]     M5     183.468        3822
-probe_key0[103]     M7     183.568        2868
-probe_key0[104]     M5     183.660        3826
-probe_key0[105]     M7     183.760        2871
-probe_key0[106]     M5     183.852        3830
-probe_key0[107]     M7     183.952        2874
-probe_key0[108]     M5     184.044        3834
-probe_key0[109]     M7     184.144        2877
-probe_key0[110]     M5     184.236        3838
-probe_key0[111]     M7     184.336        2880
-probe_key0[112]     M5     184.428        3842
-probe_key0[113]     M7     184.528        2883
-probe_key0[114]     M5     184.620        3846
-probe_key0[115]     M7     184.720        2886
-probe_key0[116]     M5     184.812        3850
-probe_key0[117]     M7     184.912        2889
-probe_key0[118]     M5     185.004        3854
-probe_key0[119]     M7     185.104        2892
-probe_key0[120]     M5     185.196        3858
-probe_key0[121]     M7     185.296        2895
-probe_key0[122]     M5     185.388        3862
-probe_key0[123]     M7     185.488        2898
-probe_key0[124]     M5     185.580        3866
-probe_key0[125]     M7     185.680        2901
-probe_key0[126]     M5     185.772        3870
-probe_key0[127]     M7     185.872        2904
-probe_key0[128]     M5     185.964        3874
-probe_key0[129]     M7     186.064        2907
-probe_key0[130]     M5     186.156        3878
-probe_key0[131]     M7     186.256        2910
-probe_key0[132]     M5     186.348        3882
-probe_key0[133]     M7     186.448        2913
-probe_key0[134]     M5     186.540        3886
-probe_key0[135]     M7     186.640        2916
-probe_key0[136]     M5     186.732        3890
-probe_key0[137]     M7     186.832        2919
-probe_key0[138]     M5     186.924        3894
-probe_key0[139]     M7     187.024        2922
-probe_key0[140]     M5     187.116        3898
-probe_key0[141]     M7     187.216        2925
-probe_key0[142]     M5     187.308        3902
-probe_key0[143]     M7     187.408        2928
-probe_key0[144]     M5     187.500        3906
-probe_key0[145]     M7     187.600        2931
-probe_key0[146]     M5     187.692        3910
-probe_key0[147]     M7     187.792        2934
-probe_key0[148]     M5     187.884        3914
-probe_key0[149]     M7     187.984        2937
-probe_key0[150]     M5     188.076        3918
-probe_key0[151]     M7     188.176        2940
-probe_key0[152]     M5     188.268        3922
-probe_key0[153]     M7     188.368        2943
-probe_key0[154]     M5     188.460        3926
-probe_key0[155]     M7     188.560        2946
-probe_key0[156]     M5     188.652        3930
-probe_key0[157]     M7     188.752        2949
-probe_key0[158]     M5     188.844        3934
-probe_key0[159]     M7     188.944        2952
-probe_key0[160]     M5     189.036        3938
-probe_key0[161]     M7     189.136        2955
-probe_key0[162]     M5     189.228        3942
-probe_key0[163]     M7     189.328        2958
-probe_key0[164]     M5     189.420        3946
-probe_key0[165]     M7     189.520        2961
-probe_key0[166]     M5     189.612        3950
-probe_key0[167]     M7     189.712        2964
-probe_key0[168]     M5     189.804        3954
-probe_key0[169]     M7     189.904        2967
-probe_key0[170]     M5     189.996        3958
-probe_key0[171]     M7     190.096        2970
-probe_key0[172]     M5     190.188        3962
-probe_key0[173]     M7     190.288        2973
-probe_key0[174]     M5     190.380        3966
-probe_key0[175]     M7     190.480        2976
-probe_key0[176]     M5     190.572        3970
-probe_key0[177]     M7     190.672        2979
-probe_key0[178]     M5     190.764        3974
-probe_key0[179]     M7     190.864        2982
-probe_key0[180]     M5     190.956        3978
-probe_key0[181]     M7     191.056        2985
-probe_key0[182]     M5     191.148        3982
-probe_key0[183]     M7     191.248        2988
-probe_key0[184]     M5     191.340        3986
-probe_key0[185]     M7     191.440        2991
-probe_key0[186]     M5     191.532        3990
-probe_key0[187]     M7     191.632        2994
-probe_key0[188]     M5     191.724        3994
-probe_key0[189]     M7     191.824        2997
-probe_key0[190]     M5     191.916        3998
-probe_key0[191]     M7     192.016        3000
-probe_key0[192]     M5     192.108        4002
-probe_key0[193]     M7     192.208        3003
-probe_key0[194]     M5     192.300        4006
-probe_key0[195]     M7     192.400        3006
-probe_key0[196]     M5     192.492        4010
-probe_key0[197]     M7     192.592        3009
-probe_key0[198]     M5     192.684        4014
-probe_key0[199]     M7     192.784        3012
-probe_key0[200]     M5     192.876        4018
-probe_key0[201]     M7     192.976        3015
-probe_key0[202]     M5     193.068        4022
-probe_key0[203]     M7     193.168        3018
-probe_key0[204]     M5     193.260        4026
-probe_key0[205]     M7     193.360        3021
-probe_key0[206]     M5     193.452        4030
-probe_key0[207]     M7     193.552        3024
-probe_key0[208]     M5     193.644        4034
-probe_key0[209]     M7     193.744        3027
-probe_key0[210]     M5     193.836        4038
-probe_key0[211]     M7     193.936        3030
-probe_key0[212]     M5     194.028        4042
-probe_key0[213]     M7     194.128        3033
-probe_key0[214]     M5     194.220        4046
-probe_key0[215]     M7     194.320        3036
-probe_key0[216]     M5     194.412        4050
-probe_key0[217]     M7     194.512        3039
-probe_key0[218]     M5     194.604        4054
-probe_key0[219]     M7     194.704        3042
-probe_key0[220]     M5     194.796        4058
-probe_key0[221]     M7     194.896        3045
-probe_key0[222]     M5     194.988        4062
-probe_key0[223]     M7     195.088        3048
-probe_key0[224]     M5     195.180        4066
-probe_key0[225]     M7     195.280        3051
-probe_key0[226]     M5     195.372        4070
-probe_key0[227]     M7     195.472        3054
-probe_key0[228]     M5     195.564        4074
-probe_key0[229]     M7     195.664        3057
-probe_key0[230]     M5     195.756        4078
-probe_key0[231]     M7     195.856        3060
-probe_key0[232]     M5     195.948        4082
-probe_key0[233]     M7     196.048        3063
-probe_key0[234]     M5     196.140        4086
-probe_key0[235]     M7     196.240        3066
-probe_key0[236]     M5     196.332        4090
-probe_key0[237]     M7     196.432        3069
-probe_key0[238]     M5     196.524        4094
-probe_key0[239]     M7     196.624        3072
-probe_key0[240]     M5     196.716        4098
-probe_key0[241]     M7     196.816        3075
-probe_key0[242]     M5     196.908        4102
-probe_key0[243]     M7     197.008        3078
-probe_key0[244]     M5     197.100        4106
-probe_key0[245]     M7     197.200        3081
-probe_key0[246]     M5     197.292        4110
-probe_key0[247]     M7     197.392        3084
-probe_key0[248]     M5     197.484        4114
-probe_key0[249]     M7     197.584        3087
-probe_key0[250]     M5     197.676        4118
-probe_key0[251]     M7     197.776        3090
-probe_key0[252]     M5     197.868        4122
-probe_key0[253]     M7     197.968        3093
-probe_key0[254]     M5     198.060        4126
-probe_key0[255]     M7     198.160        3096
-probe_key1[0]       M5     198.252        4130
-probe_key1[1]       M7     198.352        3099
-probe_key1[2]       M5     198.444        4134
-probe_key1[3]       M7     198.544        3102
-probe_key1[4]       M5     198.636        4138
-probe_key1[5]       M7     198.736        3105
-probe_key1[6]       M5     198.828        4142
-probe_key1[7]       M7     198.928        3108
-probe_key1[8]       M5     199.020        4146
-probe_key1[9]       M7     199.120        3111
-probe_key1[10]      M5     199.212        4150
-probe_key1[11]      M7     199.312        3114
-probe_key1[12]      M5     199.404        4154
-probe_key1[13]      M7     199.504        3117
-probe_key1[14]      M5     199.596        4158
-probe_key1[15]      M7     199.696        3120
-probe_key1[16]      M5     199.788        4162
-probe_key1[17]      M7     199.888        3123
-probe_key1[18]      M5     199.980        4166
-probe_key1[19]      M7     200.080        3126
-probe_key1[20]      M5     200.172        4170
-probe_key1[21]      M7     200.272        3129
-probe_key1[22]      M5     200.364        4174
-probe_key1[23]      M7     200.464        3132
-probe_key1[24]      M5     200.556        4178
-probe_key1[25]      M7     200.656        3135
-probe_key1[26]      M5     200.748        4182
-probe_key1[27]      M7     200.848        3138
-probe_key1[28]      M5     200.940        4186
-probe_key1[29]      M7     201.040        3141
-probe_key1[30]      M5     201.132        4190
-probe_key1[31]      M7     201.232        3144
-probe_key1[32]      M5     201.324        4194
-probe_key1[33]      M7     201.424        3147
-probe_key1[34]      M5     201.516        4198
-probe_key1[35]      M7     201.616        3150
-probe_key1[36]      M5     201.708        4202
-probe_key1[37]      M7     201.808        3153
-probe_key1[38]      M5     201.900        4206
-probe_key1[39]      M7     202.000        3156
-probe_key1[40]      M5     202.092        4210
-probe_key1[41]      M7     202.192        3159
-probe_key1[42]      M5     202.284        4214
-probe_key1[43]      M7     202.384        3162
-probe_key1[44]      M5     202.476        4218
-probe_key1[45]      M7     202.576        3165
-probe_key1[46]      M5     202.668        4222
-probe_key1[47]      M7     202.768        3168
-probe_key1[48]      M5     202.860        4226
-probe_key1[49]      M7     202.960        3171
-probe_key1[50]      M5     203.052        4230
-probe_key1[51]      M7     203.152        3174
-probe_key1[52]      M5     203.244        4234
-probe_key1[53]      M7     203.344        3177
-probe_key1[54]      M5     203.436        4238
-probe_key1[55]      M7     203.536        3180
-probe_key1[56]      M5     203.628        4242
-probe_key1[57]      M7     203.728        3183
-probe_key1[58]      M5     203.820        4246
-probe_key1[59]      M7     203.920        3186
-probe_key1[60]      M5     204.012        4250
-probe_key1[61]      M7     204.112        3189
-probe_key1[62]      M5     204.204        4254
-probe_key1[63]      M7     204.304        3192
-probe_key1[64]      M5     204.396        4258
-probe_key1[65]      M7     204.496        3195
-probe_key1[66]      M5     204.588        4262
-probe_key1[67]      M7     204.688        3198
-probe_key1[68]      M5     204.780        4266
-probe_key1[69]      M7     204.880        3201
-probe_key1[70]      M5     204.972        4270
-probe_key1[71]      M7     205.072        3204
-probe_key1[72]      M5     205.164        4274
-probe_key1[73]      M7     205.264        3207
-probe_key1[74]      M5     205.356        4278
-probe_key1[75]      M7     205.456        3210
-probe_key1[76]      M5     205.548        4282
-probe_key1[77]      M7     205.648        3213
-probe_key1[78]      M5     205.740        4286
-probe_key1[79]      M7     205.840        3216
-probe_key1[80]      M5     205.932        4290
-probe_key1[81]      M7     206.032        3219
-probe_key1[82]      M5     206.124        4294
-probe_key1[83]      M7     206.224        3222
-probe_key1[84]      M5     206.316        4298
-probe_key1[85]      M7     206.416        3225
-probe_key1[86]      M5     206.508        4302
-probe_key1[87]      M7     206.608        3228
-probe_key1[88]      M5     206.700        4306
-probe_key1[89]      M7     206.800        3231
-probe_key1[90]      M5     206.892        4310
-probe_key1[91]      M7     206.992        3234
-probe_key1[92]      M5     207.084        4314
-probe_key1[93]      M7     207.184        3237
-probe_key1[94]      M5     207.276        4318
-probe_key1[95]      M7     207.376        3240
-probe_key1[96]      M5     207.468        4322
-probe_key1[97]      M7     207.568        3243
-probe_key1[98]      M5     207.660        4326
-probe_key1[99]      M7     207.760        3246
-probe_key1[100]     M5     207.852        4330
-probe_key1[101]     M7     207.952        3249
-probe_key1[102]     M5     208.044        4334
-probe_key1[103]     M7     208.144        3252
-probe_key1[104]     M5     208.236        4338
-probe_key1[105]     M7     208.336        3255
-probe_key1[106]     M5     208.428        4342
-probe_key1[107]     M7     208.528        3258
-probe_key1[108]     M5     208.620        4346
-probe_key1[109]     M7     208.720        3261
-probe_key1[110]     M5     208.812        4350
-probe_key1[111]     M7     208.912        3264
-probe_key1[112]     M5     209.004        4354
-probe_key1[113]     M7     209.104        3267
-probe_key1[114]     M5     209.196        4358
-probe_key1[115]     M7     209.296        3270
-probe_key1[116]     M5     209.388        4362
-probe_key1[117]     M7     209.488        3273
-probe_key1[118]     M5     209.580        4366
-probe_key1[119]     M7     209.680        3276
-probe_key1[120]     M5     209.772        4370
-probe_key1[121]     M7     209.872        3279
-probe_key1[122]     M5     209.964        4374
-probe_key1[123]     M7     210.064        3282
-probe_key1[124]     M5     210.156        4378
-probe_key1[125]     M7     210.256        3285
-probe_key1[126]     M5     210.348        4382
-probe_key1[127]     M7     210.448        3288
-probe_key1[128]     M5     210.540        4386
-probe_key1[129]     M7     210.640        3291
-probe_key1[130]     M5     210.732        4390
-probe_key1[131]     M7     210.832        3294
-probe_key1[132]     M5     210.924        4394
-probe_key1[133]     M7     211.024        3297
-probe_key1[134]     M5     211.116        4398
-probe_key1[135]     M7     211.216        3300
-probe_key1[136]     M5     211.308        4402
-probe_key1[137]     M7     211.408        3303
-probe_key1[138]     M5     211.500        4406
-probe_key1[139]     M7     211.600        3306
-probe_key1[140]     M5     211.692        4410
-probe_key1[141]     M7     211.792        3309
-probe_key1[142]     M5     211.884        4414
-probe_key1[143]     M7     211.984        3312
-probe_key1[144]     M5     212.076        4418
-probe_key1[145]     M7     212.176        3315
-probe_key1[146]     M5     212.268        4422
-probe_key1[147]     M7     212.368        3318
-probe_key1[148]     M5     212.460        4426
-probe_key1[149]     M7     212.560        3321
-probe_key1[150]     M5     212.652        4430
-probe_key1[151]     M7     212.752        3324
-probe_key1[152]     M5     212.844        4434
-probe_key1[153]     M7     212.944        3327
-probe_key1[154]     M5     213.036        4438
-probe_key1[155]     M7     213.136        3330
-probe_key1[156]     M5     213.228        4442
-probe_key1[157]     M7     213.328        3333
-probe_key1[158]     M5     213.420        4446
-probe_key1[159]     M7     213.520        3336
-probe_key1[160]     M5     213.612        4450
-probe_key1[161]     M7     213.712        3339
-probe_key1[162]     M5     213.804        4454
-probe_key1[163]     M7     213.904        3342
-probe_key1[164]     M5     213.996        4458
-probe_key1[165]     M7     214.096        3345
-probe_key1[166]     M5     214.188        4462
-probe_key1[167]     M7     214.288        3348
-probe_key1[168]     M5     214.380        4466
-probe_key1[169]     M7     214.480        3351
-probe_key1[170]     M5     214.572        4470
-probe_key1[171]     M7     214.672        3354
-probe_key1[172]     M5     214.764        4474
-probe_key1[173]     M7     214.864        3357
-probe_key1[174]     M5     214.956        4478
-probe_key1[175]     M7     215.056        3360
-probe_key1[176]     M5     215.148        4482
-probe_key1[177]     M7     215.248        3363
-probe_key1[178]     M5     215.340        4486
-probe_key1[179]     M7     215.440        3366
-probe_key1[180]     M5     215.532        4490
-probe_key1[181]     M7     215.632        3369
-probe_key1[182]     M5     215.724        4494
-probe_key1[183]     M7     215.824        3372
-probe_key1[184]     M5     215.916        4498
-probe_key1[185]     M7     216.016        3375
-probe_key1[186]     M5     216.108        4502
-probe_key1[187]     M7     216.208        3378
-probe_key1[188]     M5     216.300        4506
-probe_key1[189]     M7     216.400        3381
-probe_key1[190]     M5     216.492        4510
-probe_key1[191]     M7     216.592        3384
-probe_key1[192]     M5     216.684        4514
-probe_key1[193]     M7     216.784        3387
-probe_key1[194]     M5     216.876        4518
-probe_key1[195]     M7     216.976        3390
-probe_key1[196]     M5     217.068        4522
-probe_key1[197]     M7     217.168        3393
-probe_key1[198]     M5     217.260        4526
-probe_key1[199]     M7     217.360        3396
-probe_key1[200]     M5     217.452        4530
-probe_key1[201]     M7     217.552        3399
-probe_key1[202]     M5     217.644        4534
-probe_key1[203]     M7     217.744        3402
-probe_key1[204]     M5     217.836        4538
-probe_key1[205]     M7     217.936        3405
-probe_key1[206]     M5     218.028        4542
-probe_key1[207]     M7     218.128        3408
-probe_key1[208]     M5     218.220        4546
-probe_key1[209]     M7     218.320        3411
-probe_key1[210]     M5     218.412        4550
-probe_key1[211]     M7     218.512        3414
-probe_key1[212]     M5     218.604        4554
-probe_key1[213]     M7     218.704        3417
-probe_key1[214]     M5     218.796        4558
-probe_key1[215]     M7     218.896        3420
-probe_key1[216]     M5     218.988        4562
-probe_key1[217]     M7     219.088        3423
-probe_key1[218]     M5     219.180        4566
-probe_key1[219]     M7     219.280        3426
-probe_key1[220]     M5     219.372        4570
-probe_key1[221]     M7     219.472        3429
-probe_key1[222]     M5     219.564        4574
-probe_key1[223]     M7     219.664        3432
-probe_key1[224]     M5     219.756        4578
-probe_key1[225]     M7     219.856        3435
-probe_key1[226]     M5     219.948        4582
-probe_key1[227]     M7     220.048        3438
-probe_key1[228]     M5     220.140        4586
-probe_key1[229]     M7     220.240        3441
-probe_key1[230]     M5     220.332        4590
-probe_key1[231]     M7     220.432        3444
-probe_key1[232]     M5     220.524        4594
-probe_key1[233]     M7     220.624        3447
-probe_key1[234]     M5     220.716        4598
-probe_key1[235]     M7     220.816        3450
-probe_key1[236]     M5     220.908        4602
-probe_key1[237]     M7     221.008        3453
-probe_key1[238]     M5     221.100        4606
-probe_key1[239]     M7     221.200        3456
-probe_key1[240]     M5     221.292        4610
-probe_key1[241]     M7     221.392        3459
-probe_key1[242]     M5     221.484        4614
-probe_key1[243]     M7     221.584        3462
-probe_key1[244]     M5     221.676        4618
-probe_key1[245]     M7     221.776        3465
-probe_key1[246]     M5     221.868        4622
-probe_key1[247]     M7     221.968        3468
-probe_key1[248]     M5     222.060        4626
-probe_key1[249]     M7     222.160        3471
-probe_key1[250]     M5     222.252        4630
-probe_key1[251]     M7     222.352        3474
-probe_key1[252]     M5     222.444        4634
-probe_key1[253]     M7     222.544        3477
-probe_key1[254]     M5     222.636        4638
-probe_key1[255]     M7     222.736        3480
-probe_valid         M5     222.828        4642
-probe_ready         M7     222.928        3483
-probe_row_base[0]   M5     223.020        4646
-probe_row_base[1]   M7     223.120        3486
-probe_row_base[2]   M5     223.212        4650
-probe_row_base[3]   M7     223.312        3489
-probe_row_base[4]   M5     223.404        4654
-probe_row_base[5]   M7     223.504        3492
-probe_row_base[6]   M5     223.596        4658
-probe_row_base[7]   M7     223.696        3495
-probe_row_base[8]   M5     223.788        4662
-probe_row_base[9]   M7     223.888        3498
-probe_row_base[10]  M5     223.980        4666
-probe_row_base[11]  M7     224.080        3501
-probe_row_base[12]  M5     224.172        4670
-probe_row_base[13]  M7     224.272        3504
-probe_row_base[14]  M5     224.364        4674
-probe_row_base[15]  M7     224.464        3507
-probe_row_base[16]  M5     224.556        4678
-probe_row_base[17]  M7     224.656        3510
-probe_row_base[18]  M5     224.748        4682
-probe_row_base[19]  M7     224.848        3513
-probe_row_base[20]  M5     224.940        4686
-probe_row_base[21]  M7     225.040        3516
-probe_row_base[22]  M5     225.132        4690
-probe_row_base[23]  M7     225.232        3519
-probe_row_base[24]  M5     225.324        4694
-probe_row_base[25]  M7     225.424        3522
-probe_row_base[26]  M5     225.516        4698
-probe_row_base[27]  M7     225.616        3525
-probe_row_base[28]  M5     225.708        4702
-probe_row_base[29]  M7     225.808        3528
-probe_row_base[30]  M5     225.900        4706
-probe_row_base[31]  M7     226.000        3531
-probe_key3[0]       M5     226.092        4710
-probe_key3[1]       M7     226.192        3534
-probe_key3[2]       M5     226.284        4714
-probe_key3[3]       M7     226.384        3537
-probe_key3[4]       M5     226.476        4718
-probe_key3[5]       M7     226.576        3540
-probe_key3[6]       M5     226.668        4722
-probe_key3[7]       M7     226.768        3543
-probe_key3[8]       M5     226.860        4726
-probe_key3[9]       M7     226.960        3546
-probe_key3[10]      M5     227.052        4730
-probe_key3[11]      M7     227.152        3549
-probe_key3[12]      M5     227.244        4734
-probe_key3[13]      M7     227.344        3552
-probe_key3[14]      M5     227.436        4738
-probe_key3[15]      M7     227.536        3555
-probe_key3[16]      M5     227.628        4742
-probe_key3[17]      M7     227.728        3558
-probe_key3[18]      M5     227.820        4746
-probe_key3[19]      M7     227.920        3561
-probe_key3[20]      M5     228.012        4750
-probe_key3[21]      M7     228.112        3564
-probe_key3[22]      M5     228.204        4754
-probe_key3[23]      M7     228.304        3567
-probe_key3[24]      M5     228.396        4758
-probe_key3[25]      M7     228.496        3570
-probe_key3[26]      M5     228.588        4762
-probe_key3[27]      M7     228.688        3573
-probe_key3[28]      M5     228.780        4766
-probe_key3[29]      M7     228.880        3576
-probe_key3[30]      M5     228.972        4770
-probe_key3[31]      M7     229.072        3579
-probe_key3[32]      M5     229.164        4774
-probe_key3[33]      M7     229.264        3582
-probe_key3[34]      M5     229.356        4778
-probe_key3[35]      M7     229.456        3585
-probe_key3[36]      M5     229.548        4782
-probe_key3[37]      M7     229.648        3588
-probe_key3[38]      M5     229.740        4786
-probe_key3[39]      M7     229.840        3591
-probe_key3[40]      M5     229.932        4790
-probe_key3[41]      M7     230.032        3594
-probe_key3[42]      M5     230.124        4794
-probe_key3[43]      M7     230.224        3597
-probe_key3[44]      M5     230.316        4798
-probe_key3[45]      M7     230.416        3600
-probe_key3[46]      M5     230.508        4802
-probe_key3[47]      M7     230.608        3603
-probe_key3[48]      M5     230.700        4806
-probe_key3[49]      M7     230.800        3606
-probe_key3[50]      M5     230.892        4810
-probe_key3[51]      M7     230.992        3609
-probe_key3[52]      M5     231.084        4814
-probe_key3[53]      M7     231.184        3612
-probe_key3[54]      M5     231.276        4818
-probe_key3[55]      M7     231.376        3615
-probe_key3[56]      M5     231.468        4822
-probe_key3[57]      M7     231.568        3618
-probe_key3[58]      M5     231.660        4826
-probe_key3[59]      M7     231.760        3621
-probe_key3[60]      M5     231.852        4830
-probe_key3[61]      M7     231.952        3624
-probe_key3[62]      M5     232.044        4834
-probe_key3[63]      M7     232.144        3627
-probe_key3[64]      M5     232.236        4838
-probe_key3[65]      M7     232.336        3630
-probe_key3[66]      M5     232.428        4842
-probe_key3[67]      M7     232.528        3633
-probe_key3[68]      M5     232.620        4846
-probe_key3[69]      M7     232.720        3636
-probe_key3[70]      M5     232.812        4850
-probe_key3[71]      M7     232.912        3639
-probe_key3[72]      M5     233.004        4854
-probe_key3[73]      M7     233.104        3642
-probe_key3[74]      M5     233.196        4858
-probe_key3[75]      M7     233.296        3645
-probe_key3[76]      M5     233.388        4862
-probe_key3[77]      M7     233.488        3648
-probe_key3[78]      M5     233.580        4866
-probe_key3[79]      M7     233.680        3651
-probe_key3[80]      M5     233.772        4870
-probe_key3[81]      M7     233.872        3654
-probe_key3[82]      M5     233.964        4874
-probe_key3[83]      M7     234.064        3657
-probe_key3[84]      M5     234.156        4878
-probe_key3[85]      M7     234.256        3660
-probe_key3[86]      M5     234.348        4882
-probe_key3[87]      M7     234.448        3663
-probe_key3[88]      M5     234.540        4886
-probe_key3[89]      M7     234.640        3666
-probe_key3[90]      M5     234.732        4890
-probe_key3[91]      M7     234.832        3669
-probe_key3[92]      M5     234.924        4894
-probe_key3[93]      M7     235.024        3672
-probe_key3[94]      M5     235.116        4898
-probe_key3[95]      M7     235.216        3675
-probe_key3[96]      M5     235.308        4902
-probe_key3[97]      M7     235.408        3678
-probe_key3[98]      M5     235.500        4906
-probe_key3[99]      M7     235.600        3681
-probe_key3[100]     M5     235.692        4910
-probe_key3[101]     M7     235.792        3684
-probe_key3[102]     M5     235.884        4914
-probe_key3[103]     M7     235.984        3687
-probe_key3[104]     M5     236.076        4918
-probe_key3[105]     M7     236.176        3690
-probe_key3[106]     M5     236.268        4922
-probe_key3[107]     M7     236.368        3693
-probe_key3[108]     M5     236.460        4926
-probe_key3[109]     M7     236.560        3696
-probe_key3[110]     M5     236.652        4930
-probe_key3[111]     M7     236.752        3699
-probe_key3[112]     M5     236.844        4934
-probe_key3[113]     M7     236.944        3702
-probe_key3[114]     M5     237.036        4938
-probe_key3[115]     M7     237.136        3705
-probe_key3[116]     M5     237.228        4942
-probe_key3[117]     M7     237.328        3708
-probe_key3[118]     M5     237.420        4946
-probe_key3[119]     M7     237.520        3711
-probe_key3[120]     M5     237.612        4950
-probe_key3[121]     M7     237.712        3714
-probe_key3[122]     M5     237.804        4954
-probe_key3[123]     M7     237.904        3717
-probe_key3[124]     M5     237.996        4958
-probe_key3[125]     M7     238.096        3720
-probe_key3[126]     M5     238.188        4962
-probe_key3[127]     M7     238.288        3723
-probe_key3[128]     M5     238.380        4966
-probe_key3[129]     M7     238.480        3726
-probe_key3[130]     M5     238.572        4970
-probe_key3[131]     M7     238.672        3729
-probe_key3[132]     M5     238.764        4974
-probe_key3[133]     M7     238.864        3732
-probe_key3[134]     M5     238.956        4978
-probe_key3[135]     M7     239.056        3735
-probe_key3[136]     M5     239.148        4982
-probe_key3[137]     M7     239.248        3738
-probe_key3[138]     M5     239.340        4986
-probe_key3[139]     M7     239.440        3741
-probe_key3[140]     M5     239.532        4990
-probe_key3[141]     M7     239.632        3744
-probe_key3[142]     M5     239.724        4994
-probe_key3[143]     M7     239.824        3747
-probe_key3[144]     M5     239.916        4998
-probe_key3[145]     M7     240.016        3750
-probe_key3[146]     M5     240.108        5002
-probe_key3[147]     M7     240.208        3753
-probe_key3[148]     M5     240.300        5006
-probe_key3[149]     M7     240.400        3756
-probe_key3[150]     M5     240.492        5010
-probe_key3[151]     M7     240.592        3759
-probe_key3[152]     M5     240.684        5014
-probe_key3[153]     M7     240.784        3762
-probe_key3[154]     M5     240.876        5018
-probe_key3[155]     M7     240.976        3765
-probe_key3[156]     M5     241.068        5022
-probe_key3[157]     M7     241.168        3768
-probe_key3[158]     M5     241.260        5026
-probe_key3[159]     M7     241.360        3771
-probe_key3[160]     M5     241.452        5030
-probe_key3[161]     M7     241.552        3774
-probe_key3[162]     M5     241.644        5034
-probe_key3[163]     M7     241.744        3777
-probe_key3[164]     M5     241.836        5038
-probe_key3[165]     M7     241.936        3780
-probe_key3[166]     M5     242.028        5042
-probe_key3[167]     M7     242.128        3783
-probe_key3[168]     M5     242.220        5046
-probe_key3[169]     M7     242.320        3786
-probe_key3[170]     M5     242.412        5050
-probe_key3[171]     M7     242.512        3789
-probe_key3[172]     M5     242.604        5054
-probe_key3[173]     M7     242.704        3792
-probe_key3[174]     M5     242.796        5058
-probe_key3[175]     M7     242.896        3795
-probe_key3[176]     M5     242.988        5062
-probe_key3[177]     M7     243.088        3798
-probe_key3[178]     M5     243.180        5066
-probe_key3[179]     M7     243.280        3801
-probe_key3[180]     M5     243.372        5070
-probe_key3[181]     M7     243.472        3804
-probe_key3[182]     M5     243.564        5074
-probe_key3[183]     M7     243.664        3807
-probe_key3[184]     M5     243.756        5078
-probe_key3[185]     M7     243.856        3810
-probe_key3[186]     M5     243.948        5082
-probe_key3[187]     M7     244.048        3813
-probe_key3[188]     M5     244.140        5086
-probe_key3[189]     M7     244.240        3816
-probe_key3[190]     M5     244.332        5090
-probe_key3[191]     M7     244.432        3819
-probe_key3[192]     M5     244.524        5094
-probe_key3[193]     M7     244.624        3822
-probe_key3[194]     M5     244.716        5098
-probe_key3[195]     M7     244.816        3825
-probe_key3[196]     M5     244.908        5102
-probe_key3[197]     M7     245.008        3828
-probe_key3[198]     M5     245.100        5106
-probe_key3[199]     M7     245.200        3831
-probe_key3[200]     M5     245.292        5110
-probe_key3[201]     M7     245.392        3834
-probe_key3[202]     M5     245.484        5114
-probe_key3[203]     M7     245.584        3837
-probe_key3[204]     M5     245.676        5118
-probe_key3[205]     M7     245.776        3840
-probe_key3[206]     M5     245.868        5122
-probe_key3[207]     M7     245.968        3843
-probe_key3[208]     M5     246.060        5126
-probe_key3[209]     M7     246.160        3846
-probe_key3[210]     M5     246.252        5130
-probe_key3[211]     M7     246.352        3849
-probe_key3[212]     M5     246.444        5134
-probe_key3[213]     M7     246.544        3852
-probe_key3[214]     M5     246.636        5138
-probe_key3[215]     M7     246.736        3855
-probe_key3[216]     M5     246.828        5142
-probe_key3[217]     M7     246.928        3858
-probe_key3[218]     M5     247.020        5146
-probe_key3[219]     M7     247.120        3861
-probe_key3[220]     M5     247.212        5150
-probe_key3[221]     M7     247.312        3864
-probe_key3[222]     M5     247.404        5154
-probe_key3[223]     M7     247.504        3867
-probe_key3[224]     M5     247.596        5158
-probe_key3[225]     M7     247.696        3870
-probe_key3[226]     M5     247.788        5162
-probe_key3[227]     M7     247.888        3873
-probe_key3[228]     M5     247.980        5166
-probe_key3[229]     M7     248.080        3876
-probe_key3[230]     M5     248.172        5170
-probe_key3[231]     M7     248.272        3879
-probe_key3[232]     M5     248.364        5174
-probe_key3[233]     M7     248.464        3882
-probe_key3[234]     M5     248.556        5178
-probe_key3[235]     M7     248.656        3885
-probe_key3[236]     M5     248.748        5182
-probe_key3[237]     M7     248.848        3888
-probe_key3[238]     M5     248.940        5186
-probe_key3[239]     M7     249.040        3891
-probe_key3[240]     M5     249.132        5190
-probe_key3[241]     M7     249.232        3894
-probe_key3[242]     M5     249.324        5194
-probe_key3[243]     M7     249.424        3897
-probe_key3[244]     M5     249.516        5198
-probe_key3[245]     M7     249.616        3900
-probe_key3[246]     M5     249.708        5202
-probe_key3[247]     M7     249.808        3903
-probe_key3[248]     M5     249.900        5206
-probe_key3[249]     M7     250.000        3906
-probe_key3[250]     M5     250.092        5210
-probe_key3[251]     M7     250.192        3909
-probe_key3[252]     M5     250.284        5214
-probe_key3[253]     M7     250.384        3912
-probe_key3[254]     M5     250.476        5218
-probe_key3[255]     M7     250.576        3915
-probe_key2[0]       M5     250.668        5222
-probe_key2[1]       M7     250.768        3918
-probe_key2[2]       M5     250.860        5226
-probe_key2[3]       M7     250.960        3921
-probe_key2[4]       M5     251.052        5230
-probe_key2[5]       M7     251.152        3924
-probe_key2[6]       M5     251.244        5234
-probe_key2[7]       M7     251.344        3927
-probe_key2[8]       M5     251.436        5238
-probe_key2[9]       M7     251.536        3930
-probe_key2[10]      M5     251.628        5242
-probe_key2[11]      M7     251.728        3933
-probe_key2[12]      M5     251.820        5246
-probe_key2[13]      M7     251.920        3936
-probe_key2[14]      M5     252.012        5250
-probe_key2[15]      M7     252.112        3939
-probe_key2[16]      M5     252.204        5254
-probe_key2[17]      M7     252.304        3942
-probe_key2[18]      M5     252.396        5258
-probe_key2[19]      M7     252.496        3945
-probe_key2[20]      M5     252.588        5262
-probe_key2[21]      M7     252.688        3948
-probe_key2[22]      M5     252.780        5266
-probe_key2[23]      M7     252.880        3951
-probe_key2[24]      M5     252.972        5270
-probe_key2[25]      M7     253.072        3954
-probe_key2[26]      M5     253.164        5274
-probe_key2[27]      M7     253.264        3957
-probe_key2[28]      M5     253.356        5278
-probe_key2[29]      M7     253.456        3960
-probe_key2[30]      M5     253.548        5282
-probe_key2[31]      M7     253.648        3963
-probe_key2[32]      M5     253.740        5286
-probe_key2[33]      M7     253.840        3966
-probe_key2[34]      M5     253.932        5290
-probe_key2[35]      M7     254.032        3969
-probe_key2[36]      M5     254.124        5294
-probe_key2[37]      M7     254.224        3972
-probe_key2[38]      M5     254.316        5298
-probe_key2[39]      M7     254.416        3975
-probe_key2[40]      M5     254.508        5302
-probe_key2[41]      M7     254.608        3978
-probe_key2[42]      M5     254.700        5306
-probe_key2[43]      M7     254.800        3981
-probe_key2[44]      M5     254.892        5310
-probe_key2[45]      M7     254.992        3984
-probe_key2[46]      M5     255.084        5314
-probe_key2[47]      M7     255.184        3987
-probe_key2[48]      M5     255.276        5318
-probe_key2[49]      M7     255.376        3990
-probe_key2[50]      M5     255.468        5322
-probe_key2[51]      M7     255.568        3993
-probe_key2[52]      M5     255.660        5326
-probe_key2[53]      M7     255.760        3996
-probe_key2[54]      M5     255.852        5330
-probe_key2[55]      M7     255.952        3999
-probe_key2[56]      M5     256.044        5334
-probe_key2[57]      M7     256.144        4002
-probe_key2[58]      M5     256.236        5338
-probe_key2[59]      M7     256.336        4005
-probe_key2[60]      M5     256.428        5342
-probe_key2[61]      M7     256.528        4008
-probe_key2[62]      M5     256.620        5346
-probe_key2[63]      M7     256.720        4011
-probe_key2[64]      M5     256.812        5350
-probe_key2[65]      M7     256.912        4014
-probe_key2[66]      M5     257.004        5354
-probe_key2[67]      M7     257.104        4017
-probe_key2[68]      M5     257.196        5358
-probe_key2[69]      M7     257.296        4020
-probe_key2[70]      M5     257.388        5362
-probe_key2[71]      M7     257.488        4023
-probe_key2[72]      M5     257.580        5366
-probe_key2[73]      M7     257.680        4026
-probe_key2[74]      M5     257.772        5370
-probe_key2[75]      M7     257.872        4029
-probe_key2[76]      M5     257.964        5374
-probe_key2[77]      M7     258.064        4032
-probe_key2[78]      M5     258.156        5378
-probe_key2[79]      M7     258.256        4035
-probe_key2[80]      M5     258.348        5382
-probe_key2[81]      M7     258.448        4038
-probe_key2[82]      M5     258.540        5386
-probe_key2[83]      M7     258.640        4041
-probe_key2[84]      M5     258.732        5390
-probe_key2[85]      M7     258.832        4044
-probe_key2[86]      M5     258.924        5394
-probe_key2[87]      M7     259.024        4047
-probe_key2[88]      M5     259.116        5398
-probe_key2[89]      M7     259.216        4050
-probe_key2[90]      M5     259.308        5402
-probe_key2[91]      M7     259.408        4053
-probe_key2[92]      M5     259.500        5406
-probe_key2[93]      M7     259.600        4056
-probe_key2[94]      M5     259.692        5410
-probe_key2[95]      M7     259.792        4059
-probe_key2[96]      M5     259.884        5414
-probe_key2[97]      M7     259.984        4062
-probe_key2[98]      M5     260.076        5418
-probe_key2[99]      M7     260.176        4065
-probe_key2[100]     M5     260.268        5422
-probe_key2[101]     M7     260.368        4068
-probe_key2[102]     M5     260.460        5426
-probe_key2[103]     M7     260.560        4071
-probe_key2[104]     M5     260.652        5430
-probe_key2[105]     M7     260.752        4074
-probe_key2[106]     M5     260.844        5434
-probe_key2[107]     M7     260.944        4077
-probe_key2[108]     M5     261.036        5438
-probe_key2[109]     M7     261.136        4080
-probe_key2[110]     M5     261.228        5442
-probe_key2[111]     M7     261.328        4083
-probe_key2[112]     M5     261.420        5446
-probe_key2[113]     M7     261.520        4086
-probe_key2[114]     M5     261.612        5450
-probe_key2[115]     M7     261.712        4089
-probe_key2[116]     M5     261.804        5454
-probe_key2[117]     M7     261.904        4092
-probe_key2[118]     M5     261.996        5458
-probe_key2[119]     M7     262.096        4095
-probe_key2[120]     M5     262.188        5462
-probe_key2[121]     M7     262.288        4098
-probe_key2[122]     M5     262.380        5466
-probe_key2[123]     M7     262.480        4101
-probe_key2[124]     M5     262.572        5470
-probe_key2[125]     M7     262.672        4104
-probe_key2[126]     M5     262.764        5474
-probe_key2[127]     M7     262.864        4107
-probe_key2[128]     M5     262.956        5478
-probe_key2[129]     M7     263.056        4110
-probe_key2[130]     M5     263.148        5482
-probe_key2[131]     M7     263.248        4113
-probe_key2[132]     M5     263.340        5486
-probe_key2[133]     M7     263.440        4116
-probe_key2[134]     M5     263.532        5490
-probe_key2[135]     M7     263.632        4119
-probe_key2[136]     M5     263.724        5494
-probe_key2[137]     M7     263.824        4122
-probe_key2[138]     M5     263.916        5498
-probe_key2[139]     M7     264.016        4125
-probe_key2[140]     M5     264.108        5502
-probe_key2[141]     M7     264.208        4128
-probe_key2[142]     M5     264.300        5506
-probe_key2[143]     M7     264.400        4131
-probe_key2[144]     M5     264.492        5510
-probe_key2[145]     M7     264.592        4134
-probe_key2[146]     M5     264.684        5514
-probe_key2[147]     M7     264.784        4137
-probe_key2[148]     M5     264.876        5518
-probe_key2[149]     M7     264.976        4140
-probe_key2[150]     M5     265.068        5522
-probe_key2[151]     M7     265.168        4143
-probe_key2[152]     M5     265.260        5526
-probe_key2[153]     M7     265.360        4146
-probe_key2[154]     M5     265.452        5530
-probe_key2[155]     M7     265.552        4149
-probe_key2[156]     M5     265.644        5534
-probe_key2[157]     M7     265.744        4152
-probe_key2[158]     M5     265.836        5538
-probe_key2[159]     M7     265.936        4155
-probe_key2[160]     M5     266.028        5542
-probe_key2[161]     M7     266.128        4158
-probe_key2[162]     M5     266.220        5546
-probe_key2[163]     M7     266.320        4161
-probe_key2[164]     M5     266.412        5550
-probe_key2[165]     M7     266.512        4164
-probe_key2[166]     M5     266.604        5554
-probe_key2[167]     M7     266.704        4167
-probe_key2[168]     M5     266.796        5558
-probe_key2[169]     M7     266.896        4170
-probe_key2[170]     M5     266.988        5562
-probe_key2[171]     M7     267.088        4173
-probe_key2[172]     M5     267.180        5566
-probe_key2[173]     M7     267.280        4176
-probe_key2[174]     M5     267.372        5570
-probe_key2[175]     M7     267.472        4179
-probe_key2[176]     M5     267.564        5574
-probe_key2[177]     M7     267.664        4182
-probe_key2[178]     M5     267.756        5578
-probe_key2[179]     M7     267.856        4185
-probe_key2[180]     M5     267.948        5582
-probe_key2[181]     M7     268.048        4188
-probe_key2[182]     M5     268.140        5586
-probe_key2[183]     M7     268.240        4191
-probe_key2[184]     M5     268.332        5590
-probe_key2[185]     M7     268.432        4194
-probe_key2[186]     M5     268.524        5594
-probe_key2[187]     M7     268.624        4197
-probe_key2[188]     M5     268.716        5598
-probe_key2[189]     M7     268.816        4200
-probe_key2[190]     M5     268.908        5602
-probe_key2[191]     M7     269.008        4203
-probe_key2[192]     M5     269.100        5606
-probe_key2[193]     M7     269.200        4206
-probe_key2[194]     M5     269.292        5610
-probe_key2[195]     M7     269.392        4209
-probe_key2[196]     M5     269.484        5614
-probe_key2[197]     M7     269.584        4212
-probe_key2[198]     M5     269.676        5618
-probe_key2[199]     M7     269.776        4215
-probe_key2[200]     M5     269.868        5622
-probe_key2[201]     M7     269.968        4218
-probe_key2[202]     M5     270.060        5626
-probe_key2[203]     M7     270.160        4221
-probe_key2[204]     M5     270.252        5630
-probe_key2[205]     M7     270.352        4224
-probe_key2[206]     M5     270.444        5634
-probe_key2[207]     M7     270.544        4227
-probe_key2[208]     M5     270.636        5638
-probe_key2[209]     M7     270.736        4230
-probe_key2[210]     M5     270.828        5642
-probe_key2[211]     M7     270.928        4233
-probe_key2[212]     M5     271.020        5646
-probe_key2[213]     M7     271.120        4236
-probe_key2[214]     M5     271.212        5650
-probe_key2[215]     M7     271.312        4239
-probe_key2[216]     M5     271.404        5654
-probe_key2[217]     M7     271.504        4242
-probe_key2[218]     M5     271.596        5658
-probe_key2[219]     M7     271.696        4245
-probe_key2[220]     M5     271.788        5662
-probe_key2[221]     M7     271.888        4248
-probe_key2[222]     M5     271.980        5666
-probe_key2[223]     M7     272.080        4251
-probe_key2[224]     M5     272.172        5670
-probe_key2[225]     M7     272.272        4254
-probe_key2[226]     M5     272.364        5674
-probe_key2[227]     M7     272.464        4257
-probe_key2[228]     M5     272.556        5678
-probe_key2[229]     M7     272.656        4260
-probe_key2[230]     M5     272.748        5682
-probe_key2[231]     M7     272.848        4263
-probe_key2[232]     M5     272.940        5686
-probe_key2[233]     M7     273.040        4266
-probe_key2[234]     M5     273.132        5690
-probe_key2[235]     M7     273.232        4269
-probe_key2[236]     M5     273.324        5694
-probe_key2[237]     M7     273.424        4272
-probe_key2[238]     M5     273.516        5698
-probe_key2[239]     M7     273.616        4275
-probe_key2[240]     M5     273.708        5702
-probe_key2[241]     M7     273.808        4278
-probe_key2[242]     M5     273.900        5706
-probe_key2[243]     M7     274.000        4281
-probe_key2[244]     M5     274.092        5710
-probe_key2[245]     M7     274.192        4284
-probe_key2[246]     M5     274.284        5714
-probe_key2[247]     M7     274.384        4287
-probe_key2[248]     M5     274.476        5718
-probe_key2[249]     M7     274.576        4290
-probe_key2[250]     M5     274.668        5722
-probe_key2[251]     M7     274.768        4293
-probe_key2[252]     M5     274.860        5726
-probe_key2[253]     M7     274.960        4296
-probe_key2[254]     M5     275.052        5730
-probe_key2[255]     M7     275.152        4299
-build_valid         M5     277.260        5776
-build_ready         M7     277.328        4333
-build_data[0]       M5     277.452        5780
-build_data[1]       M7     277.520        4336
-build_data[2]       M5     277.644        5784
-build_data[3]       M7     277.712        4339
-build_data[4]       M5     277.836        5788
-build_data[5]       M7     277.904        4342
-build_data[6]       M5     278.028        5792
-build_data[7]       M7     278.096        4345
-build_data[8]       M5     278.220        5796
-build_data[9]       M7     278.288        4348
-build_data[10]      M5     278.412        5800
-build_data[11]      M7     278.480        4351
-build_data[12]      M5     278.604        5804
-build_data[13]      M7     278.672        4354
-build_data[14]      M5     278.796        5808
-build_data[15]      M7     278.864        4357
-build_data[16]      M5     278.988        5812
-build_data[17]      M7     279.056        4360
-build_data[18]      M5     279.180        5816
-build_data[19]      M7     279.248        4363
-build_data[20]      M5     279.372        5820
-build_data[21]      M7     279.440        4366
-build_data[22]      M5     279.564        5824
-build_data[23]      M7     279.632        4369
-build_data[24]      M5     279.756        5828
-build_data[25]      M7     279.824        4372
-build_data[26]      M5     279.948        5832
-build_data[27]      M7     280.016        4375
-build_data[28]      M5     280.140        5836
-build_data[29]      M7     280.208        4378
-build_data[30]      M5     280.332        5840
-build_data[31]      M7     280.400        4381
-build_data[32]      M5     280.524        5844
-build_data[33]      M7     280.592        4384
-build_data[34]      M5     280.716        5848
-build_data[35]      M7     280.784        4387
-build_data[36]      M5     280.908        5852
-build_data[37]      M7     280.976        4390
-build_data[38]      M5     281.100        5856
-build_data[39]      M7     281.168        4393
-build_data[40]      M5     281.292        5860
-build_data[41]      M7     281.360        4396
-build_data[42]      M5     281.484        5864
-build_data[43]      M7     281.552        4399
-build_data[44]      M5     281.676        5868
-build_data[45]      M7     281.744        4402
-build_data[46]      M5     281.868        5872
-build_data[47]      M7     281.936        4405
-build_data[48]      M5     282.060        5876
-build_data[49]      M7     282.128        4408
-build_data[50]      M5     282.252        5880
-build_data[51]      M7     282.320        4411
-build_data[52]      M5     282.444        5884
-build_data[53]      M7     282.512        4414
-build_data[54]      M5     282.636        5888
-build_data[55]      M7     282.704        4417
-build_data[56]      M5     282.828        5892
-build_data[57]      M7     282.896        4420
-build_data[58]      M5     283.020        5896
-build_data[59]      M7     283.088        4423
-build_data[60]      M5     283.212        5900
-build_data[61]      M7     283.280        4426
-build_data[62]      M5     283.404        5904
-build_data[63]      M7     283.472        4429
-build_data[64]      M5     283.596        5908
-build_data[65]      M7     283.664        4432
-build_data[66]      M5     283.788        5912
-build_data[67]      M7     283.856        4435
-build_data[68]      M5     283.980        5916
-build_data[69]      M7     284.048        4438
-build_data[70]      M5     284.172        5920
-build_data[71]      M7     284.240        4441
-build_data[72]      M5     284.364        5924
-build_data[73]      M7     284.432        4444
-build_data[74]      M5     284.556        5928
-build_data[75]      M7     284.624        4447
-build_data[76]      M5     284.748        5932
-build_data[77]      M7     284.816        4450
-build_data[78]      M5     284.940        5936
-build_data[79]      M7     285.008        4453
-build_data[80]      M5     285.132        5940
-build_data[81]      M7     285.200        4456
-build_data[82]      M5     285.324        5944
-build_data[83]      M7     285.392        4459
-build_data[84]      M5     285.516        5948
-build_data[85]      M7     285.584        4462
-build_data[86]      M5     285.708        5952
-build_data[87]      M7     285.776        4465
-build_data[88]      M5     285.900        5956
-build_data[89]      M7     285.968        4468
-build_data[90]      M5     286.092        5960
-build_data[91]      M7     286.160        4471
-build_data[92]      M5     286.284        5964
-build_data[93]      M7     286.352        4474
-build_data[94]      M5     286.476        5968
-build_data[95]      M7     286.544        4477
-build_data[96]      M5     286.668        5972
-build_data[97]      M7     286.736        4480
-build_data[98]      M5     286.860        5976
-build_data[99]      M7     286.928        4483
-build_data[100]     M5     287.052        5980
-build_data[101]     M7     287.120        4486
-build_data[102]     M5     287.244        5984
-build_data[103]     M7     287.312        4489
-build_data[104]     M5     287.436        5988
-build_data[105]     M7     287.504        4492
-build_data[106]     M5     287.628        5992
-build_data[107]     M7     287.696        4495
-build_data[108]     M5     287.820        5996
-build_data[109]     M7     287.888        4498
-build_data[110]     M5     288.012        6000
-build_data[111]     M7     288.080        4501
-build_data[112]     M5     288.204        6004
-build_data[113]     M7     288.272        4504
-build_data[114]     M5     288.396        6008
-build_data[115]     M7     288.464        4507
-build_data[116]     M5     288.588        6012
-build_data[117]     M7     288.656        4510
-build_data[118]     M5     288.780        6016
-build_data[119]     M7     288.848        4513
-build_data[120]     M5     288.972        6020
-build_data[121]     M7     289.040        4516
-build_data[122]     M5     289.164        6024
-build_data[123]     M7     289.232        4519
-build_data[124]     M5     289.356        6028
-build_data[125]     M7     289.424        4522
-build_data[126]     M5     289.548        6032
-build_data[127]     M7     289.616        4525
+scan_en             M5     165.276        3443
+scan_in[0]          M7     165.392        2584
+scan_out[0]         M5     165.468        3447
+scan_in[1]          M7     165.584        2587
+scan_out[1]         M5     165.660        3451
+scan_in[2]          M7     165.776        2590
+scan_out[2]         M5     165.852        3455
+scan_in[3]          M7     165.968        2593
+scan_out[3]         M5     166.044        3459
+scan_in[4]          M7     166.160        2596
+scan_out[4]         M5     166.236        3463
+scan_in[5]          M7     166.352        2599
+scan_out[5]         M5     166.428        3467
+scan_in[6]          M7     166.544        2602
+scan_out[6]         M5     166.620        3471
+scan_in[7]          M7     166.736        2605
+scan_out[7]         M5     166.812        3475
+scan_in[8]          M7     166.928        2608
+scan_out[8]         M5     167.004        3479
+scan_in[9]          M7     167.120        2611
+scan_out[9]         M5     167.196        3483
+scan_in[10]         M7     167.312        2614
+scan_out[10]        M5     167.388        3487
+scan_in[11]         M7     167.504        2617
+scan_out[11]        M5     167.580        3491
+scan_in[12]         M7     167.696        2620
+scan_out[12]        M5     167.772        3495
+scan_in[13]         M7     167.888        2623
+scan_out[13]        M5     167.964        3499
+scan_in[14]         M7     168.080        2626
+scan_out[14]        M5     168.156        3503
+scan_in[15]         M7     168.272        2629
+scan_out[15]        M5     168.348        3507
+scan_in[16]         M7     168.464        2632
+scan_out[16]        M5     168.540        3511
+scan_in[17]         M7     168.656        2635
+scan_out[17]        M5     168.732        3515
+scan_in[18]         M7     168.848        2638
+scan_out[18]        M5     168.924        3519
+scan_in[19]         M7     169.040        2641
+scan_out[19]        M5     169.116        3523
+scan_in[20]         M7     169.232        2644
+scan_out[20]        M5     169.308        3527
+probe_key0[0]       M5     171.516        3573
+probe_key0[1]       M7     171.600        2681
+probe_key0[2]       M5     171.708        3577
+probe_key0[3]       M7     171.792        2684
+probe_key0[4]       M5     171.900        3581
+probe_key0[5]       M7     171.984        2687
+probe_key0[6]       M5     172.092        3585
+probe_key0[7]       M7     172.176        2690
+probe_key0[8]       M5     172.284        3589
+probe_key0[9]       M7     172.368        2693
+probe_key0[10]      M5     172.476        3593
+probe_key0[11]      M7     172.560        2696
+probe_key0[12]      M5     172.668        3597
+probe_key0[13]      M7     172.752        2699
+probe_key0[14]      M5     172.860        3601
+probe_key0[15]      M7     172.944        2702
+probe_key0[16]      M5     173.052        3605
+probe_key0[17]      M7     173.136        2705
+probe_key0[18]      M5     173.244        3609
+probe_key0[19]      M7     173.328        2708
+probe_key0[20]      M5     173.436        3613
+probe_key0[21]      M7     173.520        2711
+probe_key0[22]      M5     173.628        3617
+probe_key0[23]      M7     173.712        2714
+probe_key0[24]      M5     173.820        3621
+probe_key0[25]      M7     173.904        2717
+probe_key0[26]      M5     174.012        3625
+probe_key0[27]      M7     174.096        2720
+probe_key0[28]      M5     174.204        3629
+probe_key0[29]      M7     174.288        2723
+probe_key0[30]      M5     174.396        3633
+probe_key0[31]      M7     174.480        2726
+probe_key0[32]      M5     174.588        3637
+probe_key0[33]      M7     174.672        2729
+probe_key0[34]      M5     174.780        3641
+probe_key0[35]      M7     174.864        2732
+probe_key0[36]      M5     174.972        3645
+probe_key0[37]      M7     175.056        2735
+probe_key0[38]      M5     175.164        3649
+probe_key0[39]      M7     175.248        2738
+probe_key0[40]      M5     175.356        3653
+probe_key0[41]      M7     175.440        2741
+probe_key0[42]      M5     175.548        3657
+probe_key0[43]      M7     175.632        2744
+probe_key0[44]      M5     175.740        3661
+probe_key0[45]      M7     175.824        2747
+probe_key0[46]      M5     175.932        3665
+probe_key0[47]      M7     176.016        2750
+probe_key0[48]      M5     176.124        3669
+probe_key0[49]      M7     176.208        2753
+probe_key0[50]      M5     176.316        3673
+probe_key0[51]      M7     176.400        2756
+probe_key0[52]      M5     176.508        3677
+probe_key0[53]      M7     176.592        2759
+probe_key0[54]      M5     176.700        3681
+probe_key0[55]      M7     176.784        2762
+probe_key0[56]      M5     176.892        3685
+probe_key0[57]      M7     176.976        2765
+probe_key0[58]      M5     177.084        3689
+probe_key0[59]      M7     177.168        2768
+probe_key0[60]      M5     177.276        3693
+probe_key0[61]      M7     177.360        2771
+probe_key0[62]      M5     177.468        3697
+probe_key0[63]      M7     177.552        2774
+probe_key0[64]      M5     177.660        3701
+probe_key0[65]      M7     177.744        2777
+probe_key0[66]      M5     177.852        3705
+probe_key0[67]      M7     177.936        2780
+probe_key0[68]      M5     178.044        3709
+probe_key0[69]      M7     178.128        2783
+probe_key0[70]      M5     178.236        3713
+probe_key0[71]      M7     178.320        2786
+probe_key0[72]      M5     178.428        3717
+probe_key0[73]      M7     178.512        2789
+probe_key0[74]      M5     178.620        3721
+probe_key0[75]      M7     178.704        2792
+probe_key0[76]      M5     178.812        3725
+probe_key0[77]      M7     178.896        2795
+probe_key0[78]      M5     179.004        3729
+probe_key0[79]      M7     179.088        2798
+probe_key0[80]      M5     179.196        3733
+probe_key0[81]      M7     179.280        2801
+probe_key0[82]      M5     179.388        3737
+probe_key0[83]      M7     179.472        2804
+probe_key0[84]      M5     179.580        3741
+probe_key0[85]      M7     179.664        2807
+probe_key0[86]      M5     179.772        3745
+probe_key0[87]      M7     179.856        2810
+probe_key0[88]      M5     179.964        3749
+probe_key0[89]      M7     180.048        2813
+probe_key0[90]      M5     180.156        3753
+probe_key0[91]      M7     180.240        2816
+probe_key0[92]      M5     180.348        3757
+probe_key0[93]      M7     180.432        2819
+probe_key0[94]      M5     180.540        3761
+probe_key0[95]      M7     180.624        2822
+probe_key0[96]      M5     180.732        3765
+probe_key0[97]      M7     180.816        2825
+probe_key0[98]      M5     180.924        3769
+probe_key0[99]      M7     181.008        2828
+probe_key0[100]     M5     181.116        3773
+probe_key0[101]     M7     181.200        2831
+probe_key0[102]     M5     181.308        3777
+probe_key0[103]     M7     181.392        2834
+probe_key0[104]     M5     181.500        3781
+probe_key0[105]     M7     181.584        2837
+probe_key0[106]     M5     181.692        3785
+probe_key0[107]     M7     181.776        2840
+probe_key0[108]     M5     181.884        3789
+probe_key0[109]     M7     181.968        2843
+probe_key0[110]     M5     182.076        3793
+probe_key0[111]     M7     182.160        2846
+probe_key0[112]     M5     182.268        3797
+probe_key0[113]     M7     182.352        2849
+probe_key0[114]     M5     182.460        3801
+probe_key0[115]     M7     182.544        2852
+probe_key0[116]     M5     182.652        3805
+probe_key0[117]     M7     182.736        2855
+probe_key0[118]     M5     182.844        3809
+probe_key0[119]     M7     182.928        2858
+probe_key0[120]     M5     183.036        3813
+probe_key0[121]     M7     183.120        2861
+probe_key0[122]     M5     183.228        3817
+probe_key0[123]     M7     183.312        2864
+probe_key0[124]     M5     183.420        3821
+probe_key0[125]     M7     183.504        2867
+probe_key0[126]     M5     183.612        3825
+probe_key0[127]     M7     183.696        2870
+probe_key0[128]     M5     183.804        3829
+probe_key0[129]     M7     183.888        2873
+probe_key0[130]     M5     183.996        3833
+probe_key0[131]     M7     184.080        2876
+probe_key0[132]     M5     184.188        3837
+probe_key0[133]     M7     184.272        2879
+probe_key0[134]     M5     184.380        3841
+probe_key0[135]     M7     184.464        2882
+probe_key0[136]     M5     184.572        3845
+probe_key0[137]     M7     184.656        2885
+probe_key0[138]     M5     184.764        3849
+probe_key0[139]     M7     184.848        2888
+probe_key0[140]     M5     184.956        3853
+probe_key0[141]     M7     185.040        2891
+probe_key0[142]     M5     185.148        3857
+probe_key0[143]     M7     185.232        2894
+probe_key0[144]     M5     185.340        3861
+probe_key0[145]     M7     185.424        2897
+probe_key0[146]     M5     185.532        3865
+probe_key0[147]     M7     185.616        2900
+probe_key0[148]     M5     185.724        3869
+probe_key0[149]     M7     185.808        2903
+probe_key0[150]     M5     185.916        3873
+probe_key0[151]     M7     186.000        2906
+probe_key0[152]     M5     186.108        3877
+probe_key0[153]     M7     186.192        2909
+probe_key0[154]     M5     186.300        3881
+probe_key0[155]     M7     186.384        2912
+probe_key0[156]     M5     186.492        3885
+probe_key0[157]     M7     186.576        2915
+probe_key0[158]     M5     186.684        3889
+probe_key0[159]     M7     186.768        2918
+probe_key0[160]     M5     186.876        3893
+probe_key0[161]     M7     186.960        2921
+probe_key0[162]     M5     187.068        3897
+probe_key0[163]     M7     187.152        2924
+probe_key0[164]     M5     187.260        3901
+probe_key0[165]     M7     187.344        2927
+probe_key0[166]     M5     187.452        3905
+probe_key0[167]     M7     187.536        2930
+probe_key0[168]     M5     187.644        3909
+probe_key0[169]     M7     187.728        2933
+probe_key0[170]     M5     187.836        3913
+probe_key0[171]     M7     187.920        2936
+probe_key0[172]     M5     188.028        3917
+probe_key0[173]     M7     188.112        2939
+probe_key0[174]     M5     188.220        3921
+probe_key0[175]     M7     188.304        2942
+probe_key0[176]     M5     188.412        3925
+probe_key0[177]     M7     188.496        2945
+probe_key0[178]     M5     188.604        3929
+probe_key0[179]     M7     188.688        2948
+probe_key0[180]     M5     188.796        3933
+probe_key0[181]     M7     188.880        2951
+probe_key0[182]     M5     188.988        3937
+probe_key0[183]     M7     189.072        2954
+probe_key0[184]     M5     189.180        3941
+probe_key0[185]     M7     189.264        2957
+probe_key0[186]     M5     189.372        3945
+probe_key0[187]     M7     189.456        2960
+probe_key0[188]     M5     189.564        3949
+probe_key0[189]     M7     189.648        2963
+probe_key0[190]     M5     189.756        3953
+probe_key0[191]     M7     189.840        2966
+probe_key0[192]     M5     189.948        3957
+probe_key0[193]     M7     190.032        2969
+probe_key0[194]     M5     190.140        3961
+probe_key0[195]     M7     190.224        2972
+probe_key0[196]     M5     190.332        3965
+probe_key0[197]     M7     190.416        2975
+probe_key0[198]     M5     190.524        3969
+probe_key0[199]     M7     190.608        2978
+probe_key0[200]     M5     190.716        3973
+probe_key0[201]     M7     190.800        2981
+probe_key0[202]     M5     190.908        3977
+probe_key0[203]     M7     190.992        2984
+probe_key0[204]     M5     191.100        3981
+probe_key0[205]     M7     191.184        2987
+probe_key0[206]     M5     191.292        3985
+probe_key0[207]     M7     191.376        2990
+probe_key0[208]     M5     191.484        3989
+probe_key0[209]     M7     191.568        2993
+probe_key0[210]     M5     191.676        3993
+probe_key0[211]     M7     191.760        2996
+probe_key0[212]     M5     191.868        3997
+probe_key0[213]     M7     191.952        2999
+probe_key0[214]     M5     192.060        4001
+probe_key0[215]     M7     192.144        3002
+probe_key0[216]     M5     192.252        4005
+probe_key0[217]     M7     192.336        3005
+probe_key0[218]     M5     192.444        4009
+probe_key0[219]     M7     192.528        3008
+probe_key0[220]     M5     192.636        4013
+probe_key0[221]     M7     192.720        3011
+probe_key0[222]     M5     192.828        4017
+probe_key0[223]     M7     192.912        3014
+probe_key0[224]     M5     193.020        4021
+probe_key0[225]     M7     193.104        3017
+probe_key0[226]     M5     193.212        4025
+probe_key0[227]     M7     193.296        3020
+probe_key0[228]     M5     193.404        4029
+probe_key0[229]     M7     193.488        3023
+probe_key0[230]     M5     193.596        4033
+probe_key0[231]     M7     193.680        3026
+probe_key0[232]     M5     193.788        4037
+probe_key0[233]     M7     193.872        3029
+probe_key0[234]     M5     193.980        4041
+probe_key0[235]     M7     194.064        3032
+probe_key0[236]     M5     194.172        4045
+probe_key0[237]     M7     194.256        3035
+probe_key0[238]     M5     194.364        4049
+probe_key0[239]     M7     194.448        3038
+probe_key0[240]     M5     194.556        4053
+probe_key0[241]     M7     194.640        3041
+probe_key0[242]     M5     194.748        4057
+probe_key0[243]     M7     194.832        3044
+probe_key0[244]     M5     194.940        4061
+probe_key0[245]     M7     195.024        3047
+probe_key0[246]     M5     195.132        4065
+probe_key0[247]     M7     195.216        3050
+probe_key0[248]     M5     195.324        4069
+probe_key0[249]     M7     195.408        3053
+probe_key0[250]     M5     195.516        4073
+probe_key0[251]     M7     195.600        3056
+probe_key0[252]     M5     195.708        4077
+probe_key0[253]     M7     195.792        3059
+probe_key0[254]     M5     195.900        4081
+probe_key0[255]     M7     195.984        3062
+probe_key1[0]       M5     196.092        4085
+probe_key1[1]       M7     196.176        3065
+probe_key1[2]       M5     196.284        4089
+probe_key1[3]       M7     196.368        3068
+probe_key1[4]       M5     196.476        4093
+probe_key1[5]       M7     196.560        3071
+probe_key1[6]       M5     196.668        4097
+probe_key1[7]       M7     196.752        3074
+probe_key1[8]       M5     196.860        4101
+probe_key1[9]       M7     196.944        3077
+probe_key1[10]      M5     197.052        4105
+probe_key1[11]      M7     197.136        3080
+probe_key1[12]      M5     197.244        4109
+probe_key1[13]      M7     197.328        3083
+probe_key1[14]      M5     197.436        4113
+probe_key1[15]      M7     197.520        3086
+probe_key1[16]      M5     197.628        4117
+probe_key1[17]      M7     197.712        3089
+probe_key1[18]      M5     197.820        4121
+probe_key1[19]      M7     197.904        3092
+probe_key1[20]      M5     198.012        4125
+probe_key1[21]      M7     198.096        3095
+probe_key1[22]      M5     198.204        4129
+probe_key1[23]      M7     198.288        3098
+probe_key1[24]      M5     198.396        4133
+probe_key1[25]      M7     198.480        3101
+probe_key1[26]      M5     198.588        4137
+probe_key1[27]      M7     198.672        3104
+probe_key1[28]      M5     198.780        4141
+probe_key1[29]      M7     198.864        3107
+probe_key1[30]      M5     198.972        4145
+probe_key1[31]      M7     199.056        3110
+probe_key1[32]      M5     199.164        4149
+probe_key1[33]      M7     199.248        3113
+probe_key1[34]      M5     199.356        4153
+probe_key1[35]      M7     199.440        3116
+probe_key1[36]      M5     199.548        4157
+probe_key1[37]      M7     199.632        3119
+probe_key1[38]      M5     199.740        4161
+probe_key1[39]      M7     199.824        3122
+probe_key1[40]      M5     199.932        4165
+probe_key1[41]      M7     200.016        3125
+probe_key1[42]      M5     200.124        4169
+probe_key1[43]      M7     200.208        3128
+probe_key1[44]      M5     200.316        4173
+probe_key1[45]      M7     200.400        3131
+probe_key1[46]      M5     200.508        4177
+probe_key1[47]      M7     200.592        3134
+probe_key1[48]      M5     200.700        4181
+probe_key1[49]      M7     200.784        3137
+probe_key1[50]      M5     200.892        4185
+probe_key1[51]      M7     200.976        3140
+probe_key1[52]      M5     201.084        4189
+probe_key1[53]      M7     201.168        3143
+probe_key1[54]      M5     201.276        4193
+probe_key1[55]      M7     201.360        3146
+probe_key1[56]      M5     201.468        4197
+probe_key1[57]      M7     201.552        3149
+probe_key1[58]      M5     201.660        4201
+probe_key1[59]      M7     201.744        3152
+probe_key1[60]      M5     201.852        4205
+probe_key1[61]      M7     201.936        3155
+probe_key1[62]      M5     202.044        4209
+probe_key1[63]      M7     202.128        3158
+probe_key1[64]      M5     202.236        4213
+probe_key1[65]      M7     202.320        3161
+probe_key1[66]      M5     202.428        4217
+probe_key1[67]      M7     202.512        3164
+probe_key1[68]      M5     202.620        4221
+probe_key1[69]      M7     202.704        3167
+probe_key1[70]      M5     202.812        4225
+probe_key1[71]      M7     202.896        3170
+probe_key1[72]      M5     203.004        4229
+probe_key1[73]      M7     203.088        3173
+probe_key1[74]      M5     203.196        4233
+probe_key1[75]      M7     203.280        3176
+probe_key1[76]      M5     203.388        4237
+probe_key1[77]      M7     203.472        3179
+probe_key1[78]      M5     203.580        4241
+probe_key1[79]      M7     203.664        3182
+probe_key1[80]      M5     203.772        4245
+probe_key1[81]      M7     203.856        3185
+probe_key1[82]      M5     203.964        4249
+probe_key1[83]      M7     204.048        3188
+probe_key1[84]      M5     204.156        4253
+probe_key1[85]      M7     204.240        3191
+probe_key1[86]      M5     204.348        4257
+probe_key1[87]      M7     204.432        3194
+probe_key1[88]      M5     204.540        4261
+probe_key1[89]      M7     204.624        3197
+probe_key1[90]      M5     204.732        4265
+probe_key1[91]      M7     204.816        3200
+probe_key1[92]      M5     204.924        4269
+probe_key1[93]      M7     205.008        3203
+probe_key1[94]      M5     205.116        4273
+probe_key1[95]      M7     205.200        3206
+probe_key1[96]      M5     205.308        4277
+probe_key1[97]      M7     205.392        3209
+probe_key1[98]      M5     205.500        4281
+probe_key1[99]      M7     205.584        3212
+probe_key1[100]     M5     205.692        4285
+probe_key1[101]     M7     205.776        3215
+probe_key1[102]     M5     205.884        4289
+probe_key1[103]     M7     205.968        3218
+probe_key1[104]     M5     206.076        4293
+probe_key1[105]     M7     206.160        3221
+probe_key1[106]     M5     206.268        4297
+probe_key1[107]     M7     206.352        3224
+probe_key1[108]     M5     206.460        4301
+probe_key1[109]     M7     206.544        3227
+probe_key1[110]     M5     206.652        4305
+probe_key1[111]     M7     206.736        3230
+probe_key1[112]     M5     206.844        4309
+probe_key1[113]     M7     206.928        3233
+probe_key1[114]     M5     207.036        4313
+probe_key1[115]     M7     207.120        3236
+probe_key1[116]     M5     207.228        4317
+probe_key1[117]     M7     207.312        3239
+probe_key1[118]     M5     207.420        4321
+probe_key1[119]     M7     207.504        3242
+probe_key1[120]     M5     207.612        4325
+probe_key1[121]     M7     207.696        3245
+probe_key1[122]     M5     207.804        4329
+probe_key1[123]     M7     207.888        3248
+probe_key1[124]     M5     207.996        4333
+probe_key1[125]     M7     208.080        3251
+probe_key1[126]     M5     208.188        4337
+probe_key1[127]     M7     208.272        3254
+probe_key1[128]     M5     208.380        4341
+probe_key1[129]     M7     208.464        3257
+probe_key1[130]     M5     208.572        4345
+probe_key1[131]     M7     208.656        3260
+probe_key1[132]     M5     208.764        4349
+probe_key1[133]     M7     208.848        3263
+probe_key1[134]     M5     208.956        4353
+probe_key1[135]     M7     209.040        3266
+probe_key1[136]     M5     209.148        4357
+probe_key1[137]     M7     209.232        3269
+probe_key1[138]     M5     209.340        4361
+probe_key1[139]     M7     209.424        3272
+probe_key1[140]     M5     209.532        4365
+probe_key1[141]     M7     209.616        3275
+probe_key1[142]     M5     209.724        4369
+probe_key1[143]     M7     209.808        3278
+probe_key1[144]     M5     209.916        4373
+probe_key1[145]     M7     210.000        3281
+probe_key1[146]     M5     210.108        4377
+probe_key1[147]     M7     210.192        3284
+probe_key1[148]     M5     210.300        4381
+probe_key1[149]     M7     210.384        3287
+probe_key1[150]     M5     210.492        4385
+probe_key1[151]     M7     210.576        3290
+probe_key1[152]     M5     210.684        4389
+probe_key1[153]     M7     210.768        3293
+probe_key1[154]     M5     210.876        4393
+probe_key1[155]     M7     210.960        3296
+probe_key1[156]     M5     211.068        4397
+probe_key1[157]     M7     211.152        3299
+probe_key1[158]     M5     211.260        4401
+probe_key1[159]     M7     211.344        3302
+probe_key1[160]     M5     211.452        4405
+probe_key1[161]     M7     211.536        3305
+probe_key1[162]     M5     211.644        4409
+probe_key1[163]     M7     211.728        3308
+probe_key1[164]     M5     211.836        4413
+probe_key1[165]     M7     211.920        3311
+probe_key1[166]     M5     212.028        4417
+probe_key1[167]     M7     212.112        3314
+probe_key1[168]     M5     212.220        4421
+probe_key1[169]     M7     212.304        3317
+probe_key1[170]     M5     212.412        4425
+probe_key1[171]     M7     212.496        3320
+probe_key1[172]     M5     212.604        4429
+probe_key1[173]     M7     212.688        3323
+probe_key1[174]     M5     212.796        4433
+probe_key1[175]     M7     212.880        3326
+probe_key1[176]     M5     212.988        4437
+probe_key1[177]     M7     213.072        3329
+probe_key1[178]     M5     213.180        4441
+probe_key1[179]     M7     213.264        3332
+probe_key1[180]     M5     213.372        4445
+probe_key1[181]     M7     213.456        3335
+probe_key1[182]     M5     213.564        4449
+probe_key1[183]     M7     213.648        3338
+probe_key1[184]     M5     213.756        4453
+probe_key1[185]     M7     213.840        3341
+probe_key1[186]     M5     213.948        4457
+probe_key1[187]     M7     214.032        3344
+probe_key1[188]     M5     214.140        4461
+probe_key1[189]     M7     214.224        3347
+probe_key1[190]     M5     214.332        4465
+probe_key1[191]     M7     214.416        3350
+probe_key1[192]     M5     214.524        4469
+probe_key1[193]     M7     214.608        3353
+probe_key1[194]     M5     214.716        4473
+probe_key1[195]     M7     214.800        3356
+probe_key1[196]     M5     214.908        4477
+probe_key1[197]     M7     214.992        3359
+probe_key1[198]     M5     215.100        4481
+probe_key1[199]     M7     215.184        3362
+probe_key1[200]     M5     215.292        4485
+probe_key1[201]     M7     215.376        3365
+probe_key1[202]     M5     215.484        4489
+probe_key1[203]     M7     215.568        3368
+probe_key1[204]     M5     215.676        4493
+probe_key1[205]     M7     215.760        3371
+probe_key1[206]     M5     215.868        4497
+probe_key1[207]     M7     215.952        3374
+probe_key1[208]     M5     216.060        4501
+probe_key1[209]     M7     216.144        3377
+probe_key1[210]     M5     216.252        4505
+probe_key1[211]     M7     216.336        3380
+probe_key1[212]     M5     216.444        4509
+probe_key1[213]     M7     216.528        3383
+probe_key1[214]     M5     216.636        4513
+probe_key1[215]     M7     216.720        3386
+probe_key1[216]     M5     216.828        4517
+probe_key1[217]     M7     216.912        3389
+probe_key1[218]     M5     217.020        4521
+probe_key1[219]     M7     217.104        3392
+probe_key1[220]     M5     217.212        4525
+probe_key1[221]     M7     217.296        3395
+probe_key1[222]     M5     217.404        4529
+probe_key1[223]     M7     217.488        3398
+probe_key1[224]     M5     217.596        4533
+probe_key1[225]     M7     217.680        3401
+probe_key1[226]     M5     217.788        4537
+probe_key1[227]     M7     217.872        3404
+probe_key1[228]     M5     217.980        4541
+probe_key1[229]     M7     218.064        3407
+probe_key1[230]     M5     218.172        4545
+probe_key1[231]     M7     218.256        3410
+probe_key1[232]     M5     218.364        4549
+probe_key1[233]     M7     218.448        3413
+probe_key1[234]     M5     218.556        4553
+probe_key1[235]     M7     218.640        3416
+probe_key1[236]     M5     218.748        4557
+probe_key1[237]     M7     218.832        3419
+probe_key1[238]     M5     218.940        4561
+probe_key1[239]     M7     219.024        3422
+probe_key1[240]     M5     219.132        4565
+probe_key1[241]     M7     219.216        3425
+probe_key1[242]     M5     219.324        4569
+probe_key1[243]     M7     219.408        3428
+probe_key1[244]     M5     219.516        4573
+probe_key1[245]     M7     219.600        3431
+probe_key1[246]     M5     219.708        4577
+probe_key1[247]     M7     219.792        3434
+probe_key1[248]     M5     219.900        4581
+probe_key1[249]     M7     219.984        3437
+probe_key1[250]     M5     220.092        4585
+probe_key1[251]     M7     220.176        3440
+probe_key1[252]     M5     220.284        4589
+probe_key1[253]     M7     220.368        3443
+probe_key1[254]     M5     220.476        4593
+probe_key1[255]     M7     220.560        3446
+probe_valid         M5     220.668        4597
+probe_ready         M7     220.752        3449
+probe_row_base[0]   M5     220.860        4601
+probe_row_base[1]   M7     220.944        3452
+probe_row_base[2]   M5     221.052        4605
+probe_row_base[3]   M7     221.136        3455
+probe_row_base[4]   M5     221.244        4609
+probe_row_base[5]   M7     221.328        3458
+probe_row_base[6]   M5     221.436        4613
+probe_row_base[7]   M7     221.520        3461
+probe_row_base[8]   M5     221.628        4617
+probe_row_base[9]   M7     221.712        3464
+probe_row_base[10]  M5     221.820        4621
+probe_row_base[11]  M7     221.904        3467
+probe_row_base[12]  M5     222.012        4625
+probe_row_base[13]  M7     222.096        3470
+probe_row_base[14]  M5     222.204        4629
+probe_row_base[15]  M7     222.288        3473
+probe_row_base[16]  M5     222.396        4633
+probe_row_base[17]  M7     222.480        3476
+probe_row_base[18]  M5     222.588        4637
+probe_row_base[19]  M7     222.672        3479
+probe_row_base[20]  M5     222.780        4641
+probe_row_base[21]  M7     222.864        3482
+probe_row_base[22]  M5     222.972        4645
+probe_row_base[23]  M7     223.056        3485
+probe_row_base[24]  M5     223.164        4649
+probe_row_base[25]  M7     223.248        3488
+probe_row_base[26]  M5     223.356        4653
+probe_row_base[27]  M7     223.440        3491
+probe_row_base[28]  M5     223.548        4657
+probe_row_base[29]  M7     223.632        3494
+probe_row_base[30]  M5     223.740        4661
+probe_row_base[31]  M7     223.824        3497
+probe_key3[0]       M5     223.932        4665
+probe_key3[1]       M7     224.016        3500
+probe_key3[2]       M5     224.124        4669
+probe_key3[3]       M7     224.208        3503
+probe_key3[4]       M5     224.316        4673
+probe_key3[5]       M7     224.400        3506
+probe_key3[6]       M5     224.508        4677
+probe_key3[7]       M7     224.592        3509
+probe_key3[8]       M5     224.700        4681
+probe_key3[9]       M7     224.784        3512
+probe_key3[10]      M5     224.892        4685
+probe_key3[11]      M7     224.976        3515
+probe_key3[12]      M5     225.084        4689
+probe_key3[13]      M7     225.168        3518
+probe_key3[14]      M5     225.276        4693
+probe_key3[15]      M7     225.360        3521
+probe_key3[16]      M5     225.468        4697
+probe_key3[17]      M7     225.552        3524
+probe_key3[18]      M5     225.660        4701
+probe_key3[19]      M7     225.744        3527
+probe_key3[20]      M5     225.852        4705
+probe_key3[21]      M7     225.936        3530
+probe_key3[22]      M5     226.044        4709
+probe_key3[23]      M7     226.128        3533
+probe_key3[24]      M5     226.236        4713
+probe_key3[25]      M7     226.320        3536
+probe_key3[26]      M5     226.428        4717
+probe_key3[27]      M7     226.512        3539
+probe_key3[28]      M5     226.620        4721
+probe_key3[29]      M7     226.704        3542
+probe_key3[30]      M5     226.812        4725
+probe_key3[31]      M7     226.896        3545
+probe_key3[32]      M5     227.004        4729
+probe_key3[33]      M7     227.088        3548
+probe_key3[34]      M5     227.196        4733
+probe_key3[35]      M7     227.280        3551
+probe_key3[36]      M5     227.388        4737
+probe_key3[37]      M7     227.472        3554
+probe_key3[38]      M5     227.580        4741
+probe_key3[39]      M7     227.664        3557
+probe_key3[40]      M5     227.772        4745
+probe_key3[41]      M7     227.856        3560
+probe_key3[42]      M5     227.964        4749
+probe_key3[43]      M7     228.048        3563
+probe_key3[44]      M5     228.156        4753
+probe_key3[45]      M7     228.240        3566
+probe_key3[46]      M5     228.348        4757
+probe_key3[47]      M7     228.432        3569
+probe_key3[48]      M5     228.540        4761
+probe_key3[49]      M7     228.624        3572
+probe_key3[50]      M5     228.732        4765
+probe_key3[51]      M7     228.816        3575
+probe_key3[52]      M5     228.924        4769
+probe_key3[53]      M7     229.008        3578
+probe_key3[54]      M5     229.116        4773
+probe_key3[55]      M7     229.200        3581
+probe_key3[56]      M5     229.308        4777
+probe_key3[57]      M7     229.392        3584
+probe_key3[58]      M5     229.500        4781
+probe_key3[59]      M7     229.584        3587
+probe_key3[60]      M5     229.692        4785
+probe_key3[61]      M7     229.776        3590
+probe_key3[62]      M5     229.884        4789
+probe_key3[63]      M7     229.968        3593
+probe_key3[64]      M5     230.076        4793
+probe_key3[65]      M7     230.160        3596
+probe_key3[66]      M5     230.268        4797
+probe_key3[67]      M7     230.352        3599
+probe_key3[68]      M5     230.460        4801
+probe_key3[69]      M7     230.544        3602
+probe_key3[70]      M5     230.652        4805
+probe_key3[71]      M7     230.736        3605
+probe_key3[72]      M5     230.844        4809
+probe_key3[73]      M7     230.928        3608
+probe_key3[74]      M5     231.036        4813
+probe_key3[75]      M7     231.120        3611
+probe_key3[76]      M5     231.228        4817
+probe_key3[77]      M7     231.312        3614
+probe_key3[78]      M5     231.420        4821
+probe_key3[79]      M7     231.504        3617
+probe_key3[80]      M5     231.612        4825
+probe_key3[81]      M7     231.696        3620
+probe_key3[82]      M5     231.804        4829
+probe_key3[83]      M7     231.888        3623
+probe_key3[84]      M5     231.996        4833
+probe_key3[85]      M7     232.080        3626
+probe_key3[86]      M5     232.188        4837
+probe_key3[87]      M7     232.272        3629
+probe_key3[88]      M5     232.380        4841
+probe_key3[89]      M7     232.464        3632
+probe_key3[90]      M5     232.572        4845
+probe_key3[91]      M7     232.656        3635
+probe_key3[92]      M5     232.764        4849
+probe_key3[93]      M7     232.848        3638
+probe_key3[94]      M5     232.956        4853
+probe_key3[95]      M7     233.040        3641
+probe_key3[96]      M5     233.148        4857
+probe_key3[97]      M7     233.232        3644
+probe_key3[98]      M5     233.340        4861
+probe_key3[99]      M7     233.424        3647
+probe_key3[100]     M5     233.532        4865
+probe_key3[101]     M7     233.616        3650
+probe_key3[102]     M5     233.724        4869
+probe_key3[103]     M7     233.808        3653
+probe_key3[104]     M5     233.916        4873
+probe_key3[105]     M7     234.000        3656
+probe_key3[106]     M5     234.108        4877
+probe_key3[107]     M7     234.192        3659
+probe_key3[108]     M5     234.300        4881
+probe_key3[109]     M7     234.384        3662
+probe_key3[110]     M5     234.492        4885
+probe_key3[111]     M7     234.576        3665
+probe_key3[112]     M5     234.684        4889
+probe_key3[113]     M7     234.768        3668
+probe_key3[114]     M5     234.876        4893
+probe_key3[115]     M7     234.960        3671
+probe_key3[116]     M5     235.068        4897
+probe_key3[117]     M7     235.152        3674
+probe_key3[118]     M5     235.260        4901
+probe_key3[119]     M7     235.344        3677
+probe_key3[120]     M5     235.452        4905
+probe_key3[121]     M7     235.536        3680
+probe_key3[122]     M5     235.644        4909
+probe_key3[123]     M7     235.728        3683
+probe_key3[124]     M5     235.836        4913
+probe_key3[125]     M7     235.920        3686
+probe_key3[126]     M5     236.028        4917
+probe_key3[127]     M7     236.112        3689
+probe_key3[128]     M5     236.220        4921
+probe_key3[129]     M7     236.304        3692
+probe_key3[130]     M5     236.412        4925
+probe_key3[131]     M7     236.496        3695
+probe_key3[132]     M5     236.604        4929
+probe_key3[133]     M7     236.688        3698
+probe_key3[134]     M5     236.796        4933
+probe_key3[135]     M7     236.880        3701
+probe_key3[136]     M5     236.988        4937
+probe_key3[137]     M7     237.072        3704
+probe_key3[138]     M5     237.180        4941
+probe_key3[139]     M7     237.264        3707
+probe_key3[140]     M5     237.372        4945
+probe_key3[141]     M7     237.456        3710
+probe_key3[142]     M5     237.564        4949
+probe_key3[143]     M7     237.648        3713
+probe_key3[144]     M5     237.756        4953
+probe_key3[145]     M7     237.840        3716
+probe_key3[146]     M5     237.948        4957
+probe_key3[147]     M7     238.032        3719
+probe_key3[148]     M5     238.140        4961
+probe_key3[149]     M7     238.224        3722
+probe_key3[150]     M5     238.332        4965
+probe_key3[151]     M7     238.416        3725
+probe_key3[152]     M5     238.524        4969
+probe_key3[153]     M7     238.608        3728
+probe_key3[154]     M5     238.716        4973
+probe_key3[155]     M7     238.800        3731
+probe_key3[156]     M5     238.908        4977
+probe_key3[157]     M7     238.992        3734
+probe_key3[158]     M5     239.100        4981
+probe_key3[159]     M7     239.184        3737
+probe_key3[160]     M5     239.292        4985
+probe_key3[161]     M7     239.376        3740
+probe_key3[162]     M5     239.484        4989
+probe_key3[163]     M7     239.568        3743
+probe_key3[164]     M5     239.676        4993
+probe_key3[165]     M7     239.760        3746
+probe_key3[166]     M5     239.868        4997
+probe_key3[167]     M7     239.952        3749
+probe_key3[168]     M5     240.060        5001
+probe_key3[169]     M7     240.144        3752
+probe_key3[170]     M5     240.252        5005
+probe_key3[171]     M7     240.336        3755
+probe_key3[172]     M5     240.444        5009
+probe_key3[173]     M7     240.528        3758
+probe_key3[174]     M5     240.636        5013
+probe_key3[175]     M7     240.720        3761
+probe_key3[176]     M5     240.828        5017
+probe_key3[177]     M7     240.912        3764
+probe_key3[178]     M5     241.020        5021
+probe_key3[179]     M7     241.104        3767
+probe_key3[180]     M5     241.212        5025
+probe_key3[181]     M7     241.296        3770
+probe_key3[182]     M5     241.404        5029
+probe_key3[183]     M7     241.488        3773
+probe_key3[184]     M5     241.596        5033
+probe_key3[185]     M7     241.680        3776
+probe_key3[186]     M5     241.788        5037
+probe_key3[187]     M7     241.872        3779
+probe_key3[188]     M5     241.980        5041
+probe_key3[189]     M7     242.064        3782
+probe_key3[190]     M5     242.172        5045
+probe_key3[191]     M7     242.256        3785
+probe_key3[192]     M5     242.364        5049
+probe_key3[193]     M7     242.448        3788
+probe_key3[194]     M5     242.556        5053
+probe_key3[195]     M7     242.640        3791
+probe_key3[196]     M5     242.748        5057
+probe_key3[197]     M7     242.832        3794
+probe_key3[198]     M5     242.940        5061
+probe_key3[199]     M7     243.024        3797
+probe_key3[200]     M5     243.132        5065
+probe_key3[201]     M7     243.216        3800
+probe_key3[202]     M5     243.324        5069
+probe_key3[203]     M7     243.408        3803
+probe_key3[204]     M5     243.516        5073
+probe_key3[205]     M7     243.600        3806
+probe_key3[206]     M5     243.708        5077
+probe_key3[207]     M7     243.792        3809
+probe_key3[208]     M5     243.900        5081
+probe_key3[209]     M7     243.984        3812
+probe_key3[210]     M5     244.092        5085
+probe_key3[211]     M7     244.176        3815
+probe_key3[212]     M5     244.284        5089
+probe_key3[213]     M7     244.368        3818
+probe_key3[214]     M5     244.476        5093
+probe_key3[215]     M7     244.560        3821
+probe_key3[216]     M5     244.668        5097
+probe_key3[217]     M7     244.752        3824
+probe_key3[218]     M5     244.860        5101
+probe_key3[219]     M7     244.944        3827
+probe_key3[220]     M5     245.052        5105
+probe_key3[221]     M7     245.136        3830
+probe_key3[222]     M5     245.244        5109
+probe_key3[223]     M7     245.328        3833
+probe_key3[224]     M5     245.436        5113
+probe_key3[225]     M7     245.520        3836
+probe_key3[226]     M5     245.628        5117
+probe_key3[227]     M7     245.712        3839
+probe_key3[228]     M5     245.820        5121
+probe_key3[229]     M7     245.904        3842
+probe_key3[230]     M5     246.012        5125
+probe_key3[231]     M7     246.096        3845
+probe_key3[232]     M5     246.204        5129
+probe_key3[233]     M7     246.288        3848
+probe_key3[234]     M5     246.396        5133
+probe_key3[235]     M7     246.480        3851
+probe_key3[236]     M5     246.588        5137
+probe_key3[237]     M7     246.672        3854
+probe_key3[238]     M5     246.780        5141
+probe_key3[239]     M7     246.864        3857
+probe_key3[240]     M5     246.972        5145
+probe_key3[241]     M7     247.056        3860
+probe_key3[242]     M5     247.164        5149
+probe_key3[243]     M7     247.248        3863
+probe_key3[244]     M5     247.356        5153
+probe_key3[245]     M7     247.440        3866
+probe_key3[246]     M5     247.548        5157
+probe_key3[247]     M7     247.632        3869
+probe_key3[248]     M5     247.740        5161
+probe_key3[249]     M7     247.824        3872
+probe_key3[250]     M5     247.932        5165
+probe_key3[251]     M7     248.016        3875
+probe_key3[252]     M5     248.124        5169
+probe_key3[253]     M7     248.208        3878
+probe_key3[254]     M5     248.316        5173
+probe_key3[255]     M7     248.400        3881
+probe_key2[0]       M5     248.508        5177
+probe_key2[1]       M7     248.592        3884
+probe_key2[2]       M5     248.700        5181
+probe_key2[3]       M7     248.784        3887
+probe_key2[4]       M5     248.892        5185
+probe_key2[5]       M7     248.976        3890
+probe_key2[6]       M5     249.084        5189
+probe_key2[7]       M7     249.168        3893
+probe_key2[8]       M5     249.276        5193
+probe_key2[9]       M7     249.360        3896
+probe_key2[10]      M5     249.468        5197
+probe_key2[11]      M7     249.552        3899
+probe_key2[12]      M5     249.660        5201
+probe_key2[13]      M7     249.744        3902
+probe_key2[14]      M5     249.852        5205
+probe_key2[15]      M7     249.936        3905
+probe_key2[16]      M5     250.044        5209
+probe_key2[17]      M7     250.128        3908
+probe_key2[18]      M5     250.236        5213
+probe_key2[19]      M7     250.320        3911
+probe_key2[20]      M5     250.428        5217
+probe_key2[21]      M7     250.512        3914
+probe_key2[22]      M5     250.620        5221
+probe_key2[23]      M7     250.704        3917
+probe_key2[24]      M5     250.812        5225
+probe_key2[25]      M7     250.896        3920
+probe_key2[26]      M5     251.004        5229
+probe_key2[27]      M7     251.088        3923
+probe_key2[28]      M5     251.196        5233
+probe_key2[29]      M7     251.280        3926
+probe_key2[30]      M5     251.388        5237
+probe_key2[31]      M7     251.472        3929
+probe_key2[32]      M5     251.580        5241
+probe_key2[33]      M7     251.664        3932
+probe_key2[34]      M5     251.772        5245
+probe_key2[35]      M7     251.856        3935
+probe_key2[36]      M5     251.964        5249
+probe_key2[37]      M7     252.048        3938
+probe_key2[38]      M5     252.156        5253
+probe_key2[39]      M7     252.240        3941
+probe_key2[40]      M5     252.348        5257
+probe_key2[41]      M7     252.432        3944
+probe_key2[42]      M5     252.540        5261
+probe_key2[43]      M7     252.624        3947
+probe_key2[44]      M5     252.732        5265
+probe_key2[45]      M7     252.816        3950
+probe_key2[46]      M5     252.924        5269
+probe_key2[47]      M7     253.008        3953
+probe_key2[48]      M5     253.116        5273
+probe_key2[49]      M7     253.200        3956
+probe_key2[50]      M5     253.308        5277
+probe_key2[51]      M7     253.392        3959
+probe_key2[52]      M5     253.500        5281
+probe_key2[53]      M7     253.584        3962
+probe_key2[54]      M5     253.692        5285
+probe_key2[55]      M7     253.776        3965
+probe_key2[56]      M5     253.884        5289
+probe_key2[57]      M7     253.968        3968
+probe_key2[58]      M5     254.076        5293
+probe_key2[59]      M7     254.160        3971
+probe_key2[60]      M5     254.268        5297
+probe_key2[61]      M7     254.352        3974
+probe_key2[62]      M5     254.460        5301
+probe_key2[63]      M7     254.544        3977
+probe_key2[64]      M5     254.652        5305
+probe_key2[65]      M7     254.736        3980
+probe_key2[66]      M5     254.844        5309
+probe_key2[67]      M7     254.928        3983
+probe_key2[68]      M5     255.036        5313
+probe_key2[69]      M7     255.120        3986
+probe_key2[70]      M5     255.228        5317
+probe_key2[71]      M7     255.312        3989
+probe_key2[72]      M5     255.420        5321
+probe_key2[73]      M7     255.504        3992
+probe_key2[74]      M5     255.612        5325
+probe_key2[75]      M7     255.696        3995
+probe_key2[76]      M5     255.804        5329
+probe_key2[77]      M7     255.888        3998
+probe_key2[78]      M5     255.996        5333
+probe_key2[79]      M7     256.080        4001
+probe_key2[80]      M5     256.188        5337
+probe_key2[81]      M7     256.272        4004
+probe_key2[82]      M5     256.380        5341
+probe_key2[83]      M7     256.464        4007
+probe_key2[84]      M5     256.572        5345
+probe_key2[85]      M7     256.656        4010
+probe_key2[86]      M5     256.764        5349
+probe_key2[87]      M7     256.848        4013
+probe_key2[88]      M5     256.956        5353
+probe_key2[89]      M7     257.040        4016
+probe_key2[90]      M5     257.148        5357
+probe_key2[91]      M7     257.232        4019
+probe_key2[92]      M5     257.340        5361
+probe_key2[93]      M7     257.424        4022
+probe_key2[94]      M5     257.532        5365
+probe_key2[95]      M7     257.616        4025
+probe_key2[96]      M5     257.724        5369
+probe_key2[97]      M7     257.808        4028
+probe_key2[98]      M5     257.916        5373
+probe_key2[99]      M7     258.000        4031
+probe_key2[100]     M5     258.108        5377
+probe_key2[101]     M7     258.192        4034
+probe_key2[102]     M5     258.300        5381
+probe_key2[103]     M7     258.384        4037
+probe_key2[104]     M5     258.492        5385
+probe_key2[105]     M7     258.576        4040
+probe_key2[106]     M5     258.684        5389
+probe_key2[107]     M7     258.768        4043
+probe_key2[108]     M5     258.876        5393
+probe_key2[109]     M7     258.960        4046
+probe_key2[110]     M5     259.068        5397
+probe_key2[111]     M7     259.152        4049
+probe_key2[112]     M5     259.260        5401
+probe_key2[113]     M7     259.344        4052
+probe_key2[114]     M5     259.452        5405
+probe_key2[115]     M7     259.536        4055
+probe_key2[116]     M5     259.644        5409
+probe_key2[117]     M7     259.728        4058
+probe_key2[118]     M5     259.836        5413
+probe_key2[119]     M7     259.920        4061
+probe_key2[120]     M5     260.028        5417
+probe_key2[121]     M7     260.112        4064
+probe_key2[122]     M5     260.220        5421
+probe_key2[123]     M7     260.304        4067
+probe_key2[124]     M5     260.412        5425
+probe_key2[125]     M7     260.496        4070
+probe_key2[126]     M5     260.604        5429
+probe_key2[127]     M7     260.688        4073
+probe_key2[128]     M5     260.796        5433
+probe_key2[129]     M7     260.880        4076
+probe_key2[130]     M5     260.988        5437
+probe_key2[131]     M7     261.072        4079
+probe_key2[132]     M5     261.180        5441
+probe_key2[133]     M7     261.264        4082
+probe_key2[134]     M5     261.372        5445
+probe_key2[135]     M7     261.456        4085
+probe_key2[136]     M5     261.564        5449
+probe_key2[137]     M7     261.648        4088
+probe_key2[138]     M5     261.756        5453
+probe_key2[139]     M7     261.840        4091
+probe_key2[140]     M5     261.948        5457
+probe_key2[141]     M7     262.032        4094
+probe_key2[142]     M5     262.140        5461
+probe_key2[143]     M7     262.224        4097
+probe_key2[144]     M5     262.332        5465
+probe_key2[145]     M7     262.416        4100
+probe_key2[146]     M5     262.524        5469
+probe_key2[147]     M7     262.608        4103
+probe_key2[148]     M5     262.716        5473
+probe_key2[149]     M7     262.800        4106
+probe_key2[150]     M5     262.908        5477
+probe_key2[151]     M7     262.992        4109
+probe_key2[152]     M5     263.100        5481
+probe_key2[153]     M7     263.184        4112
+probe_key2[154]     M5     263.292        5485
+probe_key2[155]     M7     263.376        4115
+probe_key2[156]     M5     263.484        5489
+probe_key2[157]     M7     263.568        4118
+probe_key2[158]     M5     263.676        5493
+probe_key2[159]     M7     263.760        4121
+probe_key2[160]     M5     263.868        5497
+probe_key2[161]     M7     263.952        4124
+probe_key2[162]     M5     264.060        5501
+probe_key2[163]     M7     264.144        4127
+probe_key2[164]     M5     264.252        5505
+probe_key2[165]     M7     264.336        4130
+probe_key2[166]     M5     264.444        5509
+probe_key2[167]     M7     264.528        4133
+probe_key2[168]     M5     264.636        5513
+probe_key2[169]     M7     264.720        4136
+probe_key2[170]     M5     264.828        5517
+probe_key2[171]     M7     264.912        4139
+probe_key2[172]     M5     265.020        5521
+probe_key2[173]     M7     265.104        4142
+probe_key2[174]     M5     265.212        5525
+probe_key2[175]     M7     265.296        4145
+probe_key2[176]     M5     265.404        5529
+probe_key2[177]     M7     265.488        4148
+probe_key2[178]     M5     265.596        5533
+probe_key2[179]     M7     265.680        4151
+probe_key2[180]     M5     265.788        5537
+probe_key2[181]     M7     265.872        4154
+probe_key2[182]     M5     265.980        5541
+probe_key2[183]     M7     266.064        4157
+probe_key2[184]     M5     266.172        5545
+probe_key2[185]     M7     266.256        4160
+probe_key2[186]     M5     266.364        5549
+probe_key2[187]     M7     266.448        4163
+probe_key2[188]     M5     266.556        5553
+probe_key2[189]     M7     266.640        4166
+probe_key2[190]     M5     266.748        5557
+probe_key2[191]     M7     266.832        4169
+probe_key2[192]     M5     266.940        5561
+probe_key2[193]     M7     267.024        4172
+probe_key2[194]     M5     267.132        5565
+probe_key2[195]     M7     267.216        4175
+probe_key2[196]     M5     267.324        5569
+probe_key2[197]     M7     267.408        4178
+probe_key2[198]     M5     267.516        5573
+probe_key2[199]     M7     267.600        4181
+probe_key2[200]     M5     267.708        5577
+probe_key2[201]     M7     267.792        4184
+probe_key2[202]     M5     267.900        5581
+probe_key2[203]     M7     267.984        4187
+probe_key2[204]     M5     268.092        5585
+probe_key2[205]     M7     268.176        4190
+probe_key2[206]     M5     268.284        5589
+probe_key2[207]     M7     268.368        4193
+probe_key2[208]     M5     268.476        5593
+probe_key2[209]     M7     268.560        4196
+probe_key2[210]     M5     268.668        5597
+probe_key2[211]     M7     268.752        4199
+probe_key2[212]     M5     268.860        5601
+probe_key2[213]     M7     268.944        4202
+probe_key2[214]     M5     269.052        5605
+probe_key2[215]     M7     269.136        4205
+probe_key2[216]     M5     269.244        5609
+probe_key2[217]     M7     269.328        4208
+probe_key2[218]     M5     269.436        5613
+probe_key2[219]     M7     269.520        4211
+probe_key2[220]     M5     269.628        5617
+probe_key2[221]     M7     269.712        4214
+probe_key2[222]     M5     269.820        5621
+probe_key2[223]     M7     269.904        4217
+probe_key2[224]     M5     270.012        5625
+probe_key2[225]     M7     270.096        4220
+probe_key2[226]     M5     270.204        5629
+probe_key2[227]     M7     270.288        4223
+probe_key2[228]     M5     270.396        5633
+probe_key2[229]     M7     270.480        4226
+probe_key2[230]     M5     270.588        5637
+probe_key2[231]     M7     270.672        4229
+probe_key2[232]     M5     270.780        5641
+probe_key2[233]     M7     270.864        4232
+probe_key2[234]     M5     270.972        5645
+probe_key2[235]     M7     271.056        4235
+probe_key2[236]     M5     271.164        5649
+probe_key2[237]     M7     271.248        4238
+probe_key2[238]     M5     271.356        5653
+probe_key2[239]     M7     271.440        4241
+probe_key2[240]     M5     271.548        5657
+probe_key2[241]     M7     271.632        4244
+probe_key2[242]     M5     271.740        5661
+probe_key2[243]     M7     271.824        4247
+probe_key2[244]     M5     271.932        5665
+probe_key2[245]     M7     272.016        4250
+probe_key2[246]     M5     272.124        5669
+probe_key2[247]     M7     272.208        4253
+probe_key2[248]     M5     272.316        5673
+probe_key2[249]     M7     272.400        4256
+probe_key2[250]     M5     272.508        5677
+probe_key2[251]     M7     272.592        4259
+probe_key2[252]     M5     272.700        5681
+probe_key2[253]     M7     272.784        4262
+probe_key2[254]     M5     272.892        5685
+probe_key2[255]     M7     272.976        4265
+build_valid         M5     275.100        5731
+build_ready         M7     275.216        4300
+build_data[0]       M5     275.292        5735
+build_data[1]       M7     275.408        4303
+build_data[2]       M5     275.484        5739
+build_data[3]       M7     275.600        4306
+build_data[4]       M5     275.676        5743
+build_data[5]       M7     275.792        4309
+build_data[6]       M5     275.868        5747
+build_data[7]       M7     275.984        4312
+build_data[8]       M5     276.060        5751
+build_data[9]       M7     276.176        4315
+build_data[10]      M5     276.252        5755
+build_data[11]      M7     276.368        4318
+build_data[12]      M5     276.444        5759
+build_data[13]      M7     276.560        4321
+build_data[14]      M5     276.636        5763
+build_data[15]      M7     276.752        4324
+build_data[16]      M5     276.828        5767
+build_data[17]      M7     276.944        4327
+build_data[18]      M5     277.020        5771
+build_data[19]      M7     277.136        4330
+build_data[20]      M5     277.212        5775
+build_data[21]      M7     277.328        4333
+build_data[22]      M5     277.404        5779
+build_data[23]      M7     277.520        4336
+build_data[24]      M5     277.596        5783
+build_data[25]      M7     277.712        4339
+build_data[26]      M5     277.788        5787
+build_data[27]      M7     277.904        4342
+build_data[28]      M5     277.980        5791
+build_data[29]      M7     278.096        4345
+build_data[30]      M5     278.172        5795
+build_data[31]      M7     278.288        4348
+build_data[32]      M5     278.364        5799
+build_data[33]      M7     278.480        4351
+build_data[34]      M5     278.556        5803
+build_data[35]      M7     278.672        4354
+build_data[36]      M5     278.748        5807
+build_data[37]      M7     278.864        4357
+build_data[38]      M5     278.940        5811
+build_data[39]      M7     279.056        4360
+build_data[40]      M5     279.132        5815
+build_data[41]      M7     279.248        4363
+build_data[42]      M5     279.324        5819
+build_data[43]      M7     279.440        4366
+build_data[44]      M5     279.516        5823
+build_data[45]      M7     279.632        4369
+build_data[46]      M5     279.708        5827
+build_data[47]      M7     279.824        4372
+build_data[48]      M5     279.900        5831
+build_data[49]      M7     280.016        4375
+build_data[50]      M5     280.092        5835
+build_data[51]      M7     280.208        4378
+build_data[52]      M5     280.284        5839
+build_data[53]      M7     280.400        4381
+build_data[54]      M5     280.476        5843
+build_data[55]      M7     280.592        4384
+build_data[56]      M5     280.668        5847
+build_data[57]      M7     280.784        4387
+build_data[58]      M5     280.860        5851
+build_data[59]      M7     280.976        4390
+build_data[60]      M5     281.052        5855
+build_data[61]      M7     281.168        4393
+build_data[62]      M5     281.244        5859
+build_data[63]      M7     281.360        4396
+build_data[64]      M5     281.436        5863
+build_data[65]      M7     281.552        4399
+build_data[66]      M5     281.628        5867
+build_data[67]      M7     281.744        4402
+build_data[68]      M5     281.820        5871
+build_data[69]      M7     281.936        4405
+build_data[70]      M5     282.012        5875
+build_data[71]      M7     282.128        4408
+build_data[72]      M5     282.204        5879
+build_data[73]      M7     282.320        4411
+build_data[74]      M5     282.396        5883
+build_data[75]      M7     282.512        4414
+build_data[76]      M5     282.588        5887
+build_data[77]      M7     282.704        4417
+build_data[78]      M5     282.780        5891
+build_data[79]      M7     282.896        4420
+build_data[80]      M5     282.972        5895
+build_data[81]      M7     283.088        4423
+build_data[82]      M5     283.164        5899
+build_data[83]      M7     283.280        4426
+build_data[84]      M5     283.356        5903
+build_data[85]      M7     283.472        4429
+build_data[86]      M5     283.548        5907
+build_data[87]      M7     283.664        4432
+build_data[88]      M5     283.740        5911
+build_data[89]      M7     283.856        4435
+build_data[90]      M5     283.932        5915
+build_data[91]      M7     284.048        4438
+build_data[92]      M5     284.124        5919
+build_data[93]      M7     284.240        4441
+build_data[94]      M5     284.316        5923
+build_data[95]      M7     284.432        4444
+build_data[96]      M5     284.508        5927
+build_data[97]      M7     284.624        4447
+build_data[98]      M5     284.700        5931
+build_data[99]      M7     284.816        4450
+build_data[100]     M5     284.892        5935
+build_data[101]     M7     285.008        4453
+build_data[102]     M5     285.084        5939
+build_data[103]     M7     285.200        4456
+build_data[104]     M5     285.276        5943
+build_data[105]     M7     285.392        4459
+build_data[106]     M5     285.468        5947
+build_data[107]     M7     285.584        4462
+build_data[108]     M5     285.660        5951
+build_data[109]     M7     285.776        4465
+build_data[110]     M5     285.852        5955
+build_data[111]     M7     285.968        4468
+build_data[112]     M5     286.044        5959
+build_data[113]     M7     286.160        4471
+build_data[114]     M5     286.236        5963
+build_data[115]     M7     286.352        4474
+build_data[116]     M5     286.428        5967
+build_data[117]     M7     286.544        4477
+build_data[118]     M5     286.620        5971
+build_data[119]     M7     286.736        4480
+build_data[120]     M5     286.812        5975
+build_data[121]     M7     286.928        4483
+build_data[122]     M5     287.004        5979
+build_data[123]     M7     287.120        4486
+build_data[124]     M5     287.196        5983
+build_data[125]     M7     287.312        4489
+build_data[126]     M5     287.388        5987
+build_data[127]     M7     287.504        4492
 ==================  =====  =============  =====

@@ -263,38 +263,79 @@ With ``result_ready`` high the figure is the testbench's own, rows probed per cy
 
 These figures decide the window. A window of 10 meets the target by 2.4% in the workload run, which leaves nothing for build beats, since each one waits until no batch is in flight, or for ``result_ready`` low. A window of 11 meets it by 12%, and 12 by 20%. The first synthesis shows about 650 cells for each key of the window (2,590 cells between 16 and 12), so 11 would save about 650 cells and 10 about 1,300. These two counts are estimates, because 10 and 11 were not synthesized. Against 11, a window of 12 gives 7% more rate in the workload run and 4% more with back-pressure for about 2.5% more cells, and the layout and sign-off were done at 12, so the window stays at 12.
 
-The requirements' 111,000 cells count the cells as placed. The layout of run S7 places 185,685 standard cells, taps and fill left out, against 136,121 after synthesis (four partitions of 26,835 and a spine of 28,781). The table gives the cells that the layout adds, counted by their instance names in the final DEF of each level.
+The requirements' 111,000 cells count the cells as placed. Release 1.0 (run S7, commit eaf6269, and the release run R1, bit for bit the same layouts) placed 185,685 standard cells, taps and fill left out, against 136,121 after synthesis (four partitions of 26,835 and a spine of 28,781), and most of the growth was hold buffers: 31,332 in the block. Release 1.1 recovers most of them in the implementation alone, with the RTL still frozen at 35012f5 and ``PROBE_WINDOW`` at 12: hold margins by class of path from measured differences, the kit's delay cells in hold repair, scan hops regrouped by clock leaf, the top's input registers that feed the far boundary registers clocked early, and the top's scan chains balanced (section Clock distribution, section Test, and the run record Hold, buffer and scan-chain recovery).
+
+The table compares release 1.0 with run S9 (``make signoff SIGNOFF_RECORD=1`` at commit 61c5ec8). Cells are counted by their instance names in the final DEF of each level and classified by ``scripts/buffer_census`` (hold buffers, repair buffers, inverters behind QN outputs); areas, die areas and power are the sign-off command's figures. The block counts four partitions and the top; its power is the top's sign-off figure, which includes the four partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 12 12 12 12
 
-   * - Cells
-     - Partition
-     - Top
-     - Block (4 partitions and the top)
-   * - From synthesis, with the scan swap and the top's clock-gate copies
-     - 26,819
-     - 28,880
-     - 136,156
-   * - Hold buffers
+   * - Figure
+     - Partition, 1.0
+     - Partition, S9
+     - Top, 1.0
+     - Top, S9
+     - Block, 1.0
+     - Block, S9
+   * - Hold buffers (delay cells among them in S9)
      - 5,744
+     - 1,769
      - 8,356
+     - 4,563
      - 31,332
-   * - Repair buffers (slew, capacitance, setup)
-     - 2,490
-     - 5,647
-     - 15,607
+     - 11,639
+   * - Repair buffers (slew, capacitance, fanout, setup, ports)
+     - 2,493
+     - 2,599
+     - 5,701
+     - 5,766
+     - 15,673
+     - 16,162
    * - Clock tree, trunk and spine padding
      - 387
+     - 339
      - 1,042
+     - 1,076
      - 2,590
-   * - As placed
+     - 2,432
+   * - Inverters behind QN outputs
+     - 2,190
+     - 2,214
+     - 6,825
+     - 6,949
+     - 15,585
+     - 15,805
+   * - Cells as placed
      - 35,440
+     - 31,556
      - 43,925
+     - 40,305
      - 185,685
+     - 166,529
+   * - Standard-cell area
+     - 5,646.2 um²
+     - 5,338.2 um²
+     - 7,781.7 um²
+     - 7,480.6 um²
+     - 30,366.6 um²
+     - 28,833.3 um²
+   * - Die area
+     - 36,636.6 um²
+     - 36,229.6 um²
+     - 184,692.0 um²
+     - 182,914.4 um²
+     -
+     -
+   * - Sign-off power (workload, TT)
+     - 56.8 mW
+     - 56.6 mW
+     - 244.0 mW
+     - 242.9 mW
+     -
+     -
 
-Hold buffers are most of the growth. They are small, so they take only 8.1% of the partition's cell area and 8.8% of the top's, under the 10% target, but they are 16% and 19% of the cells. Hold is repaired at both corners with a margin of 10 ps in the partition and 5 ps at the top (15 ps more on the top's inputs), for the reasons that the flow settings and the run records give. Where the hold buffers sit was not counted. The requirements' estimate was a plan figure, and the cell count is not a target, so the design was neither padded nor cut to meet it.
+The hold buffers of the block fall by 63%, and the partition's by 69%, under half of release 1.0's. The top's fall by 45%. Its probe and build inputs keep 1,931 hold cells (about 1.6 for each input bit), because their hold counts from the mean clock arrival and sign-off picks the launch register of each corner in a session of its own, which the flow's repair, with both corners loaded, must allow for (section Clock distribution). The paths between its own registers keep 1,422, about as many as in release 1.0 (1,430), because the spread of the spine's clock arrivals between the trees of its roots and of its clock gates, about 80 ps at SS, was left as it was. The repair buffers rise by 3% and the inverters behind QN outputs by 1%: the delay cells are weak drivers and slower at SS, so setup repair buffers a little more after them, and setup repair clones and rebuilds inverters behind QN outputs by a number that moves with each layout. These three rows miss their targets of half of release 1.0's hold buffers at the top and no more repair buffers and inverters than release 1.0, and stand open in the pending list with their best figures and causes. The cell estimate of the requirements was a plan figure and is not a target; the design was neither padded nor cut to meet it.
 
 
 Floorplan
@@ -370,9 +411,11 @@ The first layouts on these figures routed the partition at 50.7% of its core, be
      - 5,589.7 um²
      - 1.162
 
-The floorplan script multiplies the cell area after the scan swap by 1.162, adds the SRAMs (11,235.8 um²) and an estimate of the taps, and divides by 0.475 to get the core area. The partition height is the next height that the top's 8.64 um stack step admits with a channel of at most 12 um: 188.46 um, in a step of 198.72 um that leaves 10.26 um. The core is then 192.24 x 186.30 um and the die 194.40 x 188.46 um, or 36,636 um², within the 36,100 to 37,000 um² that the specification's limits give for 47% to 48%. The taller partition keeps the top's outline at about 1.1:1, where a wider one would have taken it to 1.18:1.
+Release 1.0 multiplied the cell area after the scan swap by 1.162, added the SRAMs (11,235.8 um²) and an estimate of the taps, and divided by 0.475 to get the core area. The partition height is the next height that the top's 8.64 um stack step admits with a channel of at most 12 um: 188.46 um, in a step of 198.72 um that leaves 10.26 um. Its core was then 192.24 x 186.30 um and its die 194.40 x 188.46 um, or 36,636 um². The taller partition keeps the top's outline at about 1.1:1, where a wider one would have taken it to 1.18:1.
 
-The same growth sets the tolerance of the floorplan check on the placed partition. The check projects the placed layout to routing by adding 10.0% (1.162 / 1.056) to its standard cells and holds the projection to 48% within 1 point, the same as the targets check on the routed partition. On the placed layout of the first 48% run, 46.0% projects to 47.4%. The placed layout of S6, at 49.2%, projects to 50.7% and fails, which is what it routed to.
+Release 1.1 adds fewer cells after the floorplan: in its first trial layout (P9, run record Hold, buffer and scan-chain recovery) the standard cells grew from 4,812.2 um² after the scan swap to 5,076.5 um² by global placement (1.055) and to 5,399.1 um² routed (1.122). The floorplan script now multiplies by 1.122, which gives a core of 190.08 x 186.30 um and a die of 192.24 x 188.46 um, or 36,230 um², within the 34,000 to 37,000 um² of the specification's limits; run S9 routed it at 47.2% (5,338.2 um² of standard cells). The top's die follows at 444.528 x 411.480 um (1.08:1, 182,914 um²).
+
+The same growth sets the tolerance of the floorplan check on the placed partition. The check projects the placed layout to routing by adding 6.4% (1.122 / 1.055) to its standard cells and holds the projection to 48% within 1 point, the same as the targets check on the routed partition. In S9 the placed partition's 46.5% projects to 47.4%. With release 1.0's growth, the placed layout of S6, at 49.2%, projected to 50.7% and failed, which is what it routed to.
 
 Inside a partition, drawn for the west orientation, the SRAMs stand in four columns of two along the outer edge. They are grouped in facing pairs, MY then R0, so that each pair's pins face a 14 um channel. The channel holds the request, compare and result registers of its four banks and their shared write register. The probe logic takes the band along the spine-facing edge, where the ports are. The read words never leave the channels.
 
@@ -420,6 +463,10 @@ The common point of two sinks in different partitions, or of the spine and a par
 The partition tree has about 6,700 flops and eight SRAM clock pins, and the spine tree about 13,800 flops, most of them behind clock gates. The buses between the spine and the partitions are one-cycle hops between registers on different branches. Their setup and hold margins depend on the skew between a partition's tree and the spine's, which is why the spine is padded to the partitions' insertion rather than built short.
 
 The project's clock report gives, from the flat timing, the insertion at each partition tap and at each SRAM clock pin, against the flat skew.
+
+The top's input ports count from the mean clock arrival, and 5% OCV on about 270 ps of clock at FF on each side leaves their registers tens of picoseconds of hold to make up (up to 58.8 ps before repair in release 1.0). The registers that take an input port straight from the pin and pass it only to boundary registers at least 120 um away, up the spine, are therefore clocked about 30 ps (at SS) before the spine's target, on a root of their own; the long haul that follows keeps their own hold. Sign-off holds the registers on port paths to the mean within its window, and release 1.1 keeps them within it.
+
+Hold is repaired at both corners, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, LVT) freed for the hold repair alone, and with margins by class of path taken from the differences that release 1.0 measured between the flow's own timing and sign-off's (record Buffer census of release 1.0). The partition repairs at 4 ps on placed and routed estimates and at 7 ps in the ECO on extracted wires, since sign-off read its hold up to 6.9 ps below the flow's extraction at FF; flat timing read the partition's paths as the partition alone does, and its boundary paths with more slack, so the ports take no margin of their own. The top repairs at 4 ps and at 10 ps in the ECO (sign-off read up to 10.4 ps below the flow), with 4 ps more on its inputs, whose launch register sign-off picks in each corner's own session. All of this comes on top of the 8 ps hold uncertainty.
 
 
 Resets
@@ -477,7 +524,9 @@ Each SRAM is taken at 3 mW, one access per cycle, which is 24 mW for each partit
 Test
 ----
 
-Every flop is scanned except the reset synchronizers. Each partition has four chains, and the top has four ``clk``-domain chains and one ``pclk``-domain chain, 21 in all at the top ports. Chains never cross between clocks. Planned chain lengths are about 1,700 flops in a partition, about 3,400 in each ``clk`` chain of the top and about 150 in the ``pclk`` chain, so a load takes about 34 us at the 100 MHz shift clock.
+Every flop is scanned except the reset synchronizers. Each partition has four chains. The top has 21 chains at its ports, 20 in the ``clk`` domain and one in the ``pclk`` domain, and chains never cross between clocks. Chains 0 to 15 each pass through one chain of a partition (chain k through chain k mod 4 of partition k div 4), with spine flops before the partition's scan input and after its scan output, taken along the route from the scan ports on the south edge to the partition's pins; chains 16 to 19 hold spine flops only. The ``clk`` chains are balanced with the partitions' flops counted: about 1,600 flops in each partition chain and 39,367 ``clk`` flops in all give about 1,968 flops a chain, and the flow and the floorplan check hold every one within 5% of the mean. The ``pclk`` chain holds the 86 APB flops. A load then takes about 2,000 cycles, about 20 us at the 100 MHz shift clock. A spine flop beside each partition's scan pins also keeps the scan wires short that would otherwise cross the die.
+
+A hop takes its scan input from the inverter that follows the previous flop's QN where that inverter stands within 10 um, so that its delay serves the hop's hold, and from QN itself otherwise. Once the clock tree is built, the flops of each run of a chain are regrouped by the leaf that clocks them, so that a hop crosses between leaves only where a group ends.
 
 Clock gates are ``ICGx1`` behind the wrapper ``sjp_clock_gate``, with their test enable on ``scan_en``. They gate the banks of the input queue, the window, the reorder buffer, the result FIFOs and the output register.
 
@@ -497,7 +546,7 @@ The RTL is frozen at commit 35012f5, after the peak run of the testbench found t
 Figures from the layout
 -----------------------
 
-The right-hand column gives the figures of run S7, ``make signoff SIGNOFF_RECORD=1`` at commit eaf6269 on the 48% outline, from the sign-off command's reports and the project's own checks (record Closure on the 48% outline). The planned column is that of the sections above.
+The right-hand column gives the figures of run S9, ``make signoff SIGNOFF_RECORD=1`` at commit 61c5ec8 on the outline of release 1.1, from the sign-off command's reports and the project's own checks (run record Hold, buffer and scan-chain recovery). The planned column is that of the sections above.
 
 .. list-table::
    :header-rows: 1
@@ -511,40 +560,40 @@ The right-hand column gives the figures of run S7, ``make signoff SIGNOFF_RECORD
      - 12 (commit a85db91)
    * - Cells, partition
      - 26,900 (24,000 aimed)
-     - 26,835 after synthesis, 35,440 placed with buffers, taps and fill excluded
+     - 26,835 after synthesis, 31,556 placed with buffers, taps and fill excluded
    * - Cells, spine
      - 21,000
-     - 28,781 after synthesis, 43,925 placed
+     - 28,858 after synthesis, 40,305 placed
    * - Flops, partition and spine
      - 6,700 and 13,800
      - 6,418 and 13,785
    * - Die outline
      - 420 x 384 um
-     - 448.85 x 411.48 um (1.09:1, 184,692 um²), channel 10.26 um
+     - 444.53 x 411.48 um (1.08:1, 182,914 um²), channel 10.26 um
    * - Partition outline
      - 180 x 175 um
-     - 194.40 x 188.46 um (36,637 um²)
+     - 192.24 x 188.46 um (36,230 um²)
    * - Partition utilization
      - 48%
-     - 47.6% routed (46.0% placed)
+     - 47.2% routed (46.5% placed)
    * - Trunk insertion at SS
      - at most 300 ps
-     - 266.1 to 279.8 ps at the partition pins, flat
+     - 269.8 to 279.8 ps at the partition pins, flat
    * - Partition insertion at SS
      - 200 to 250 ps
-     - 211 to 261 ps, 224 ps mean to the registers
+     - 192 to 262 ps, 210 ps mean to the registers
    * - Flat insertion and skew
      - 600 ps and 90 ps
-     - 546.0 ps and 82.1 ps at SS, 426.5 ps and 76.1 ps at TT, 358.6 ps and 72.0 ps at FF, flat
+     - 555.1 ps and 99.1 ps at SS, 426.3 ps and 81.4 ps at TT, 358.6 ps and 75.8 ps at FF, flat
    * - SLVT share, partition and top
      - at most 32%
-     - 0.2% and 2.0%
+     - 1.4% and 1.6%
    * - Hold buffer area
      - under 10%
-     - 8.1% and 8.8%
+     - 2.6% and 4.9%
    * - Static IR drop, partition and top (estimate)
      - 1.5% each
-     - 0.56% and 1.30% VDD, 0.58% and 1.28% VSS
+     - 0.85% and 1.16% VDD, 0.74% and 1.09% VSS
    * - Longest scan chain
-     - 3,400 flops
-     - 3,424 flops (top clk chains); 1,605 in a partition
+     - 3,400 flops (planned before the chains were balanced)
+     - 1,969 flops (every top clk chain 1,968 or 1,969); 1,605 in a partition

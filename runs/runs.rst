@@ -37,6 +37,13 @@ P7     sjp_partition  routed, GDS   +31.7    0         +9.4 (FF)              0 
 T12    sjp_top        routed, GDS   +5.4     0         +4.9 (FF)              0         0    7,782 (8.8%)          ``outline_48.rst``
 P8     sjp_partition  signed off    +31.7    0         +9.4 (FF)              0         0    5,646 (8.1%)          ``outline_48.rst`` (S7)
 T13    sjp_top        signed off    +5.4     0         +4.9 (FF)              0         0    7,782 (8.8%)          ``outline_48.rst`` (S7)
+P13    sjp_partition  routed, GDS   +120.0   0         +6.0 (FF)              0         0    5,387 (2.3%)          ``hold_recovery.rst``
+T18    sjp_top        routed, GDS   +78.2    0         +8.2 (FF)              0         0    7,629 (4.3%)          ``hold_recovery.rst``
+P14    sjp_partition  routed, GDS   +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``hold_recovery.rst``
+T23    sjp_top        routed, GDS   +13.5    0         +4.1 (FF)              0         0    7,436 (4.4%)          ``hold_recovery.rst``
+T26    sjp_top        routed, GDS   +17.1    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst``
+P15    sjp_partition  signed off    +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``hold_recovery.rst`` (S9)
+T27    sjp_top        signed off    +17.1    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst`` (S9)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -72,3 +79,19 @@ SHA-256). In T12 and T13, 30 gcell edges of the top's global route exceed
 the adjusted capacity by 31 tracks in all, every one with free tracks, and
 no overflow is left.
 
+P9 to T23 are the trials of the hold, buffer and scan-chain recovery on the
+frozen RTL (record ``hold_recovery.rst``), with the kit's delay cells in
+hold repair, hold margins by class of path, and from T15 on the top's
+balanced scan chains; the trials between them are listed in that record.
+Setup and hold of P13 to T23 are the sign-off command's ``--only slack``
+runs on those layouts. T23's worst setup is a scan output of a spine chain
+in the func mode; its worst functional paths were not read. In T18 and
+T23, 9 to 30 gcell edges of the top's global route exceed the adjusted
+capacity, every one with free tracks, and no overflow is left.
+
+Run S8 (``make signoff SIGNOFF_RECORD=1`` at commit 4ec7586, layouts of
+P14 and T23) passed the partition and failed the top's crossings,
+equivalence, rtl and IR checks, and its flat timing missed hold by 0.6 ps;
+T24 to T26 are the top's fixes. P15 and T27 are ``make signoff
+SIGNOFF_RECORD=1`` at commit 61c5ec8 (run S9), bit for bit the layouts of
+P14 and T26, with every check passing.
