@@ -16,3 +16,10 @@ set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 # its tree from the edge itself, so that repair does not take the func
 # period as out of reach; the shift mode's own constraints judge it
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+
+# result_ready takes no extra input hold margin in the ECO: sign-off read
+# its hold at +50 ps in release 1.0 and +33.7 ps in run S9, and the delay
+# cell that the larger input margin of S9 put on it cost the setup of the
+# output register's clock gates, the block's worst functional port path
+# (+18.7 ps flat at SS)
+set_input_delay {*}$core -min 0 [get_ports result_ready]
