@@ -225,7 +225,13 @@ that release 1.1 may give away. The worst port path runs from
 ``result_ready`` through a hold delay cell (``HB2xp67``, 40 ps at SS) that
 the ECO put on the port for the larger input margin of T26, to the enable
 of a copy of the output register's clock gate. In S8, with the smaller input
-margin, the same check read +81.3 ps. A margin for the inputs that leaves
-``result_ready`` out, whose hold sign-off read at +50 ps in release 1.0, is
-the next step; it was not run. The flat skew at SS, 99.1 ps, is 0.9 ps
+margin, the same check read +81.3 ps. Trial T28 leaves ``result_ready`` out
+of the larger input margin in the flow's constraints (its hold sign-off read
+at +50 ps in release 1.0 and +33.7 ps in S9): sign-off setup +37.4 ps and
+hold +7.0 ps on that layout (``--only slack``), flat timing passing in both
+modes at SS, TT and FF, and the worst functional paths flat at SS +92.9 ps
+between registers and +41.3 ps at the ports (``probe_valid``), within
+10 ps of release 1.0; hold cells, repair buffers and QN inverters as in S9
+(4,563, 5,766, 6,949 at the top). T28 has not been through a full
+sign-off run. The flat skew at SS, 99.1 ps, is 0.9 ps
 inside its limit of 100 ps.
