@@ -232,6 +232,22 @@ hold +7.0 ps on that layout (``--only slack``), flat timing passing in both
 modes at SS, TT and FF, and the worst functional paths flat at SS +92.9 ps
 between registers and +41.3 ps at the ports (``probe_valid``), within
 10 ps of release 1.0; hold cells, repair buffers and QN inverters as in S9
-(4,563, 5,766, 6,949 at the top). T28 has not been through a full
-sign-off run. The flat skew at SS, 99.1 ps, is 0.9 ps
+(4,563, 5,766, 6,949 at the top). T28 went through run S10 below. The flat skew at SS, 99.1 ps, is 0.9 ps
 inside its limit of 100 ps.
+
+Run S10
+-------
+
+``make signoff SIGNOFF_RECORD=1`` at commit 11b23d7 (run S10, with the
+``result_ready`` change of T28), in a clean clone with an empty build
+folder, gave SIGNOFF PASS for ``sjp_partition`` (28 checks, the layout of
+S9) and ``sjp_top`` (29: setup +37.4 ps at SS, hold +7.0 ps at FF, IR
+1.16%, 242.9 mW), and every own check passed, the targets with the same
+five rows listed open (4,563 hold cells, 5,766 repair buffers and 6,949 QN
+inverters at the top). Flat timing: func setup +41.3 / +157.5 / +195.8 ps
+and hold +17.2 / +12.6 / +5.5 ps at SS / TT / FF; worst functional paths
+flat at SS +92.9 ps between registers and +41.3 ps at the ports, within
+10 ps of release 1.0; flat insertion 555.1 ps and skew 99.1 ps at SS. The
+excerpts in ``runs/signoff/`` and ``runs/signoff.csv`` are now S10's. The
+figures of the other documents stay those of S9, which S10 repeats but for
+the top's setup and its port path.

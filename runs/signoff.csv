@@ -21,7 +21,7 @@ sjp_top,bench_peak_rows_per_cycle,8
 sjp_top,bench_rows_per_cycle,4.885
 sjp_top,bench_workload_end_ns,11539
 sjp_top,bench_workload_start_ns,7817
-sjp_top,cell_area_um2,7480.65
+sjp_top,cell_area_um2,7480.71
 sjp_top,core_area_um2,181070
 sjp_top,die_area_um2,182914
 sjp_top,excepted_endpoints,444
@@ -29,8 +29,8 @@ sjp_top,exceptions,14
 sjp_top,hold_slack_ns,0.006991
 sjp_top,max_delays_ns,0.941
 sjp_top,period_ns,0.941
-sjp_top,power_mw,242.902
-sjp_top,setup_slack_ns,0.017081
+sjp_top,power_mw,242.903
+sjp_top,setup_slack_ns,0.037392
 sjp_top,synth_cells,28858
 sjp_top,timed_endpoints,60938
 sjp_top,wire_length_um,655527
