@@ -33,7 +33,7 @@ FLAT_ENV = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR)
 CI_STEPS := ci-signoff-top ci-signoff-partition ci-flow $(CI_EQUIV_TARGET) \
             ci-early-partition ci-early-top ci-floorplan check-floorplan-cases \
             check-flat-cases check-targets-cases check-scan-cases check-pin-orders-cases \
-            check-drc-seeds-cases
+            check-drc-seeds-cases check-port-paths-cases
 
 ci:
 	@mkdir -p $(CI_DIR)

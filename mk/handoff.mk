@@ -248,4 +248,47 @@ check-handoff-cases: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_D
 	  --dir $(HANDOFF_DIR) --build-root $(HANDOFF_BUILD) --source sjp_top/sjp_top.lef=$(HANDOFF_WORK)/sjp_top.raw.lef \
 	  --out $$cases/manifest.json
 
-.PHONY: handoff check-handoff check-handoff-cases
+.PHONY: handoff check-handoff check-handoff-cases handoff-timers check-port-paths-cases
+
+# Gate delays of the layout tool, which writes the view, against the flat
+# timer's, on the paths from the ports that check-handoff names, read as the
+# view is written (both netlists, the check's joined parasitics, the view's
+# constraints, the check's input ramp). A report: it fails only where it
+# can't run or the two timers report different paths.
+HANDOFF_TIMER_CORNER ?= SS
+HANDOFF_TIMER_PORTS  ?= apb_pwdata[15] apb_pwdata[9] apb_paddr[8] apb_psel apb_pwdata[14]
+handoff_port_paths = PORT_PATHS_LIBS="$(call handoff_libs,$(HANDOFF_TIMER_CORNER)) $(SRAM_LIB)" \
+  PORT_PATHS_NETLISTS="$(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_TOP)/sjp_top.v" \
+  PORT_PATHS_SDC=constraints/sjp_top.views.sdc PORT_PATHS_SPEF=$(HANDOFF_CHECK_DIR)/flat/flat_$(HANDOFF_TIMER_CORNER).spef \
+  PORT_PATHS_SLEW=$(HANDOFF_PORT_SLEW_PS) PORT_PATHS_PORTS="$(HANDOFF_TIMER_PORTS)"
+
+handoff-timers: $(HANDOFF_CHECK_DIR)/flat_$(HANDOFF_TIMER_CORNER).txt $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_PARTITION)/sjp_partition.v
+	@dir=$(HANDOFF_CHECK_DIR)/timers; mkdir -p $$dir; \
+	$(handoff_port_paths) PORT_PATHS_OUT=$$dir/layout_$(HANDOFF_TIMER_CORNER).txt \
+	  $(PNR_RUN) -threads $(PD_THREADS) -log $$dir/layout_$(HANDOFF_TIMER_CORNER).log scripts/port_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $$dir/layout_$(HANDOFF_TIMER_CORNER).log; exit 1; }; \
+	$(handoff_port_paths) PORT_PATHS_OUT=$$dir/flat_$(HANDOFF_TIMER_CORNER).txt \
+	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/port_paths.tcl > $$dir/flat_$(HANDOFF_TIMER_CORNER).log 2>&1 \
+	  || { tail -20 $$dir/flat_$(HANDOFF_TIMER_CORNER).log; exit 1; }; \
+	$(PYTHON) scripts/port_paths_compare --first $$dir/flat_$(HANDOFF_TIMER_CORNER).txt \
+	  --second $$dir/layout_$(HANDOFF_TIMER_CORNER).txt --names "flat timer,layout tool" \
+	  | tee $$dir/compare_$(HANDOFF_TIMER_CORNER).txt; exit $${PIPESTATUS[0]}
+
+# The comparison of handoff-timers on small inputs: one path passes, and a
+# path with another gate, a path on one side only and a missing file fail.
+PORT_PATHS_CASES := tests/cases/port_paths
+check-port-paths-cases:
+	@set -e; compare() { $(PYTHON) scripts/port_paths_compare --first $$1 --second $$2 > $(CHECKS_DIR)/port_paths_case.log 2>&1; }; \
+	mkdir -p $(CHECKS_DIR); \
+	compare $(PORT_PATHS_CASES)/flat.txt $(PORT_PATHS_CASES)/layout.txt || \
+	  { cat $(CHECKS_DIR)/port_paths_case.log; echo "the clean case failed"; exit 1; }; \
+	echo "the clean case passes"; \
+	for case in "layout_other_gate.txt:the timers report different paths" "layout_no_path.txt:reported by one timer only" \
+	            "none.txt:No such file"; do \
+	  file=$${case%%:*}; message=$${case#*:}; \
+	  if compare $(PORT_PATHS_CASES)/flat.txt $(PORT_PATHS_CASES)/$$file; then \
+	    cat $(CHECKS_DIR)/port_paths_case.log; echo "$$file passed"; exit 1; fi; \
+	  grep -q "FAIL.*$$message" $(CHECKS_DIR)/port_paths_case.log || \
+	    { cat $(CHECKS_DIR)/port_paths_case.log; echo "$$file failed for another reason"; exit 1; }; \
+	  echo "fails as it must: $$file, $$message"; \
+	done
