@@ -74,3 +74,17 @@ most 228 of the partition's 380 windows and 1,134 of the top's 1,890.
 Not checked: the windows outside these samples, and the inside of the
 SRAM macros, which the deck takes as their LEF pins. The top's runs on
 seeds 2 and 3 were not repeated with ``make check-drc-seeds``.
+
+Release 1.1
+-----------
+
+Both levels of release 1.1's release run R2 were checked on seeds 2 and 3
+on 2026-12-26, from the working tree with R2's build folder given as
+``DRC_LAYOUT``, on CPUs 7 to 14 with the command's core count at 8::
+
+   make check-drc-seeds DRC_LAYOUT=<build folder of R2> SIGNOFF_CPUS=7-14 DRC_JOBS=8
+
+Each run read the GDS that R2 signed off (SHA-256 ``6679dd72...`` for the
+partition, ``a72e10fe...`` for the top), and each passed with no violation.
+The figures and the default samples of R2 are in the run record Release
+1.1 (``release_1.1.rst``, section DRC samples).

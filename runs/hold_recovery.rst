@@ -248,6 +248,13 @@ inverters at the top). Flat timing: func setup +41.3 / +157.5 / +195.8 ps
 and hold +17.2 / +12.6 / +5.5 ps at SS / TT / FF; worst functional paths
 flat at SS +92.9 ps between registers and +41.3 ps at the ports, within
 10 ps of release 1.0; flat insertion 555.1 ps and skew 99.1 ps at SS. The
-excerpts in ``runs/signoff/`` and ``runs/signoff.csv`` are now S10's. The
-figures of the other documents stay those of S9, which S10 repeats but for
-the top's setup and its port path.
+record ``runs/signoff.csv`` is S10's; the excerpts in ``runs/signoff/``
+are those of the release run R2 below, whose figures equal S10's.
+
+Release run R2
+--------------
+
+``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8
+(run R2) compared every figure with S10's record and gave SIGNOFF PASS at
+both levels, on layouts bit for bit those of S10. The release, its
+hand-off views and its DRC samples are recorded in ``release_1.1.rst``.

@@ -44,6 +44,11 @@ T23    sjp_top        routed, GDS   +13.5    0         +4.1 (FF)              0 
 T26    sjp_top        routed, GDS   +17.1    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst``
 P15    sjp_partition  signed off    +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``hold_recovery.rst`` (S9)
 T27    sjp_top        signed off    +17.1    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst`` (S9)
+T28    sjp_top        routed, GDS   +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst``
+P16    sjp_partition  signed off    +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``hold_recovery.rst`` (S10)
+T29    sjp_top        signed off    +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst`` (S10)
+P17    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.1.rst`` (R2)
+T30    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.1.rst`` (R2)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -95,3 +100,11 @@ equivalence, rtl and IR checks, and its flat timing missed hold by 0.6 ps;
 T24 to T26 are the top's fixes. P15 and T27 are ``make signoff
 SIGNOFF_RECORD=1`` at commit 61c5ec8 (run S9), bit for bit the layouts of
 P14 and T26, with every check passing.
+
+T28 is the top of S9 with ``result_ready`` left out of the larger input
+margin of the ECO; its setup and hold are the sign-off command's ``--only
+slack`` figures. P16 and T29 are ``make signoff SIGNOFF_RECORD=1`` at
+commit 11b23d7 (run S10), bit for bit the layouts of P14 and T28. P17 and
+T30 are the release run R2 of release 1.1, ``make signoff
+SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8, bit for bit the
+layouts of S10 (same GDS SHA-256).
