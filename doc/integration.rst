@@ -398,7 +398,8 @@ ten APB ports the view is more pessimistic than flat timing: setup at
 TT, 5.6 at FF), and hold at ``apb_pwdata[9]`` and ``[15]`` by up to 10.9 ps
 at SS (8.0 at TT, 6.2 at FF). The layout tool, which writes the view, times
 the AO32x1 and AO331x1 gates on those paths up to 10.5 ps away from the flat
-timer (``make handoff-timers``; run record Release 1.1). The view errs on
+timer, because it counts the two inputs of each that one signal drives as
+switching together (``make handoff-timers``; run record Release 1.1). The view errs on
 the safe side there, against APB budgets of 5 ns. Where you need those
 picoseconds, time the delivered netlist with its SPEF instead of the view.
 

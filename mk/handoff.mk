@@ -248,7 +248,7 @@ check-handoff-cases: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_D
 	  --dir $(HANDOFF_DIR) --build-root $(HANDOFF_BUILD) --source sjp_top/sjp_top.lef=$(HANDOFF_WORK)/sjp_top.raw.lef \
 	  --out $$cases/manifest.json
 
-.PHONY: handoff check-handoff check-handoff-cases handoff-timers check-port-paths-cases
+.PHONY: handoff check-handoff check-handoff-cases handoff-timers handoff-timers-hold check-port-paths-cases
 
 # Gate delays of the layout tool, which writes the view, against the flat
 # timer's, on the paths from the ports that check-handoff names, read as the
@@ -291,4 +291,28 @@ check-port-paths-cases:
 	  grep -q "FAIL.*$$message" $(CHECKS_DIR)/port_paths_case.log || \
 	    { cat $(CHECKS_DIR)/port_paths_case.log; echo "$$file failed for another reason"; exit 1; }; \
 	  echo "fails as it must: $$file, $$message"; \
+	done
+
+# Worst flat hold in the func mode by both timers, on the sign-off
+# parasitics joined for the check: the layout tool's timer counts the inputs
+# of a gate that switch together, which the flat timer does not.
+HANDOFF_HOLD_CORNERS ?= FF SS
+handoff-timers-hold: $(foreach corner,$(HANDOFF_HOLD_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).txt) \
+                     $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_PARTITION)/sjp_partition.v
+	@dir=$(HANDOFF_CHECK_DIR)/timers; mkdir -p $$dir; for corner in $(HANDOFF_HOLD_CORNERS); do \
+	  set -- PORT_PATHS_LIBS="$$(case $$corner in SS) echo "$(SLOW_LIBS)";; TT) echo "$(TYPICAL_LIBS)";; *) echo "$(FAST_LIBS)";; esac) $(SRAM_LIB)" \
+	    PORT_PATHS_NETLISTS="$(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_TOP)/sjp_top.v" \
+	    PORT_PATHS_SDC=constraints/sjp_top.func.sdc PORT_PATHS_SPEF=$(HANDOFF_CHECK_DIR)/flat/flat_$$corner.spef \
+	    PORT_PATHS_SLEW=$(HANDOFF_PORT_SLEW_PS) PORT_PATHS_PORTS=worst; \
+	  env "$$@" PORT_PATHS_OUT=$$dir/hold_layout_$$corner.txt \
+	    $(PNR_RUN) -threads $(PD_THREADS) -log $$dir/hold_layout_$$corner.log scripts/port_paths.tcl > /dev/null 2>&1 \
+	    || { tail -20 $$dir/hold_layout_$$corner.log; exit 1; }; \
+	  env "$$@" PORT_PATHS_OUT=$$dir/hold_flat_$$corner.txt \
+	    $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/port_paths.tcl > $$dir/hold_flat_$$corner.log 2>&1 \
+	    || { tail -20 $$dir/hold_flat_$$corner.log; exit 1; }; \
+	  for side in flat layout; do \
+	    worst=$$(awk '/\(MET\)|\(VIOLATED\)/ {print $$(NF-1)}' $$dir/hold_$${side}_$$corner.txt | sort -g | head -1); \
+	    [ -n "$$worst" ] || { echo "handoff-timers-hold: no hold endpoint in $$dir/hold_$${side}_$$corner.txt"; exit 1; }; \
+	    echo "handoff-timers-hold: $$corner worst hold $$worst ps ($$side timer)"; \
+	  done; \
 	done

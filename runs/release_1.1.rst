@@ -168,7 +168,11 @@ gate delays within 1 ps but for three gates::
      u_apb._270_/Y (AO331x1_ASAP7_75t_L): 54.89 against 63.80 ps, +8.91
 
 The layout tool gives these gates less delay on min paths and more on max
-paths, and their differences equal the check's misses within 0.1 ps. On
+paths, and their differences equal the check's misses within 0.1 ps. Each
+of these gates takes one signal on two of its inputs (``u_apb._401_`` has
+``A2`` and ``A3`` on the same net), and the layout tool's delay report for
+such an arc (``report_dcalc``) adds a term for inputs that switch
+together, which the flat timer's report does not have. On
 the other paths that ``make handoff-timers`` timed, the slacks differ by at
 most 4.4 ps, through the same three gates, and ``apb_pwdata[14]``, whose
 paths take none of them, agrees within 0.5 ps. The project's flat timing, against which the check
@@ -177,6 +181,14 @@ delays on these paths, which are more pessimistic, by up to 10.9 ps at SS,
 8.0 at TT and 6.2 at FF, against APB budgets of 5 ns. The miss is listed in
 ``signoff/pending`` (row ``check-handoff``) and stays open; the check was
 not changed.
+
+Since the project's flat timing leaves that term out, ``make
+handoff-timers-hold``, added after R2, also reads the worst
+hold of the whole block flat in the func mode with both timers, on the same
+sign-off parasitics and the functional constraints. The layout tool's timer
+gives +6.06 ps at FF and +17.15 ps at SS, the flat timer +5.47 and +17.18
+ps (the figures of R2's flat timing), so the inputs that switch together
+leave the block's hold met.
 
 ``make check-handoff-cases`` on the same hand-off made each bad input fail
 for its own reason: the arcs of ``result_valid`` made 10 ps slower at SS,
