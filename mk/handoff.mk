@@ -86,10 +86,10 @@ $(HANDOFF_WORK)/sjp_top_flat_%.spef: $(HANDOFF_TOP)/sjp_top_%.spef $(HANDOFF_PAR
 # Top: Liberty, one session a corner, on the netlists and parasitics of both
 # levels, with the memory's typical view as the flat timing reads it
 $(HANDOFF_TOP)/sjp_top_%.lib: $(HANDOFF_TOP)/sjp_top.v $(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_WORK)/sjp_top_flat_%.spef \
-    constraints/sjp_top.views.sdc constraints/sjp_top.func.sdc flow/common/handoff_views.tcl
+    constraints/sjp_top.views.sdc constraints/sjp_top.func.sdc flow/common/handoff_views.tcl $(wildcard $(PNR_HOOKS)/handoff/timing_model.tcl)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	@echo "handoff: sjp_top Liberty at $*"
-	@FLOW_DIR=flow HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WRITE=liberty \
+	@FLOW_DIR=flow TOOL_HOOKS=$(PNR_HOOKS)/handoff HANDOFF_LEVEL=sjp_top HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WRITE=liberty \
 	  HANDOFF_NETLISTS="$(HANDOFF_PARTITION)/sjp_partition.v $(HANDOFF_TOP)/sjp_top.v" \
 	  HANDOFF_LIBS="$(call handoff_libs,$*) $(SRAM_LIB)" HANDOFF_SDC=constraints/sjp_top.views.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_WORK)/sjp_top_flat_$*.spef \
@@ -150,7 +150,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest FORCE
 	  $(foreach corner,$(HANDOFF_CORNERS),--source sjp_partition/sjp_partition_$(corner).lib=$(HANDOFF_PARTITION_VIEWS)/sjp_partition_$(call handoff_role,$(corner)).lib \
 	    --source sjp_top/sjp_top_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef \
 	    --source sjp_partition/sjp_partition_$(corner).spef=$(HANDOFF_PARTITION_SIGNOFF)/parasitics/$(corner).spef \
-	    --made "sjp_top/sjp_top_$(corner).lib=write_timing_model on sjp_top.v and sjp_partition.v, constraints/sjp_top.views.sdc, sjp_top_$(corner).spef and sjp_partition_$(corner).spef joined") \
+	    --made "sjp_top/sjp_top_$(corner).lib=write_timing_model on sjp_top.v and sjp_partition.v, constraints/sjp_top.views.sdc, sjp_top_$(corner).spef and sjp_partition_$(corner).spef joined, the inputs that carry one signal timed one by one") \
 	  $(foreach level,sjp_top sjp_partition,--made "$(level)/$(level).v=write_verilog on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), without cells that have no signal pin" \
 	    --made "$(level)/$(level).pg.v=write_verilog -include_pwr_gnd on $(HANDOFF_$(if $(filter sjp_top,$(level)),TOP,PARTITION)_DB), every cell" \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--made "$(level)/$(level).$(mode).$(corner).sdc=write_sdc after constraints/$(level).$(mode).sdc on $(level).v and $(level)_$(corner).spef"))) \

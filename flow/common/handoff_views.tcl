@@ -44,6 +44,7 @@ if {"liberty" in $write} {
   read_checked_sdc $::env(HANDOFF_SDC)
   read_spef $::env(HANDOFF_SPEF)
   report_parasitic_annotation
+  tool_hook timing_model
   write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
   puts "handoff: wrote $out/${level}_$corner.lib"
 }
