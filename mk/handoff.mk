@@ -250,9 +250,10 @@ check-handoff-cases: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_D
 
 .PHONY: handoff check-handoff check-handoff-cases handoff-timers handoff-timers-hold check-port-paths-cases
 
-# Gate delays of the layout tool, which writes the view, against the flat
-# timer's, on the paths from the ports that check-handoff names, read as the
-# view is written (both netlists, the check's joined parasitics, the view's
+# Gate delays of the layout tool, which writes the view, and of the sign-off
+# command's timer against the flat timer's, on the paths from the ports that
+# check-handoff named on release 1.1's first hand-off, read as the view is
+# written (both netlists, the check's joined parasitics, the view's
 # constraints, the check's input ramp). A report: it fails only where it
 # can't run or the two timers report different paths.
 HANDOFF_TIMER_CORNER ?= SS
@@ -270,6 +271,15 @@ handoff-timers: $(HANDOFF_CHECK_DIR)/flat_$(HANDOFF_TIMER_CORNER).txt $(HANDOFF_
 	$(handoff_port_paths) PORT_PATHS_OUT=$$dir/flat_$(HANDOFF_TIMER_CORNER).txt \
 	  $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/port_paths.tcl > $$dir/flat_$(HANDOFF_TIMER_CORNER).log 2>&1 \
 	  || { tail -20 $$dir/flat_$(HANDOFF_TIMER_CORNER).log; exit 1; }; \
+	$(handoff_port_paths) PORT_PATHS_OUT=$$dir/signoff_$(HANDOFF_TIMER_CORNER).txt \
+	  PORT_PATHS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	  $(CHECKS_PIN) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/port_paths.tcl \
+	  > $$dir/signoff_$(HANDOFF_TIMER_CORNER).log 2>&1 || { tail -20 $$dir/signoff_$(HANDOFF_TIMER_CORNER).log; exit 1; }; \
+	$(PYTHON) scripts/port_paths_compare --first $$dir/flat_$(HANDOFF_TIMER_CORNER).txt \
+	  --second $$dir/signoff_$(HANDOFF_TIMER_CORNER).txt --names "flat timer,sign-off timer" \
+	  > $$dir/compare_signoff_$(HANDOFF_TIMER_CORNER).txt || { cat $$dir/compare_signoff_$(HANDOFF_TIMER_CORNER).txt; exit 1; }; \
+	echo "handoff-timers: flat timer against the sign-off command's timer, gates more than 1 ps apart:" \
+	  "$$(grep -c '^  ' $$dir/compare_signoff_$(HANDOFF_TIMER_CORNER).txt || true)"; \
 	$(PYTHON) scripts/port_paths_compare --first $$dir/flat_$(HANDOFF_TIMER_CORNER).txt \
 	  --second $$dir/layout_$(HANDOFF_TIMER_CORNER).txt --names "flat timer,layout tool" \
 	  | tee $$dir/compare_$(HANDOFF_TIMER_CORNER).txt; exit $${PIPESTATUS[0]}

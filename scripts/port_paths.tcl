@@ -1,7 +1,8 @@
 # Paths from top-level ports, read as the top's hand-off Liberty view is
 # written: both netlists, the joined parasitics of one corner and the view's
 # constraints. The same script runs in the layout tool, which writes the
-# view, and in the flat timer, so that their gate delays can be compared.
+# view, in the flat timer and in the sign-off command's timer (OpenROAD),
+# so that their gate delays can be compared.
 # With PORT_PATHS_PORTS set to "worst", it reports the five worst hold
 # endpoints of each clock instead.
 
@@ -15,6 +16,16 @@ foreach file [concat $::env(PORT_PATHS_LIBS) $::env(PORT_PATHS_NETLISTS) $::env(
   if {![file isfile $file]} {
     puts "port_paths: FAIL missing $file"
     exit 1
+  }
+}
+# A timer that links against the layout's masters reads their LEF first
+if {[info exists ::env(PORT_PATHS_LEFS)]} {
+  foreach lef $::env(PORT_PATHS_LEFS) {
+    if {![file isfile $lef]} {
+      puts "port_paths: FAIL missing $lef"
+      exit 1
+    }
+    read_lef $lef
   }
 }
 foreach lib $::env(PORT_PATHS_LIBS) {
