@@ -216,9 +216,9 @@ two levels' budgets meet, hold at FF in particular.
 Figures of the signed-off layout
 --------------------------------
 
-The figures below come from run R2, the release run of release 1.1
+The figures below come from run R3, the release run of release 1.1
 (``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit
-1fe8cc8). The partition's views give its own tree, from its
+188b9a5). The partition's views give its own tree, from its
 clock pin to its registers and SRAM clock pins, at SS. The flat clock report
 gives the arrival at each partition's clock pin (the tap) and at every SRAM
 clock pin, from the corner pin, at each corner.
@@ -238,7 +238,7 @@ Timing views                               Liberty at SS, TT and FF, each writte
 =========================================  ==========================================
 
 =========================================  ===============  ===============  ===============
-Flat figure (clock report of R2)           SS               TT               FF
+Flat figure (clock report of R3)           SS               TT               FF
 =========================================  ===============  ===============  ===============
 Partition taps, corner pin to clock pin    269.8 to 279.8   213.1 to 221.7   180.9 to 188.8
 Mean arrival at each partition's flops     482.6 to 492.9   374.2 to 383.0   313.4 to 321.4
@@ -259,4 +259,4 @@ limit, by 0.9 ps at SS.
 
 The port budgets are held at each level by its own sign-off run, and the
 flat timing of both levels meets them together: the worst flat hold in the
-func mode is +5.5 ps at FF and the worst flat setup +41.3 ps at SS (run R2).
+func mode is +5.5 ps at FF and the worst flat setup +41.3 ps at SS (run R3).

@@ -8,9 +8,9 @@ accelerator the scan unit sits south of the block, the gather unit north of
 it across a channel, and the accelerator's clock block at its southwest
 corner.
 
-The Run column of each table names the run that made the figure. Run R2
+The Run column of each table names the run that made the figure. Run R3
 is the release run of release 1.1, ``make signoff SIGNOFF_RELEASE=1`` in a
-clean checkout of commit 1fe8cc8 with an empty build folder. The budgets, the reset lengths, the layer use and the chain
+clean checkout of commit 188b9a5 with an empty build folder. The budgets, the reset lengths, the layer use and the chain
 map come from the specification and the constraints, and do not depend on
 the layout.
 
@@ -25,15 +25,15 @@ orientation only.
 =====================================  ==============================  ====
 Figure                                 Value                           Run
 =====================================  ==============================  ====
-Outline, width x height                444.528 x 411.480 um (1.08:1)   R2
-Origin                                 (0, 0), southwest corner        R2
-Partition outline                      192.240 x 188.460 um            R2
-``u_partition0``, southwest, R0        at (5.022, 12.150) um           R2
-``u_partition1``, northwest, R0        at (5.022, 210.870) um          R2
-``u_partition2``, southeast, MY        at (247.266, 12.150) um         R2
-``u_partition3``, northeast, MY        at (247.266, 210.870) um        R2
-Spine                                  x from 197.262 to 247.266 um    R2
-Partition utilization                  47.2% (48% is the target)       R2
+Outline, width x height                444.528 x 411.480 um (1.08:1)   R3
+Origin                                 (0, 0), southwest corner        R3
+Partition outline                      192.240 x 188.460 um            R3
+``u_partition0``, southwest, R0        at (5.022, 12.150) um           R3
+``u_partition1``, northwest, R0        at (5.022, 210.870) um          R3
+``u_partition2``, southeast, MY        at (247.266, 12.150) um         R3
+``u_partition3``, northeast, MY        at (247.266, 210.870) um        R3
+Spine                                  x from 197.262 to 247.266 um    R3
+Partition utilization                  47.2% (48% is the target)       R3
 =====================================  ==============================  ====
 
 The standard-cell rows start 1.08 um inside the outline. Leave room outside
@@ -51,12 +51,12 @@ pins on M4 and M5, and two on M6 and M7. The east edge has no pins.
 ==============================  =====  ========  =====  ===========================  ====
 Interface                       Edge   Layers    Pins   Span along the edge (um)     Run
 ==============================  =====  ========  =====  ===========================  ====
-Scan (``scan_*``)               south  M5, M7    43     165.276 to 169.308           R2
-Probe (``probe_*``)             south  M5, M7    1,058  171.516 to 272.976           R2
-Build (``build_*``)             south  M5, M7    130    275.100 to 287.504           R2
-Result (``result_*``)           north  M5, M7    1,030  172.860 to 271.632           R2
-Clocks and resets               west   M6, M4    4      1.030 to 1.308               R2
-APB (``apb_*``)                 west   M6, M4    81     1.606 to 9.286               R2
+Scan (``scan_*``)               south  M5, M7    43     165.276 to 169.308           R3
+Probe (``probe_*``)             south  M5, M7    1,058  171.516 to 272.976           R3
+Build (``build_*``)             south  M5, M7    130    275.100 to 287.504           R3
+Result (``result_*``)           north  M5, M7    1,030  172.860 to 271.632           R3
+Clocks and resets               west   M6, M4    4      1.030 to 1.308               R3
+APB (``apb_*``)                 west   M6, M4    81     1.606 to 9.286               R3
 ==============================  =====  ========  =====  ===========================  ====
 
 Spans on the south and north edges are measured from the west end, and on
@@ -70,7 +70,7 @@ edge pin order, North edge pin order and West edge pin order, which
 ``make pin-orders`` writes from the block's final DEF. ``make
 check-pin-orders`` compares the committed tables with a DEF and fails on a
 missing pin, a pin on the wrong edge or off its track, and a pin that moved.
-The tables were written from the DEF of run R2.
+The tables were written from the DEF of run R3.
 
 
 Routing over the block
@@ -105,8 +105,8 @@ corner of the west edge.
 ========  =====  ===============================  ====
 Pin       Layer  Centre, from the south end (um)  Run
 ========  =====  ===============================  ====
-``clk``   M6     1.030                            R2
-``pclk``  M6     1.222                            R2
+``clk``   M6     1.030                            R3
+``pclk``  M6     1.222                            R3
 ========  =====  ===============================  ====
 
 The block owns the tree from the ``clk`` pin to every flop and SRAM clock
@@ -120,19 +120,19 @@ extracted from the routed layout.
 ==================================  =============  =============  =============  ====
 Figure                              SS             TT             FF             Run
 ==================================  =============  =============  =============  ====
-Mean arrival, the top's registers   494.4 ps       376.1 ps       310.1 ps       R2
-Mean arrival, each partition        483 to 493 ps  374 to 383 ps  313 to 321 ps  R2
-Latest pin                          555.1 ps       426.3 ps       358.6 ps       R2
-Flat skew                           99.1 ps        81.4 ps        75.8 ps        R2
+Mean arrival, the top's registers   494.4 ps       376.1 ps       310.1 ps       R3
+Mean arrival, each partition        483 to 493 ps  374 to 383 ps  313 to 321 ps  R3
+Latest pin                          555.1 ps       426.3 ps       358.6 ps       R3
+Flat skew                           99.1 ps        81.4 ps        75.8 ps        R3
 ==================================  =============  =============  =============  ====
 
 The specification's limits are 600 ps of insertion and 100 ps of flat skew.
-The figures are those of the flat clock report of run R2, one corner a
+The figures are those of the flat clock report of run R3, one corner a
 session. At SS and TT the latest pin is a flop of the top's result FIFO
 of ``u_partition3`` (``u_result_fifo3``), and at FF an SRAM clock pin of
 ``u_partition3``. At SS the flat skew is within 0.9 ps of its limit.
 ``pclk`` has a tree of its own to the APB registers, with a mean arrival of
-78.4 ps at SS, 56.9 ps at TT and 45.7 ps at FF (sign-off of run R2), which
+78.4 ps at SS, 56.9 ps at TT and 45.7 ps at FF (sign-off of run R3), which
 its 5 ns budgets absorb.
 
 The timing of the block assumes 30 ps of setup and 8 ps of hold
@@ -220,27 +220,27 @@ partition, and Total the whole chain as the tester sees it.
 =====  =================================  ========  =========================  ======  =========  =====  =====  =====
 Chain  Ports                              Clock     Passes through             Before  Partition  After  Total  Run
 =====  =================================  ========  =========================  ======  =========  =====  =====  =====
-0      ``scan_in[0]``, ``scan_out[0]``    ``clk``   ``u_partition0``, chain 0  182     1,604      182    1,968  R2
-1      ``scan_in[1]``, ``scan_out[1]``    ``clk``   ``u_partition0``, chain 1  181     1,605      182    1,968  R2
-2      ``scan_in[2]``, ``scan_out[2]``    ``clk``   ``u_partition0``, chain 2  182     1,604      183    1,969  R2
-3      ``scan_in[3]``, ``scan_out[3]``    ``clk``   ``u_partition0``, chain 3  181     1,605      182    1,968  R2
-4      ``scan_in[4]``, ``scan_out[4]``    ``clk``   ``u_partition1``, chain 0  182     1,604      182    1,968  R2
-5      ``scan_in[5]``, ``scan_out[5]``    ``clk``   ``u_partition1``, chain 1  182     1,605      182    1,969  R2
-6      ``scan_in[6]``, ``scan_out[6]``    ``clk``   ``u_partition1``, chain 2  182     1,604      182    1,968  R2
-7      ``scan_in[7]``, ``scan_out[7]``    ``clk``   ``u_partition1``, chain 3  181     1,605      182    1,968  R2
-8      ``scan_in[8]``, ``scan_out[8]``    ``clk``   ``u_partition2``, chain 0  182     1,604      183    1,969  R2
-9      ``scan_in[9]``, ``scan_out[9]``    ``clk``   ``u_partition2``, chain 1  181     1,605      182    1,968  R2
-10     ``scan_in[10]``, ``scan_out[10]``  ``clk``   ``u_partition2``, chain 2  182     1,604      182    1,968  R2
-11     ``scan_in[11]``, ``scan_out[11]``  ``clk``   ``u_partition2``, chain 3  182     1,605      182    1,969  R2
-12     ``scan_in[12]``, ``scan_out[12]``  ``clk``   ``u_partition3``, chain 0  182     1,604      182    1,968  R2
-13     ``scan_in[13]``, ``scan_out[13]``  ``clk``   ``u_partition3``, chain 1  181     1,605      182    1,968  R2
-14     ``scan_in[14]``, ``scan_out[14]``  ``clk``   ``u_partition3``, chain 2  182     1,604      183    1,969  R2
-15     ``scan_in[15]``, ``scan_out[15]``  ``clk``   ``u_partition3``, chain 3  181     1,605      182    1,968  R2
-16     ``scan_in[16]``, ``scan_out[16]``  ``clk``   none (spine)               1,968   0          0      1,968  R2
-17     ``scan_in[17]``, ``scan_out[17]``  ``clk``   none (spine)               1,969   0          0      1,969  R2
-18     ``scan_in[18]``, ``scan_out[18]``  ``clk``   none (spine)               1,968   0          0      1,968  R2
-19     ``scan_in[19]``, ``scan_out[19]``  ``clk``   none (spine)               1,969   0          0      1,969  R2
-20     ``scan_in[20]``, ``scan_out[20]``  ``pclk``  none (APB registers)       86      0          0      86     R2
+0      ``scan_in[0]``, ``scan_out[0]``    ``clk``   ``u_partition0``, chain 0  182     1,604      182    1,968  R3
+1      ``scan_in[1]``, ``scan_out[1]``    ``clk``   ``u_partition0``, chain 1  181     1,605      182    1,968  R3
+2      ``scan_in[2]``, ``scan_out[2]``    ``clk``   ``u_partition0``, chain 2  182     1,604      183    1,969  R3
+3      ``scan_in[3]``, ``scan_out[3]``    ``clk``   ``u_partition0``, chain 3  181     1,605      182    1,968  R3
+4      ``scan_in[4]``, ``scan_out[4]``    ``clk``   ``u_partition1``, chain 0  182     1,604      182    1,968  R3
+5      ``scan_in[5]``, ``scan_out[5]``    ``clk``   ``u_partition1``, chain 1  182     1,605      182    1,969  R3
+6      ``scan_in[6]``, ``scan_out[6]``    ``clk``   ``u_partition1``, chain 2  182     1,604      182    1,968  R3
+7      ``scan_in[7]``, ``scan_out[7]``    ``clk``   ``u_partition1``, chain 3  181     1,605      182    1,968  R3
+8      ``scan_in[8]``, ``scan_out[8]``    ``clk``   ``u_partition2``, chain 0  182     1,604      183    1,969  R3
+9      ``scan_in[9]``, ``scan_out[9]``    ``clk``   ``u_partition2``, chain 1  181     1,605      182    1,968  R3
+10     ``scan_in[10]``, ``scan_out[10]``  ``clk``   ``u_partition2``, chain 2  182     1,604      182    1,968  R3
+11     ``scan_in[11]``, ``scan_out[11]``  ``clk``   ``u_partition2``, chain 3  182     1,605      182    1,969  R3
+12     ``scan_in[12]``, ``scan_out[12]``  ``clk``   ``u_partition3``, chain 0  182     1,604      182    1,968  R3
+13     ``scan_in[13]``, ``scan_out[13]``  ``clk``   ``u_partition3``, chain 1  181     1,605      182    1,968  R3
+14     ``scan_in[14]``, ``scan_out[14]``  ``clk``   ``u_partition3``, chain 2  182     1,604      183    1,969  R3
+15     ``scan_in[15]``, ``scan_out[15]``  ``clk``   ``u_partition3``, chain 3  181     1,605      182    1,968  R3
+16     ``scan_in[16]``, ``scan_out[16]``  ``clk``   none (spine)               1,968   0          0      1,968  R3
+17     ``scan_in[17]``, ``scan_out[17]``  ``clk``   none (spine)               1,969   0          0      1,969  R3
+18     ``scan_in[18]``, ``scan_out[18]``  ``clk``   none (spine)               1,968   0          0      1,968  R3
+19     ``scan_in[19]``, ``scan_out[19]``  ``clk``   none (spine)               1,969   0          0      1,969  R3
+20     ``scan_in[20]``, ``scan_out[20]``  ``pclk``  none (APB registers)       86      0          0      86     R3
 =====  =================================  ========  =========================  ======  =========  =====  =====  =====
 
 The spine flops of a partition chain are taken from those nearest the
@@ -249,19 +249,19 @@ follow that line, so no scan wire runs the length of the spine without a
 register. Each flop passes either its inverted output ``QN`` or the output
 of the inverter behind ``QN`` to the next ``SI`` pin, so a hop may invert
 or not. A chain whose inversions add up to an odd number returns its
-pattern inverted at ``scan_out``. In run R2 these are chains 1, 3, 4, 7, 9,
+pattern inverted at ``scan_out``. In run R3 these are chains 1, 3, 4, 7, 9,
 10, 13, 14, 16, 17 and 20. Take the order of the flops in each chain, and
 the chains that invert, from the delivered netlist, because the flow
 regroups the flops inside each chain by the leaves of the clock tree.
 
 Shift at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns from the tester.
-The longest chain sets the load time, 1,969 shifts or 19.69 us (R2), so
+The longest chain sets the load time, 1,969 shifts or 19.69 us (R3), so
 the patterns of every shorter chain are padded at their start to that
 length. Sign-off times ``scan_en`` as a constant in each mode (1 in shift
 mode, 0 in functional mode), so its change between shift and capture is not
 timed. Change it only while both clocks are stopped. In shift mode every
 scan port has half the tester period, 5 ns, as its input and output delay.
-In run R2 the project's scan shift simulation passed through all 21 chains
+In run R3 the project's scan shift simulation passed through all 21 chains
 of the block, on the final netlists of both levels with 2,033 shifts, and
 through the 4 chains of the partition alone.
 
@@ -271,14 +271,14 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the M9
 straps, which start 1.071 um above the south edge and end 410.630 um (VDD)
-and 410.409 um (VSS) above it (R2). The drop figures below are percentages
+and 410.409 um (VSS) above it (R3). The drop figures below are percentages
 of 0.7 V.
 
 ======  ======  ======================================  ====
 Net     Straps  Centres from the west end (um)          Run
 ======  ======  ======================================  ====
-VDD     20      17.880 to 428.280, every 21.6 um        R2
-VSS     21      7.080 to 439.080, every 21.6 um         R2
+VDD     20      17.880 to 428.280, every 21.6 um        R3
+VSS     21      7.080 to 439.080, every 21.6 um         R3
 ======  ======  ======================================  ====
 
 No bump plan was given, so the static drop assumes one that is symmetric
@@ -295,8 +295,8 @@ its strap, 7 um apart. That gives 90 bumps and 270 points for each net.
 ======  ===========================================  ===========================================  ====
 Net     Straps with bumps, west half (um)            Straps with bumps, east half (um)            Run
 ======  ===========================================  ===========================================  ====
-VDD     17.880, 61.080, 104.280, 147.480, 190.680    255.480, 298.680, 341.880, 385.080, 428.280  R2
-VSS     7.080, 50.280, 93.480, 136.680, 179.880      266.280, 309.480, 352.680, 395.880, 439.080  R2
+VDD     17.880, 61.080, 104.280, 147.480, 190.680    255.480, 298.680, 341.880, 385.080, 428.280  R3
+VSS     7.080, 50.280, 93.480, 136.680, 179.880      266.280, 309.480, 352.680, 395.880, 439.080  R3
 ======  ===========================================  ===========================================  ====
 
 If your bump plan is sparser, the block's drop will be higher than the
@@ -305,9 +305,9 @@ figures below.
 =====================================================  ===================  ====
 Figure                                                 Value                Run
 =====================================================  ===================  ====
-Power at the testbench's workload, whole block         242.9 mW             R2
-Power of one partition                                 56.6 mW              R2
-Power of the top's own cells                           16.6 mW              R2
+Power at the testbench's workload, whole block         242.9 mW             R3
+Power of one partition                                 56.6 mW              R3
+Power of the top's own cells                           16.6 mW              R3
 =====================================================  ===================  ====
 
 The specification's 3% static drop is split between the two levels, 1.5%
@@ -318,8 +318,8 @@ drop in the package or in your grid above the bumps is outside it.
 ======  ==============  ==============  =====  ====
 Net     Partition       Top             Sum    Run
 ======  ==============  ==============  =====  ====
-VDD     0.85% (5.9 mV)  1.16% (8.1 mV)  2.00%  R2
-VSS     0.74% (5.2 mV)  1.09% (7.6 mV)  1.83%  R2
+VDD     0.85% (5.9 mV)  1.16% (8.1 mV)  2.00%  R3
+VSS     0.74% (5.2 mV)  1.09% (7.6 mV)  1.83%  R3
 ======  ==============  ==============  =====  ====
 
 
@@ -391,16 +391,11 @@ cell on the lumped pin instead, the long probe and scan input nets (up to
 against a distributed load (run S6), so time those pins from a ramp or a
 slew limit.
 
-On the hand-off of run R2 the check passed at the probe, build, result and
-scan groups, within 2.8 ps at every corner, and failed at the APB group. At
-ten APB ports the view is more pessimistic than flat timing: setup at
-``apb_paddr[5]`` to ``[11]`` and ``apb_psel`` by up to 9.1 ps at SS (6.7 at
-TT, 5.6 at FF), and hold at ``apb_pwdata[9]`` and ``[15]`` by up to 10.9 ps
-at SS (8.0 at TT, 6.2 at FF). The layout tool, which writes the view, times
-the AO32x1 and AO331x1 gates on those paths up to 10.5 ps away from the flat
-timer, because it counts the two inputs of each that one signal drives as
-switching together (``make handoff-timers``; run record Release 1.1). The view errs on
-the safe side there, against APB budgets of 5 ns. Where you need those
-picoseconds, time the delivered netlist with its SPEF instead of the view.
+On the hand-off of run R3 the check passed at SS, TT and FF, every port
+group within 1.4 ps. The view is written with the inputs of a gate
+that carry one signal timed one by one, as sign-off and the flat timing
+time them. Timed as switching together, as the layout tool times them by
+default, ten APB ports read up to 10.9 ps more pessimistic (run record
+Release 1.1, section First release run R2).
 
 ``make pin-orders`` with the final DEF writes the pin order tables.

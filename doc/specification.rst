@@ -265,7 +265,7 @@ These figures decide the window. A window of 10 meets the target by 2.4% in the 
 
 The requirements' 111,000 cells count the cells as placed. Release 1.0 (run S7, commit eaf6269, and the release run R1, bit for bit the same layouts) placed 185,685 standard cells, taps and fill left out, against 136,121 after synthesis (four partitions of 26,835 and a spine of 28,781), and most of the growth was hold buffers: 31,332 in the block. Release 1.1 recovers most of them in the implementation alone, with the RTL still frozen at 35012f5 and ``PROBE_WINDOW`` at 12: hold margins by class of path from measured differences, the kit's delay cells in hold repair, scan hops regrouped by clock leaf, the top's input registers that feed the far boundary registers clocked early, and the top's scan chains balanced (section Clock distribution, section Test, and the run record Hold, buffer and scan-chain recovery).
 
-The table compares release 1.0 with release 1.1, whose figures come from its release run R2 (``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8). Cells are counted by their instance names in the final DEF of each level and classified by ``scripts/buffer_census`` (hold buffers, repair buffers, inverters behind QN outputs); areas, die areas and power are the sign-off command's figures. The block counts four partitions and the top; its power is the top's sign-off figure, which includes the four partitions.
+The table compares release 1.0 with release 1.1, whose figures come from its release run R3 (``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 188b9a5). Cells are counted by their instance names in the final DEF of each level and classified by ``scripts/buffer_census`` (hold buffers, repair buffers, inverters behind QN outputs); areas, die areas and power are the sign-off command's figures. The block counts four partitions and the top; its power is the top's sign-off figure, which includes the four partitions.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ The first layouts on these figures routed the partition at 50.7% of its core, be
 
 Release 1.0 multiplied the cell area after the scan swap by 1.162, added the SRAMs (11,235.8 um²) and an estimate of the taps, and divided by 0.475 to get the core area. The partition height is the next height that the top's 8.64 um stack step admits with a channel of at most 12 um: 188.46 um, in a step of 198.72 um that leaves 10.26 um. Its core was then 192.24 x 186.30 um and its die 194.40 x 188.46 um, or 36,636 um². The taller partition keeps the top's outline at about 1.1:1, where a wider one would have taken it to 1.18:1.
 
-Release 1.1 adds fewer cells after the floorplan: in its first trial layout (P9, run record Hold, buffer and scan-chain recovery) the standard cells grew from 4,812.2 um² after the scan swap to 5,076.5 um² by global placement (1.055) and to 5,399.1 um² routed (1.122). The floorplan script now multiplies by 1.122, which gives a core of 190.08 x 186.30 um and a die of 192.24 x 188.46 um, or 36,230 um², within the 34,000 to 37,000 um² of the specification's limits; run S9 and the release run R2 of release 1.1 routed it at 47.2% (5,338.2 um² of standard cells; the same layout). The top's die follows at 444.528 x 411.480 um (1.08:1, 182,914 um²).
+Release 1.1 adds fewer cells after the floorplan: in its first trial layout (P9, run record Hold, buffer and scan-chain recovery) the standard cells grew from 4,812.2 um² after the scan swap to 5,076.5 um² by global placement (1.055) and to 5,399.1 um² routed (1.122). The floorplan script now multiplies by 1.122, which gives a core of 190.08 x 186.30 um and a die of 192.24 x 188.46 um, or 36,230 um², within the 34,000 to 37,000 um² of the specification's limits; run S9 and the release runs R2 and R3 of release 1.1 routed it at 47.2% (5,338.2 um² of standard cells; the same layout). The top's die follows at 444.528 x 411.480 um (1.08:1, 182,914 um²).
 
 The same growth sets the tolerance of the floorplan check on the placed partition. The check projects the placed layout to routing by adding 6.4% (1.122 / 1.055) to its standard cells and holds the projection to 48% within 1 point, the same as the targets check on the routed partition. In S9 the placed partition's 46.5% projects to 47.4%. With release 1.0's growth, the placed layout of S6, at 49.2%, projected to 50.7% and failed, which is what it routed to.
 
@@ -546,7 +546,7 @@ The RTL is frozen at commit 35012f5, after the peak run of the testbench found t
 Figures from the layout
 -----------------------
 
-The right-hand column gives the figures of run R2, the release run of release 1.1 (``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8), from the sign-off command's reports and the project's own checks (run record Release 1.1). The planned column is that of the sections above.
+The right-hand column gives the figures of run R3, the release run of release 1.1 (``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 188b9a5), from the sign-off command's reports and the project's own checks (run record Release 1.1). The planned column is that of the sections above.
 
 .. list-table::
    :header-rows: 1

@@ -78,13 +78,15 @@ seeds 2 and 3 were not repeated with ``make check-drc-seeds``.
 Release 1.1
 -----------
 
-Both levels of release 1.1's release run R2 were checked on seeds 2 and 3
+Both levels of release 1.1's first release run R2, whose layouts are bit
+for bit those of its release run R3, were checked on seeds 2 and 3
 on 2026-12-26, from the working tree with R2's build folder given as
 ``DRC_LAYOUT``, on CPUs 7 to 14 with the command's core count at 8::
 
    make check-drc-seeds DRC_LAYOUT=<build folder of R2> SIGNOFF_CPUS=7-14 DRC_JOBS=8
 
-Each run read the GDS that R2 signed off (SHA-256 ``6679dd72...`` for the
-partition, ``a72e10fe...`` for the top), and each passed with no violation.
+Each run read the GDS that R2 and R3 signed off (SHA-256 ``6679dd72...``
+for the partition, ``a72e10fe...`` for the top), and each passed with no
+violation.
 The figures and the default samples of R2 are in the run record Release
 1.1 (``release_1.1.rst``, section DRC samples).

@@ -249,12 +249,14 @@ and hold +17.2 / +12.6 / +5.5 ps at SS / TT / FF; worst functional paths
 flat at SS +92.9 ps between registers and +41.3 ps at the ports, within
 10 ps of release 1.0; flat insertion 555.1 ps and skew 99.1 ps at SS. The
 record ``runs/signoff.csv`` is S10's; the excerpts in ``runs/signoff/``
-are those of the release run R2 below, whose figures equal S10's.
+are those of the release run R3 below, whose figures equal S10's.
 
-Release run R2
---------------
+Release runs R2 and R3
+----------------------
 
-``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8
-(run R2) compared every figure with S10's record and gave SIGNOFF PASS at
-both levels, on layouts bit for bit those of S10. The release, its
-hand-off views and its DRC samples are recorded in ``release_1.1.rst``.
+``make signoff SIGNOFF_RELEASE=1`` in clean checkouts of commit 1fe8cc8
+(run R2) and of commit 188b9a5 (run R3, release 1.1) compared every figure
+with S10's record and gave SIGNOFF PASS at both levels, on layouts bit for
+bit those of S10. R2's hand-off failed its check at ten APB ports, which
+188b9a5 mends in the hand-off alone. The release, its hand-off views and
+its DRC samples are recorded in ``release_1.1.rst``.

@@ -1,20 +1,30 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 1fe8cc8. Run R2 is ``make signoff SIGNOFF_RELEASE=1``
+Release 1.1 is commit 188b9a5. Run R3 is ``make signoff SIGNOFF_RELEASE=1``
 in a clean checkout of that commit with an empty build folder, and with the
 locked limits beside the checkout, so that the lock check compared them.
 ``--release`` applies the release bars: nothing may stand in the command's
 pending lists, and the figures must lie within 2% of the record that run
-S10 wrote at 11b23d7 (commit 4cddf61 holds it). Between 11b23d7 and 1fe8cc8
-only the record, its excerpts and pictures, the README and the run record
-``hold_recovery.rst`` changed. The RTL is that of the freeze at 35012f5,
-with ``PROBE_WINDOW`` at 12.
+S10 wrote at 11b23d7 (commit 4cddf61 holds it). Between 11b23d7 and 188b9a5
+no file that the layouts or the sign-off read changed: what changed is the
+record, its excerpts, the docs, the hand-off's scripts, reports and checks,
+the hook with which the top's Liberty view is written, and the tools
+notes. The RTL is that of the freeze at 35012f5, with ``PROBE_WINDOW`` at
+12.
 
-R2 ran alone on this machine (15 cores, 48 GiB) from 00:29 to 01:39 UTC on
-2026-12-26, 69 min 46 s of wall time: both layouts in about 3 minutes, the
-partition's sign-off run in 9 minutes (530 s), the top's in 29 (1,718 s)
-and the project's own checks in 29.
+R3 is the second release run. The first, R2 at commit 1fe8cc8, signed off
+the same layouts, but its hand-off failed ``make check-handoff`` at the APB
+ports, because the layout tool wrote the top's Liberty view with gate
+delays that the flat timing does not use. Section First release run R2
+gives that run, the cause and the fix, which 188b9a5 carries.
+
+R3 ran on this machine (15 cores, 48 GiB) from 03:28 to 04:32 UTC on
+2026-12-26, 63 min 50 s of wall time: both layouts in 3 minutes, the
+partition's sign-off run in 8 minutes (469 s), the top's in 25 (1,511 s)
+and the project's own checks in 28. It shared the machine with a report of
+the hand-off's timers on one core for 7 minutes, and its own checks with
+``make handoff`` on four cores for their last 10 minutes.
 
 Verdicts
 --------
@@ -29,13 +39,13 @@ empty, and each report says ``release: true``), and ``lock`` and
 ``record`` passed. The five checks that did not apply have nothing to judge
 in this design: no frozen database, no antenna rules in the kit, no
 committed view to rebuild, no hardened block inside the partition, and no
-fault list. Both layouts are bit for bit those of S10 (GDS SHA-256
-``a72e10fe...`` for the top, ``6679dd72...`` for the partition, which is
-also that of S9). Excerpts of both reports, of the flat timing and of the
-clock report are in ``runs/signoff/``.
+fault list. Both layouts are bit for bit those of S10 and R2 (GDS
+SHA-256 ``a72e10fe...`` for the top, ``6679dd72...`` for the partition,
+which is also that of S9). Excerpts of both reports, of the flat timing
+and of the clock report are in ``runs/signoff/``.
 
 =========================================  ======================  ======================
-Figure                                     Release 1.0 (S7, R1)    Release 1.1 (R2)
+Figure                                     Release 1.0 (S7, R1)    Release 1.1 (R3)
 =========================================  ======================  ======================
 Partition setup (SS) / hold (FF)           +31.7 / +9.4 ps         +145.2 / +3.6 ps
 Top setup (SS) / hold (FF)                 +5.4 / +4.9 ps          +37.4 / +7.0 ps
@@ -61,7 +71,7 @@ Longest ``clk`` scan chain, shifts a load  3,424 / 3,488           1,969 / 2,033
 Own checks
 ----------
 
-``make checks`` ran inside R2 and every check passed: the floorplan and
+``make checks`` ran inside R3 and every check passed: the floorplan and
 scan check of the top (20 ``clk`` chains of 1,968 to 1,969 flops, within
 5% of their mean of 1,968.3), flat timing in the func and shift modes at
 SS, TT and FF, the clock report at each corner, the worst functional paths
@@ -83,36 +93,90 @@ DRC samples
 
 The sign-off command's DRC runs the flow's KLayout deck on a fifth of the
 10 um windows of a die, drawn by a seed. Besides the default sample of the
-full sign-off run, ``make signoff-drc-seeds`` ran both levels of R2 on
-seeds 2 and 3, from the working tree with the layouts of R2 given as
-``DRC_LAYOUT``, while the hand-off was being written, on 8 of the cores::
+full sign-off run, ``make signoff-drc-seeds`` ran both levels of R2, the
+same layouts as R3's, on seeds 2 and 3, from the working tree with the
+build of R2 given as ``DRC_LAYOUT``, while R2's hand-off was being
+written, on 8 of the cores::
 
    make check-drc-seeds DRC_LAYOUT=<build folder of R2> SIGNOFF_CPUS=7-14 DRC_JOBS=8
 
-Each run read the GDS that R2 signed off (SHA-256 ``a72e10fe...`` for the
-top, ``6679dd72...`` for the partition), and ``check-drc-seeds`` ended with
-``4 passed, 0 failed``.
+Each run read the GDS that R2 and R3 signed off (SHA-256 ``a72e10fe...``
+for the top, ``6679dd72...`` for the partition), and ``check-drc-seeds``
+ended with ``4 passed, 0 failed``.
 
 =============  =======  ============  ==========  =============  ========
 Level          Seed     Windows       Violations  Stock markers  Time
 =============  =======  ============  ==========  =============  ========
-sjp_partition  default  76 of 380     0           39,704         468 s
+sjp_partition  default  76 of 380     0           39,704         398 s
 sjp_partition  2        76 of 380     0           44,141         350 s
 sjp_partition  3        76 of 380     0           42,009         328 s
-sjp_top        default  378 of 1,890  0           554,351        1,718 s
+sjp_top        default  378 of 1,890  0           554,351        1,511 s
 sjp_top        2        378 of 1,890  0           556,882        2,016 s
 sjp_top        3        378 of 1,890  0           556,315        1,892 s
 =============  =======  ============  ==========  =============  ========
 
 The stock markers lie in the rules that the kit's own blocks break too,
-which the command does not judge. The times of the default samples are
-those from the start of each full sign-off run to the end of its DRC, with
-the other checks running beside it.
-The samples overlap, so the three runs of a level checked at most 228 of
-the partition's 380 windows and 1,134 of the top's 1,890.
+which the command does not judge. The default samples are R3's (R2's drew
+the same windows, with the same markers). Their times are those from the
+start of each full sign-off run to the end of its DRC, with the other
+checks running beside it. The samples overlap, so the three runs of a
+level checked at most 228 of the partition's 380 windows and 1,134 of the
+top's 1,890.
 
 Hand-off
 --------
+
+``make handoff HANDOFF_RUN=R3`` ran on the build of R3, in the same
+checkout and with the build's own thread count, so that make laid out
+nothing again (no stage stamp changed). It wrote 32 files (745 MB) with
+``manifest.json``, which records commit 188b9a5 with a clean tree, both
+verdicts PASS with the release bars and ``not_run`` empty, and the SHA-256
+of each file. Six of the files are the very files that sign-off read (both
+GDS, the partition's LEF and its three Liberty views). The top's Liberty
+views were written with the inputs of a gate that carry one signal timed
+one by one (section First release run R2).
+
+``make pin-orders PIN_ORDER_RUN=R3`` wrote the three pin order tables from
+R3's DEF. They differ from those of S9 in their header lines alone: every
+pin has the position, layer and track that it had.
+
+``make check-handoff`` then compared the top's Liberty view with flat
+timing of the same layout at SS, TT and FF, every input driven by a 20 ps
+ramp, and passed. Worst differences of the view against flat, in ps (a
+negative figure is the view's pessimism):
+
+=======  =====  ===================  ===================  ===================
+Group    Ports  Setup (SS/TT/FF)     Hold (SS/TT/FF)      Clock-to-out
+=======  =====  ===================  ===================  ===================
+probe    1,058  -0.3 / -0.4 / -0.5   -0.3 / -0.3 / -0.2   +0.0 / +0.4 / +0.5
+build    130    -1.2 / -1.0 / -0.7   -1.1 / -1.0 / -1.2   -0.0 / +0.3 / +0.4
+result   1,030  -1.1 / -1.0 / -0.8   -1.4 / -0.5 / -0.4   +1.1 / +1.0 / +0.8
+apb      81     -0.2 / -0.1 / -0.2   -1.4 / -1.0 / -0.8   +0.2 / +0.1 / +0.2
+scan     43     -0.9 / -0.8 / -0.7   -0.9 / -0.2 / -0.3   +0.9 / +0.8 / +0.7
+=======  =====  ===================  ===================  ===================
+
+The limit is 5 ps. The largest difference is 1.4 ps, of hold at
+``result_rows[145]`` and at ``apb_prdata[18]`` at SS. Against R2's view,
+the APB group moved from -9.1 to -0.2 ps of setup and from -10.9 to -1.4
+ps of hold at SS, and the probe group's setup from -2.8 to -0.3 ps; the
+other groups kept their figures.
+
+``make check-handoff-cases`` on the same hand-off made each bad input fail
+for its own reason: the arcs of ``result_valid`` made 10 ps slower at SS,
+TT and FF, a missing view at each corner, figures of one corner compared
+at another, no input ramp, the partition's abstract held to M9 as its
+supply layer, the partition's GDS given as the top's, and a hand-off file
+that differs from its source.
+
+First release run R2
+--------------------
+
+``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8
+(run R2), from 00:29 to 01:39 UTC on 2026-12-26, alone on this machine (69
+min 46 s), gave the verdicts of R3 above with the same figures and layouts,
+and every own check passed as in R3. Between 11b23d7 and 1fe8cc8 only the
+record, its excerpts and pictures, the README and the run record
+``hold_recovery.rst`` had changed.
 
 ``make handoff HANDOFF_RUN=R2`` ran on the build of R2, in the same
 checkout and with the build's own thread count, so that make laid out
@@ -123,10 +187,6 @@ wrote the rest. The hand-off holds 32 files (745 MB) with
 verdicts PASS with the release bars and ``not_run`` empty, and the SHA-256
 of each file. Six of the files are the very files that sign-off read (both
 GDS, the partition's LEF and its three Liberty views).
-
-``make pin-orders PIN_ORDER_RUN=R2`` wrote the three pin order tables from
-R2's DEF. They differ from those of S9 in their header lines alone: every
-pin has the position, layer and track that it had.
 
 ``make check-handoff`` then compared the top's Liberty view with flat
 timing of the same layout at SS, TT and FF, every input driven by a 20 ps
@@ -172,38 +232,40 @@ paths, and their differences equal the check's misses within 0.1 ps. Each
 of these gates takes one signal on two of its inputs (``u_apb._401_`` has
 ``A2`` and ``A3`` on the same net), and the layout tool's delay report for
 such an arc (``report_dcalc``) adds a term for inputs that switch
-together, which the flat timer's report does not have. On
-the other paths that ``make handoff-timers`` timed, the slacks differ by at
-most 4.4 ps, through the same three gates, and ``apb_pwdata[14]``, whose
-paths take none of them, agrees within 0.5 ps. The project's flat timing, against which the check
-compares, uses the flat timer. The view therefore holds the layout tool's
-delays on these paths, which are more pessimistic, by up to 10.9 ps at SS,
-8.0 at TT and 6.2 at FF, against APB budgets of 5 ns. The miss is listed in
-``signoff/pending`` (row ``check-handoff``) and stays open; the check was
-not changed.
+together, which the flat timer's report does not have. On the other
+paths that ``make handoff-timers`` timed, the slacks differ by at most 4.4
+ps, through the same three gates, and ``apb_pwdata[14]``, whose paths take
+none of them, agrees within 0.5 ps. The same target also times the paths
+in the sign-off command's timer (OpenROAD), which gives all 20 paths the
+flat timer's slack and no gate more than 1 ps apart. The view of R2 thus
+held the layout tool's delays on these paths, more pessimistic than
+sign-off's by up to 10.9 ps at SS, 8.0 at TT and 6.2 at FF, against APB
+budgets of 5 ns.
 
-Since the project's flat timing leaves that term out, ``make
-handoff-timers-hold``, added after R2, also reads the worst
-hold of the whole block flat in the func mode with both timers, on the same
-sign-off parasitics and the functional constraints. The layout tool's timer
+Since sign-off and the project's flat timing leave that term out, ``make
+handoff-timers-hold``, added after R2, also reads the worst hold of the
+whole block flat in the func mode with the layout tool's timer and the flat
+timer, on the same sign-off parasitics and the functional constraints. The layout tool's timer
 gives +6.06 ps at FF and +17.15 ps at SS, the flat timer +5.47 and +17.18
 ps (the figures of R2's flat timing), so the inputs that switch together
 leave the block's hold met.
 
-``make check-handoff-cases`` on the same hand-off made each bad input fail
-for its own reason: the arcs of ``result_valid`` made 10 ps slower at SS,
-TT and FF, a missing view, figures of one corner compared at another, no
-input ramp, the partition's abstract held to M9 as its supply layer, the
-partition's GDS given as the top's, and a hand-off file that differs from
-its source.
+The fix: the sign-off command and the flat timing are the timing that the
+block is signed off with, so the view should hold their delays. The layout
+tool has a setting for it (``tools/README.rst``): the hook
+``tools/hooks/handoff/timing_model.tcl``, which the hand-off reads before
+it writes the top's Liberty view (commits a243961 and ed39b7f), times the
+inputs that carry one signal one by one. The layout stages do not read that
+hook. With it, ``make check-handoff`` with the files of commit ed39b7f on
+R2's layouts passed at SS, TT and FF, every port group within 1.4 ps. The
+check itself was not changed. Release 1.1 is the commit after, 188b9a5,
+whose pending list no longer holds the row that listed this miss; its
+release run R3 and hand-off are above.
+
 
 Open
 ----
 
-* The hand-off check at the APB group (above): the top's Liberty view is
-  up to 10.9 ps more pessimistic than flat timing at ten APB ports, because
-  the layout tool, which writes it, times two gate types there differently
-  from the flat timer.
 * Five target rows, each listed in ``signoff/pending`` with its best figure
   and cause after at least three attempts (``hold_recovery.rst``): the
   top's hold-buffer cells, 4,563 against 4,178 (half of release 1.0's);
@@ -211,9 +273,10 @@ Open
   5,701; the inverters behind QN outputs, 2,214 and 6,949 against 2,190
   and 6,825.
 * The flat skew at SS, 99.1 ps, is 0.9 ps inside its limit of 100 ps.
-* The functional margins: between registers +92.9 ps flat at SS (release
-  1.0: +97.9 ps), at the ports +41.3 ps (1.0: +44.1 ps), both within the
-  10 ps that release 1.1 may give away.
+* The functional margins are kept: between registers +92.9 ps flat at SS
+  (release 1.0: +97.9 ps), at the ports +41.3 ps (1.0: +44.1 ps), both
+  within the 10 ps that release 1.1 may give away, but 5.0 and 2.8 ps
+  below 1.0's.
 
 Not run
 -------

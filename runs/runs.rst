@@ -49,6 +49,8 @@ P16    sjp_partition  signed off    +145.2   0         +3.6 (FF)              0 
 T29    sjp_top        signed off    +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``hold_recovery.rst`` (S10)
 P17    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.1.rst`` (R2)
 T30    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.1.rst`` (R2)
+P18    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.1.rst`` (R3)
+T31    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.1.rst`` (R3)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -105,6 +107,7 @@ T28 is the top of S9 with ``result_ready`` left out of the larger input
 margin of the ECO; its setup and hold are the sign-off command's ``--only
 slack`` figures. P16 and T29 are ``make signoff SIGNOFF_RECORD=1`` at
 commit 11b23d7 (run S10), bit for bit the layouts of P14 and T28. P17 and
-T30 are the release run R2 of release 1.1, ``make signoff
-SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8, bit for bit the
-layouts of S10 (same GDS SHA-256).
+T30 are the first release run R2 of release 1.1, ``make signoff
+SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8, and P18 and T31
+its release run R3 at commit 188b9a5, both bit for bit the layouts of S10
+(same GDS SHA-256).
