@@ -7,6 +7,8 @@ FLOW_HOME       ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
 BUILD           ?= build
 PYTHON_EXE      ?= /opt/eda/bin/python3
+# Release 1.2's outer-join ECO on the top (mk/eco.mk)
+ECO_DIR         ?= $(BUILD)/sjp_top_outer
 
 include tools/tools.mk
 include flow/common/platform.mk

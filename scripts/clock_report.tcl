@@ -109,6 +109,66 @@ foreach cell $srams {
 }
 line ""
 
+# Report every leaf net of the top's registers, with the cell that drives it,
+# so that a new register can be put on a leaf by its arrivals
+set leaves [dict create]
+dict for {name value} $arrivals {
+  if {[lindex [split $name /] 0] in $partitions || [string match */clk $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    continue
+  }
+  dict lappend leaves [get_full_name $net] $value
+}
+
+# Whether a clock net lies behind a clock gate, walking back through the
+# cells that drive it to the clock port
+proc behind_gate {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]} {
+        set driver [get_cells -of_objects $pin]
+      }
+    }
+    if {$driver eq ""} {
+      return no
+    }
+    if {[string match ICG* [get_property $driver ref_name]]} {
+      return yes
+    }
+    set inputs [get_pins -quiet -of_objects $driver -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return yes
+    }
+    set net [get_full_name [get_nets -of_objects [lindex $inputs 0]]]
+  }
+  return yes
+}
+set leaf_report $report_dir/clock_leaves_$corner.txt
+set leaf_out [open $leaf_report w]
+puts $leaf_out [format "Leaf nets of the top's registers on clk at %s, flat spread %.1f to %.1f ps" $corner [lindex $earliest 1] [lindex $latest 1]]
+puts $leaf_out [format "%-52s %-22s %-5s %5s %10s %10s" "leaf net" "driver cell" "gated" "sinks" "earliest" "latest"]
+foreach net [lsort [dict keys $leaves]] {
+  set times [dict get $leaves $net]
+  set driver ""
+  set master ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]} {
+      set driver [get_full_name [get_cells -of_objects $pin]]
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+    }
+  }
+  set gated [behind_gate $net]
+  puts $leaf_out [format "%-52s %-22s %-5s %5d %7.1f ps %7.1f ps" $net $master $gated [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $leaf_out
+line "leaf nets: [dict size $leaves] in $leaf_report"
+line ""
+
 # Judge insertion and skew
 set insertion [lindex $latest 1]
 set skew [expr {$insertion - [lindex $earliest 1]}]

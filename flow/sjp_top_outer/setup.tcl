@@ -1,0 +1,25 @@
+# Outer-join ECO settings
+
+# Start: release 1.1's routed top, as make rebuilds it
+set eco_start $::env(ECO_START)
+
+# New cells take this prefix; new registers keep their names from synthesis
+set eco_prefix eco_
+
+# Clock leaves for the new core flops: ungated, with every sink at least this
+# far (ps) inside both ends of release 1.1's flat spread at SS
+set eco_leaf_report $::env(ECO_CLOCK_LEAVES)
+set eco_leaf_inside 5.0
+
+# Placement of new cells reads only nets of up to this many pins
+set eco_local_net_pins 16
+
+# A new core flop looks for its leaf among drivers this close (um)
+set eco_leaf_reach 40.0
+
+# A new APB flop takes the leaf of this register, which is loaded under the
+# same condition
+set eco_apb_clock_sibling {u_apb.command_seed$_DFFE_PP_}
+
+# Cells that the sweep never removes
+set eco_keep_masters {TAPCELL* FILLER* DECAP*}
