@@ -33,12 +33,16 @@ cts-top: sjp_top-cts
 grt-top: sjp_top-grt
 layout-top: sjp_top-final sjp_top-gds sjp_top-picture-routed
 
+# Release 1.2: the outer-join ECO on release 1.1's routed top (mk/eco.mk)
+# layout-outer: patch, synthesis, equivalence, ECO stages, GDS and picture
+
 # Every level to GDS
 layout: layout-partition layout-top
 
 # Sign-off of every level, rebuilt from nothing: the partition and its
-# views, the top, the command's runs, then the project's own checks. Each
-# step runs, and any failure fails the whole.
+# views, release 1.1's top, release 1.2's ECO on it, the command's runs of
+# all three, then the project's own checks on the ECO'd top, the layout that
+# ships. Each step runs, and any failure fails the whole.
 SIGNOFF_CPUS ?= 0-13
 SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
 
@@ -51,13 +55,18 @@ SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--rel
 
 signoff:
 	$(if $(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),$(error a release run compares with the record, so record in a run of its own))
-	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top
+	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(ECO_DIR) \
+	  $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top $(BUILD)/signoff/sjp_top_outer
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory sjp_top-power-sources
+	$(MAKE) --no-print-directory layout-outer
+	$(MAKE) --no-print-directory sjp_top-power-sources sjp_top_outer-power-sources
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/sjp_partition.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_partition || status=1; \
 	$(SIGNOFF_RUN) signoff/sjp_top.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sjp_top_outer.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top_outer || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_CPUS=$(SIGNOFF_CPUS) TOP_CONFIG=sjp_top_outer \
+	  TOP_PLACED_DEF=$(ECO_DIR)/eco_2_place.def || status=1; \
+	$(MAKE) --no-print-directory check-eco-wires CHECKS_CPUS=$(SIGNOFF_CPUS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
 	exit $$status
 
@@ -82,6 +91,7 @@ help:
 	@echo "make grt-top              global routing and repair, to judge before detailed routing"
 	@echo "make layout-top           top routing, ECO and the GDS merged with the partition's"
 	@echo "make layout               both levels to GDS"
+	@echo "make layout-outer         release 1.2: the outer-join ECO on release 1.1's routed top, to GDS"
 	@echo "make signoff              both levels from a clean build, sign-off and the project's checks"
 	@echo "                          (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
 	@echo "make signoff-drc-seeds    DRC of both levels on other samples of windows (DRC_SEEDS)"

@@ -1,7 +1,7 @@
 Mildura-SJP design review
 =========================
 
-The plan of the engine was checked before design work by working concrete cases through it: batches, resets and accesses step by step, the budgets recomputed, and the cell counts and the clock and power plans set against the floorplan. Each fault below was shown with a failing case and is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The last column names the testbench run or flow run that covers it. The testbench runs are workload, peak, backpressure, build_order, apb, reset_core, reset_apb, reset_crossing, reset_both and edges.
+The plan of the engine was checked before design work by working concrete cases through it: batches, resets and accesses step by step, the budgets recomputed, and the cell counts and the clock and power plans set against the floorplan. Each fault below was shown with a failing case and is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The last column names the testbench run or flow run that covers it. The testbench runs are workload, peak, backpressure, build_order, apb, reset_core, reset_apb, reset_crossing, reset_both and edges, and from release 1.2 outer_join.
 
 .. list-table:: Faults in the plan
    :header-rows: 1
@@ -89,3 +89,41 @@ A second reading of the plan found four more cases. Each holds for the plan as w
      - high
      - Resets are synchronized on assertion as well as release. The flag clears on a ``clk`` edge and the internal reset starts one cycle later.
      - edges, asserting that these outputs change only just after ``clk`` edges.
+
+
+The plan of release 1.2, which adds the JOIN register as a functional ECO on the routed top of release 1.1, was checked in the same way against the requirements, the plan and the released specification, interface and README. Each fault below is fixed in the Mildura-SJP specification and the Mildura-SJP interface. The check also found the ordering safe, because a JOIN write waits on exactly the condition that holds a seed write.
+
+.. list-table:: Faults in the plan of release 1.2
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - JOIN flops placed beside their loads land on a gated leaf (the result FIFO entries and the combine stage, whose gates have no reset term). A write applied while no batch is in flight gets no clock edge, so JOIN keeps its old value while the access completes without error, and ``rst_n`` never sets it to 0xF. Equivalence and gate simulation from a random start fail.
+     - high
+     - The JOIN flops are clocked from an ungated leaf, and the path from JOIN into edge 13 is timed as one cycle.
+     - outer_join, with a JOIN write while the engine is idle, read back, then batches checked against the reference model, and ``rst_n`` with JOIN at another value and 0xF read after it. Gate simulation of the ECO netlist from random starts, and equivalence of the ECO netlist.
+   * - 11
+     - An outer table's attribute 0 cannot be told from a missing key. A found key with attribute 0 and a missing key both give 0 in the field.
+     - high
+     - Attribute 0 is reserved in a table joined as an outer table, and the interface says so.
+     - outer_join, in which a missing key in an outer table gives 0 with the row kept, and in which the reference model and the table loads keep attribute 0 out of outer tables.
+   * - 12
+     - The flat skew at SS has 0.9 ps left, and its latest sinks (result FIFO entries at 555.1 ps) are the leaves beside the ORs. The new clock pins and a rerouted leaf add 2 to 5 ps, and an ECO route can move other clock wiring.
+     - high
+     - The leaf is chosen by its arrival, ungated, with every sink at least 5 ps inside both ends of the spread at SS. Only the changed nets are routed, and the other clock nets keep their wiring. Flat skew of at most 100 ps before and after is a target of the ECO.
+     - The flat clock report at SS, TT and FF on release 1.1's top and on the ECO'd top, with the chosen leaf's arrivals before and after.
+   * - 13
+     - ORs inserted by hand before the old prefix-sum logic, proved against a fresh synthesis, would leave ``u_combine.stage_count`` undecided, as it was against the RTL in 1.0 and 1.1, and equivalence fails on an undecided point.
+     - high
+     - The ECO copies the fan-in cones of the changed registers from the new synthesis and sweeps the old ones. The patched netlist is proved against that synthesis before layout.
+     - Equivalence of the patched netlist before layout, and the sign-off equivalence of the ECO'd top.
+   * - 14
+     - A query on three tables that leaves the fourth key column constant, or its seed at 0, sends every key of that table to one bank. A batch then takes 8 cycles, which gives 1 row per cycle against 4.
+     - medium
+     - The interface requires seed rows and a spread key column, such as a copy of a joined column, for a table left out of a query.
+     - The outer-join workload at JOIN = 0x7 with random keys, which prints ``outer_rows_per_cycle`` against at least 4 rows per cycle.

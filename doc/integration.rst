@@ -14,6 +14,12 @@ clean checkout of commit 188b9a5 with an empty build folder. The budgets, the re
 map come from the specification and the constraints, and do not depend on
 the layout.
 
+Release 1.2 adds the JOIN register, which lets a query join any of the four
+tables as an outer table (section Host software). It is built as a
+functional change on the routed top of release 1.1 and keeps that release's
+outline, pins, partition placement and power mesh. The figures in the tables
+below are those of release 1.1.
+
 
 Outline and placement
 ---------------------
@@ -184,14 +190,16 @@ clock of each reset must run while the reset is asserted.
 =============  =====================  ========================================================
 Reset          Minimum length         Alone, it does this
 =============  =====================  ========================================================
-``rst_n``      48 ``clk`` cycles      Drops every batch in flight and sets every seed and
-                                      counter to 0. The SRAMs keep their content, which counts
+``rst_n``      48 ``clk`` cycles      Drops every batch in flight, sets every seed and
+                                      counter to 0 and sets JOIN to 0xF (release 1.2).
+                                      The SRAMs keep their content, which counts
                                       as a table change. The APB slave stays up and ends
                                       accesses to ``clk``-domain registers with
                                       ``apb_pslverr`` until the engine is ready.
 ``presetn``    4 ``pclk`` cycles      Clears the APB slave and the ``pclk`` side of the
-                                      crossings. The engine keeps its state and its traffic.
-                                      A seed write cut by the reset is applied at most once.
+                                      crossings. The engine keeps its state, JOIN included,
+                                      and its traffic. A seed or JOIN write cut by the reset
+                                      is applied at most once.
 =============  =====================  ========================================================
 
 ``probe_ready``, ``build_ready`` and ``result_valid`` fall at the 3rd or 4th
@@ -199,6 +207,45 @@ Reset          Minimum length         Alone, it does this
 after it rises. The reasons for each minimum length, and the port behaviour
 in every cycle around a reset, are given in the specification (section
 Resets) and the interface (section Resets at the ports).
+
+
+Host software
+-------------
+
+Release 1.2 adds the JOIN register at address 0x118. Bit t at 1 joins table
+t as an inner table, which filters the rows, and bit t at 0 joins it as an
+outer table, which only supplies its attribute. The interface gives the
+register and the result beat (sections APB registers, Result beat, and Inner
+and outer tables). JOIN is 0xF after ``rst_n``, so software that never
+writes it sees the behaviour of release 1.1. In release 1.1 the address is
+unmapped, and an access to it ends in its first access cycle with
+``apb_pslverr`` 1. A read of 0x118 therefore tells your software which
+release it drives.
+
+Your software must keep two rules for outer tables.
+
+* Load no entry with attribute 0 into a table that you join as an outer
+  table. An outer table's field is 0 where the key was not found, and a
+  found attribute 0 would look the same.
+
+* Join a table that the query leaves out as an outer table, and ignore its
+  field. Still write its seed rows, and still feed its key column with keys
+  spread over the banks, for example a copy of a column that the query
+  joins. A constant column or an all-zero seed sends every key of a batch to
+  one bank of that table, and the block then falls to one row per cycle.
+
+Write JOIN between queries, while no batch is in flight, and the write
+completes after the APB handshake alone. A write during traffic waits like a
+seed write until every batch taken has left the result FIFOs. While it waits
+it holds ``probe_ready`` at 0 and the APB bus, and it cannot complete while
+``result_ready`` is held at 0. Either way every batch is combined with one
+JOIN value, the one in place when the batch was taken. A write completes
+only once it is applied, so a read of JOIN after the write returns the value
+in force. An access to JOIN while the engine is not ready ends with
+``apb_pslverr`` 1, as an access to the counters does.
+
+``rst_n`` returns JOIN to 0xF, so write it again after that reset, together
+with the seeds and the tables. ``presetn`` alone leaves it as it was.
 
 
 Scan
@@ -253,6 +300,9 @@ pattern inverted at ``scan_out``. In run R3 these are chains 1, 3, 4, 7, 9,
 10, 13, 14, 16, 17 and 20. Take the order of the flops in each chain, and
 the chains that invert, from the delivered netlist, because the flow
 regroups the flops inside each chain by the leaves of the clock tree.
+Release 1.2 stitches its new flops into the nearest top chains of their
+own clock, so some of its chains are longer than the table shows, and
+their lengths also come from its netlist.
 
 Shift at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns from the tester.
 The longest chain sets the load time, 1,969 shifts or 19.69 us (R3), so

@@ -1,9 +1,9 @@
 Mildura-SJP interface
 =====================
 
-The star-join probe engine takes batches of eight fact rows on its probe port, looks up each row's four foreign keys in four hash tables, and returns the rows whose keys all match on its result port. Tables are loaded through the build port, and the hash seeds, status and counters are reached over APB. The probe, build and result ports and the scan chains run on ``clk``. The APB slave runs on ``pclk``, which is asynchronous to ``clk``.
+The star-join probe engine takes batches of eight fact rows on its probe port, looks up each row's four foreign keys in four hash tables, and returns the rows whose keys match on its result port. A row is kept when its key is found in every table that the query joins as an inner table, and a table joined as an outer table only supplies its attribute. Tables are loaded through the build port, and the hash seeds, the join mode, status and counters are reached over APB. The probe, build and result ports and the scan chains run on ``clk``. The APB slave runs on ``pclk``, which is asynchronous to ``clk``.
 
-This document gives what you see at the ports and registers of ``sjp_top`` and of the partition ``sjp_partition``. How the engine is built is given in the Mildura-SJP specification.
+This document gives what you see at the ports and registers of ``sjp_top`` and of the partition ``sjp_partition`` in release 1.2. Release 1.1 differs only in that it has no JOIN register and joins every table as an inner table (section APB registers). How the engine is built is given in the Mildura-SJP specification.
 
 
 Top-level ports
@@ -213,7 +213,7 @@ The build port has priority over the probe port. If ``build_valid`` is 1 at an e
 Result beat
 -----------
 
-Lane r of a batch survives when its four keys hit in their four tables. The surviving lanes are packed in lane order into rows 0 to ``result_count`` - 1, and every row at and above ``result_count`` is zero. Row j sits at ``result_rows[128*j +: 128]``.
+Lane r of a batch survives when its key hits in every table whose JOIN bit is 1. With JOIN at its reset value 0xF, and always in release 1.1, that means all four tables. With JOIN at 0 every lane survives and every batch gives 8 rows. The surviving lanes are packed in lane order into rows 0 to ``result_count`` - 1, and every row at and above ``result_count`` is zero. Row j sits at ``result_rows[128*j +: 128]``.
 
 ==========  =================================================
 Bits        Field
@@ -225,7 +225,21 @@ Bits        Field
 [23:0]      Attribute from table 0
 ==========  =================================================
 
+The attribute field of table t holds the attribute of the entry that the lane's key hit in table t, and 0 where it missed. For an inner table every surviving lane has a hit, so the field always holds a found attribute. For an outer table the field is 0 where the key was not found, and the lane is kept.
+
 A batch with no survivors gives a beat with ``result_count`` 0 and all rows zero.
+
+
+Inner and outer tables
+----------------------
+
+Each bit of JOIN sets how its table is joined. A table with its bit at 1 is an inner table and filters the lanes. A table with its bit at 0 is an outer table. It filters nothing and only fills its attribute field, as given in section Result beat. The two rules below let you use outer tables.
+
+**Attribute 0 is reserved in outer tables.** A missing key and a found entry with attribute 0 both give 0 in the field, so you must load no entry with attribute 0 into a table that you join as an outer table. A 0 in an outer table's field then means that the key was not found.
+
+**Tables left out of a query.** A table that a query leaves out is joined as an outer table, and you ignore its field. Its seed rows must still be written, and its key column must still carry keys spread over the eight banks. A copy of a column that the query joins serves. The table is still probed for every lane, and a constant column or an all-zero seed sends every key of the batch to one bank. That bank reads one key a cycle, so a batch takes 8 cycles and the engine falls to one row per cycle, where random keys give at least 4.
+
+With these rules kept, the rates and latencies do not depend on JOIN, and ROWS still sums ``result_count``.
 
 
 APB registers
@@ -285,6 +299,12 @@ The slave follows APB3 timing on ``pclk``. Addresses are byte addresses of 32-bi
      - pclk
      - fixed
      - Bits [7:0] PROBE_WINDOW, [15:8] input queue depth (6), [23:16] result FIFO depth (6)
+   * - 0x118
+     - JOIN
+     - read, write
+     - clk
+     - 0xF
+     - From release 1.2. Bit t (0 to 3) is 1 when table t is joined as an inner table and 0 when it is joined as an outer table. Bits [31:4] read 0 and ignore writes.
    * - any other
      - unmapped
      -
@@ -293,6 +313,8 @@ The slave follows APB3 timing on ``pclk``. Addresses are byte addresses of 32-bi
      - Reads return 0, writes are ignored, ``apb_pslverr`` is 1
 
 Unused bits read as 0. A write to a read-only register and a read of a write-only register have no effect, and they complete like any other access to their domain.
+
+JOIN exists from release 1.2. In release 1.1 address 0x118 is unmapped, so an access to it completes in the first access cycle with ``apb_pslverr`` 1, a read returns 0 and a write is ignored. A read of 0x118 therefore tells the two releases apart.
 
 .. list-table:: APB access outcomes
    :header-rows: 1
@@ -327,6 +349,8 @@ An access to a clk-domain address crosses into the ``clk`` domain through a requ
 
 While ``result_ready`` is held at 0 with batches in flight, a SEED write cannot complete, and it holds the APB bus.
 
+A JOIN write is taken in the ``clk`` domain exactly as a SEED write is. It waits until no batch is in flight, holds ``probe_ready`` at 0 while it waits, keeps STATUS.idle at 0, and holds the APB bus in the same way. Its new value is applied at the edge at which a seed row would be written, and the access completes only after that edge. A JOIN read returns the value in place at one ``clk`` edge during the access, so a read that follows a completed write returns the written value. Like any ``clk``-domain access, an access to JOIN while STATUS.ready is 0 ends with ``apb_pslverr`` 1, as in the table of access outcomes.
+
 
 Resets at the ports
 -------------------
@@ -335,13 +359,15 @@ Resets at the ports
 
 **rst_n falls.** Until the flag clears, the ports work as before. A batch or build beat taken at those edges is taken at the port and then lost in the reset: no result beat appears for the batch, and the build beat may or may not be written. A result beat taken at those edges is a normal beat of an earlier batch. From the flag's clearing edge on, ``probe_ready``, ``build_ready`` and ``result_valid`` are 0. Every batch that has no result beat by then is dropped, and no result beat of it appears after the reset.
 
-**rst_n rises.** The three outputs stay 0 in the first cycle after the release and until the engine is ready again. BATCHES, ROWS, STALLS and every seed are then 0. The SRAM content is kept, but it is treated as a table change, as given in section Build beat.
+**rst_n rises.** The three outputs stay 0 in the first cycle after the release and until the engine is ready again. BATCHES, ROWS, STALLS and every seed are then 0, and JOIN is 0xF. The SRAM content is kept, but it is treated as a table change, as given in section Build beat.
 
-**rst_n alone.** The APB slave stays up. STATUS and CONFIG answer as usual. An access to a clk-domain address ends with ``apb_pslverr`` 1 while STATUS.ready is 0, as in the table of access outcomes. An access cut by the reset is never completed twice or half, because after either reset each side of the handshake acts on a request or acknowledge only after it has seen it low.
+**rst_n alone.** The APB slave stays up. STATUS and CONFIG answer as usual. JOIN returns to 0xF, and no JOIN write cut by the reset outlasts it. An access to a clk-domain address ends with ``apb_pslverr`` 1 while STATUS.ready is 0, as in the table of access outcomes. An access cut by the reset is never completed twice or half, because after either reset each side of the handshake acts on a request or acknowledge only after it has seen it low.
 
-**presetn falls.** An access whose completing edge comes before the synchronized reset reaches the slave completes normally. After that, ``apb_pready`` is 0 and nothing is read or written until the reset has ended. A SEED write cut by ``presetn`` is applied at most once, either in full or not at all. The core keeps its state and its traffic, and ``probe_ready`` resumes whichever way the cut write ends.
+**presetn falls.** An access whose completing edge comes before the synchronized reset reaches the slave completes normally. After that, ``apb_pready`` is 0 and nothing is read or written until the reset has ended. A SEED or JOIN write cut by ``presetn`` is applied at most once, either in full or not at all. The core keeps its state and its traffic, JOIN included, and ``probe_ready`` resumes whichever way the cut write ends.
 
 **presetn rises.** An access started in the first cycles after the release is held with ``apb_pready`` 0 until the synchronized reset has ended, and then completes normally. STATUS reads the core's state once its synchronizers have caught up.
+
+**Both resets.** Each domain acts as under its own reset, and the core's registers read as after ``rst_n`` alone once STATUS.ready is 1. JOIN is then 0xF.
 
 The edges below depend on the depth of the synchronizers and of the reset pipeline to the partitions. The planned figures follow from the specification (section Resets). The right-hand column gives the figures of the RTL at commit 35012f5, and the testbench checks them.
 
@@ -393,7 +419,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Entry 0 wins and its attribute is returned.
    * - A SEED write during probe traffic
      - A batch taken before the access's setup phase is hashed with the old seed, and a batch taken after the access completes with the new one. A batch taken during the access uses either the old or the new seed row for every lane. Because the 11 rows of a table are written one at a time, you change seeds only between queries and then reload the table.
-   * - A SEED write and a build beat waiting together
+   * - A JOIN write during probe traffic
+     - The write waits until no batch is in flight, as a SEED write does. Every batch taken before it is applied is combined with the old value and every later batch with the new one, so no batch sees two values. At the port, a batch taken before the access's setup phase uses the old value, and a batch taken after the access completes uses the new one. A batch taken during the access uses one of the two.
+   * - A SEED or JOIN write and a build beat waiting together
      - They touch different state. The order is free.
    * - A table reload
      - Every bucket must be written, as given in section Build beat. Otherwise probes can match entries left from an earlier table.
@@ -421,6 +449,8 @@ The testbench checks the following against every cycle.
 * STATUS and CONFIG complete in the first access cycle, and unmapped addresses fail there, as does a clk-domain access that starts while STATUS.ready is 0.
 * A conflict-free batch taken while the engine holds no other batch, with ``result_ready`` at 1, is offered on the result port just after the 15th edge after it is taken. The requirement's bound is 18 cycles.
 * A batch that finds all eight reorder-buffer slots of its partition busy enters the window at the edge at which the oldest batch there retires (the edge that sets ``res_valid``), so the full buffer costs it no cycle. With ``result_ready`` held at 1 and no build beat or seed write in the stream, each result beat is then offered just after the edge that follows from this rule and from the pipeline, the arbiter and the credits given in the specification (sections Pipeline, Probe window and arbiter, and Queues and credits).
+
+In these rules and in those below, a JOIN write counts as a seed write.
 
 The rest is defined only as an outcome: the content and order of result beats, the number of cycles any other batch takes while ``result_ready`` is 0 at some edge or a build beat or seed write is in the stream, how long a build beat or seed write waits, the order in which lanes share a bank, the wait states of clk-domain accesses, the edges around a reset (within the bounds in the table of reset timing), and the counter values seen by a read during traffic.
 

@@ -1,7 +1,7 @@
 Mildura-SJP specification
 =========================
 
-The Mildura-SJP engine probes the four dimension tables of a star join for a stream of fact rows. Each cycle it can take a batch of eight rows from the scan unit, look up each row's four foreign keys in four hash tables, keep the rows whose four keys all match, and send those rows to the gather unit, left-justified, with one attribute from each table. The accelerator carries 16 engines, one for each query pipeline. The engine is built in ASAP7 for a 941 ps core clock (1.0625 GHz) at SS, 0.63 V and 100 C.
+The Mildura-SJP engine probes the four dimension tables of a star join for a stream of fact rows. Each cycle it can take a batch of eight rows from the scan unit, look up each row's four foreign keys in four hash tables, keep the rows whose keys match in every table that the query joins as an inner table, and send those rows to the gather unit, left-justified, with one attribute from each table. The accelerator carries 16 engines, one for each query pipeline. The engine is built in ASAP7 for a 941 ps core clock (1.0625 GHz) at SS, 0.63 V and 100 C.
 
 What you see at its ports and registers is given in the Mildura-SJP interface.
 
@@ -26,7 +26,7 @@ Data flow
 
 A probe batch enters the spine at its south end, next to the scan unit. The spine sends each key column to its partition, where it waits in a six-batch input queue. The partition hashes the eight keys, places them in its probe window, and grants each bank to one key per cycle. The granted keys cross the lane-to-bank crossbar, read their buckets, and compare both entries of each bucket in the same cycle. The results cross back to their lanes in the reorder buffer, which retires whole batches in batch order.
 
-The partitions finish a batch at different times. Each partition therefore feeds a six-entry result FIFO at the north end of the spine, and the four FIFO heads are popped together. The spine ANDs the four hit masks, computes a prefix sum of the surviving lanes, and packs them with a three-stage shift network. The result beat leaves at the north edge through an output register and a skid register.
+The partitions finish a batch at different times. Each partition therefore feeds a six-entry result FIFO at the north end of the spine, and the four FIFO heads are popped together. The spine ANDs the hit masks of the inner tables, computes a prefix sum of the surviving lanes, and packs them with a three-stage shift network. The result beat leaves at the north edge through an output register and a skid register.
 
 
 Pipeline
@@ -110,6 +110,27 @@ Builds and seed writes
 A build beat is decoded in the spine by its table number and sent to one partition over ``wr_valid``, ``wr_addr`` and ``wr_bucket``. Inside the partition, a 128-bit write bus reaches a write register in each of the two SRAM channels, shared by that channel's four banks. The SRAM has no write mask, so the whole bucket is written.
 
 Build beats and seed writes wait until no batch is in flight, which keeps them from overtaking keys in a window or batches in a queue. A seed write comes from the APB side through a request and acknowledge handshake, and reaches the partition over the configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``). The ordering that you see at the ports is given in the interface (section Where requests meet).
+
+
+Inner and outer joins
+---------------------
+
+Release 1.2 adds the JOIN register, one bit for each table. A table whose bit is 1 is an inner table and filters the lanes, as every table does in release 1.1. A table whose bit is 0 is an outer table. It filters nothing, and its attribute field carries the partition's attribute, which is already 0 on a miss. The partitions do not change. The register and the rules that host software keeps are given in the interface (sections APB registers, and Inner and outer tables).
+
+The APB slave decodes 0x118 as ``join_hit``, a ``clk``-domain access like BATCHES (``core_hit``). A write sets ``command_seed`` as a SEED write does, and the command bit ``command_join`` marks the access as a JOIN access. On the ``clk`` side the control takes a JOIN write exactly as a seed write. It sets ``seed_hold``, which holds ``probe_ready`` at 0, captures the command with ``seed_join``, and applies it at the first edge with ``in_flight_zero``. At that edge ``join_inner`` takes ``config_data[3:0]``, and no ``config_valid`` pulse goes to the partitions. A JOIN read returns ``{28'd0, join_inner}`` through the read-data register.
+
+The four ``join_inner`` flops stand in ``u_control`` beside the seed and CLEAR decode, and the core's synchronous reset sets them to 0xF. In the layout they must take an ungated leaf of the clock tree, although their loads sit on the gated leaves of the combine stage and the result FIFOs. A JOIN write is applied only while no batch is in flight, when those gates are closed, and the gates have no reset term, so a flop on such a leaf would miss both the write and the reset.
+
+At edge 13 each partition's head hit mask is ORed with the inverted JOIN bit of its table before the four-way AND.
+
+.. code-block:: systemverilog
+
+   mask = (head_hit0 | {8{~join_inner[0]}})
+        & (head_hit1 | {8{~join_inner[1]}})
+        & (head_hit2 | {8{~join_inner[2]}})
+        & (head_hit3 | {8{~join_inner[3]}});
+
+The prefix sums, the count and the shift bits follow the mask as in release 1.1. The path from ``join_inner`` into the edge-13 registers is an ordinary one-cycle path and carries no timing exception. JOIN changes only while no batch is in flight, so every batch is combined with the value in place when it was taken.
 
 
 Memories
@@ -472,7 +493,7 @@ Hold is repaired at both corners, with the kit's delay cells (``HB1xp67`` to ``H
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each passes a two-flop synchronizer of its own domain on assertion as well as on release, so no flop is cleared asynchronously. Inside, resets are synchronous and active high, because ASAP7's scan flops have no reset pin. Every clock gate ORs the synchronous reset into its enable, so that a bank behind a closed gate is still reset.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each passes a two-flop synchronizer of its own domain on assertion as well as on release, so no flop is cleared asynchronously. Inside, resets are synchronous and active high, because ASAP7's scan flops have no reset pin. The clock gates of the partitions OR the synchronous reset into their enables, so that a bank behind a closed gate is still reset. The spine's gates of the row and result FIFOs, the combine stage, the shift stage and the output register take no reset term, because the registers behind them hold data only and are never read before they are written.
 
 In the ``clk`` domain, the engine-ready flag is cleared at the edge after the synchronizer's output rises, and the spine's internal reset starts one cycle later. No transfer is therefore taken by logic that is already in reset. The reset then passes a register beside each partition and the partition's own input register. Each partition returns ``ready_out`` through a register, and the spine registers it again. The flag is set when the spine is out of reset and all four registered ``ready_out`` bits are 1.
 
@@ -494,9 +515,9 @@ In the ``clk`` domain, the engine-ready flag is cleared at the edge after the sy
 
 **Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no time from ``presetn``. It sees the request fall, finishes or drops a cut seed write on its own, and drops its acknowledge within a few ``clk`` cycles. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, so a stale acknowledge cannot complete a new access.
 
-**rst_n alone.** Every batch in flight is dropped, and every seed and counter returns to 0. The SRAMs keep their content. The APB slave stays up, answers STATUS and CONFIG, and ends every access to a ``clk``-domain register with ``apb_pslverr`` until the engine is ready again.
+**rst_n alone.** Every batch in flight is dropped, every seed and counter returns to 0, and JOIN returns to 0xF. The SRAMs keep their content. The APB slave stays up, answers STATUS and CONFIG, and ends every access to a ``clk``-domain register with ``apb_pslverr`` until the engine is ready again.
 
-**presetn alone.** The APB slave and the ``pclk`` side of the crossings are cleared. The core keeps its state and its traffic. A seed write cut by the reset is applied at most once, and the probe port resumes either way.
+**presetn alone.** The APB slave and the ``pclk`` side of the crossings are cleared. The core keeps its state, JOIN included, and its traffic. A seed or JOIN write cut by the reset is applied at most once, and the probe port resumes either way.
 
 What the ports show during and after each reset is given in the interface (section Resets at the ports).
 
@@ -540,7 +561,7 @@ Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing repair nee
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.2 leaves ``rtl/`` at the freeze and carries its change as a patch (section Release 1.2 as a functional ECO).
 
 
 Figures from the layout
@@ -597,3 +618,19 @@ The right-hand column gives the figures of run R3, the release run of release 1.
    * - Longest scan chain
      - 3,400 flops (planned before the chains were balanced)
      - 1,969 flops (every top clk chain 1,968 or 1,969); 1,605 in a partition
+
+
+Release 1.2 as a functional ECO
+-------------------------------
+
+Release 1.2 is built as a functional ECO on the routed top of release 1.1. The partition, with its netlist, layout, GDS and sign-off, stays that of release 1.1, and so do the top's ports, pins, outline and power grid.
+
+``rtl/``, ``tb/`` and ``model/`` stay at release 1.1, and so do the flow scripts, so that make still rebuilds the databases of release 1.1. The change to the RTL, the testbench and the reference model is one patch, ``eco/outer_join.patch``, which make applies to a copy of those folders in the build folder.
+
+The patched RTL is synthesized with the same synthesis script and settings as release 1.1, and that netlist is the reference of the ECO. The ECO copies from it the fan-in cones of every register whose next state the patch changes, and sweeps the old cones out of the routed database. These registers are the new flops (``join_inner``, ``seed_join`` and ``command_join``), the APB slave's registers behind the address decode, ``read_data`` and ``config_valid`` in the control, and the mask, count and shift registers of the combine stage. Gates inserted by hand in front of the old prefix-sum logic would be smaller, but the equivalence checker would leave ``u_combine.stage_count`` undecided against the new synthesis, as it left those bits undecided against the RTL in releases 1.0 and 1.1, and an undecided point fails. The patched netlist is proved equal to the new synthesis before any layout work.
+
+New cells are placed in free sites beside their loads, and every other cell is locked. Neither level has spare cells, so the ECO changes base layers. New flops are scan flops, stitched into the nearest top chain of their own clock, so ``command_join`` joins chain 20. The new ``clk`` flops take a leaf of the clock tree chosen by its arrival in release 1.1's flat clock report. The leaf must be ungated, and each of its sinks must lie at least 5 ps inside both ends of the flat spread at SS, because that spread was 99.1 ps against 100 in release 1.1 and its latest sinks are the result FIFO entries next to the ORs. ``command_join`` takes a leaf of the ``pclk`` tree.
+
+Only the changed nets are routed, and every other net keeps its wiring, the clock nets included. Timing repair then runs as in the ECO step of release 1.1's flow, followed by fill and GDS.
+
+The ECO'd top has a sign-off configuration of its own, ``sjp_top_outer``. It includes the top's limits unchanged and sets the ECO's own targets as goals, among them a flat skew of at most 100 ps at SS, TT and FF, measured before and after the ECO. Its equivalence check compares the final netlist with the synthesis of the patched RTL. Its ``[frozen]`` table starts from release 1.1's routed top database as make rebuilds it, and keeps the ports, pins, pin order, outline, placement, clock tree, and the M8 and M9 power grid. The added flops and the removed cells are named under ``except``, each with its reason. ``make signoff`` signs off the partition, release 1.1's top as the ECO's start, and the ECO'd top, and runs the project's own checks on the ECO'd top, which is the layout that ships.

@@ -17,7 +17,9 @@ PARTITION_ABSTRACT   ?= build/sjp_partition/sjp_partition.lef
 SIGNOFF_OUT          ?= build/signoff
 CI_EQUIV_TARGET      ?= ci-equiv
 
-FLAT_TOP_DIR         ?= $(SIGNOFF_OUT)/sjp_top
+# The top that the checks judge: sjp_top, or sjp_top_outer for release 1.2's ECO
+TOP_CONFIG           ?= sjp_top
+FLAT_TOP_DIR         ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)
 FLAT_PARTITION_DIR   ?= $(SIGNOFF_OUT)/sjp_partition
 SIGNOFF_CORNERS      ?= SS TT FF
 
@@ -26,7 +28,7 @@ SIGNOFF_CORNERS      ?= SS TT FF
 PARTITION_LIBERTY    ?=
 
 FLAT_ENV = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
-           FLAT_CONFIG=signoff/sjp_top.toml FLAT_PARTITION_CONFIG=signoff/sjp_partition.toml \
+           FLAT_CONFIG=signoff/$(TOP_CONFIG).toml FLAT_PARTITION_CONFIG=signoff/sjp_partition.toml \
            FLAT_PARTITION_LIBERTY=$(PARTITION_LIBERTY) FLAT_WORK=$(CHECKS_DIR)/flat
 
 # Continuous integration: every step runs, and any failed step fails the whole
@@ -182,7 +184,7 @@ check-flat-cases: | $(CHECKS_DIR)
 # Targets that the sign-off command leaves to the project
 check-targets: | $(CHECKS_DIR)
 	$(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(SIGNOFF_OUT) --openroad $(OPENROAD) \
-	  --lef $(PARTITION_ABSTRACT)
+	  --lef $(PARTITION_ABSTRACT) --top-config $(TOP_CONFIG)
 
 check-targets-cases: | $(CHECKS_DIR)
 	@set -e; \
@@ -201,7 +203,7 @@ check-targets-cases: | $(CHECKS_DIR)
 # Scan shift through every chain, and the four-state reset check. The simulator's
 # command lines come from SIM_RTL and SIM_NETLIST, which take a file list and a top.
 SCAN_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/sjp_partition/layout/final.v
-SCAN_TOP_NETLIST       ?= $(SIGNOFF_OUT)/sjp_top/layout/final.v
+SCAN_TOP_NETLIST       ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 SIM_READY = @test -n "$(strip $(call SIM_NETLIST,files,top))" -a -n "$(strip $(call SIM_RTL,files,top))" || \
               { echo "the tool include defines no SIM_RTL or SIM_NETLIST"; exit 1; }
 
@@ -246,8 +248,8 @@ check-scan-cases: | $(CHECKS_DIR)
 
 check-xprop: | $(CHECKS_DIR)
 	$(SIM_READY)
-	$(PYTHON) scripts/xprop_files --design designs/sjp_top.json \
-	  --configs signoff/sjp_top.toml signoff/sjp_partition.toml --models $(wildcard model/*_ASAP7_75t_*.sv) \
+	$(PYTHON) scripts/xprop_files --design designs/$(TOP_CONFIG).json \
+	  --configs signoff/$(TOP_CONFIG).toml signoff/sjp_partition.toml --models $(wildcard model/*_ASAP7_75t_*.sv) \
 	  --bench scripts/xprop_tb.sv --out $(CHECKS_DIR)/xprop/files.f
 	$(call simulate,$(call SIM_RTL,$(CHECKS_DIR)/xprop/files.f,xprop_tb),$(CHECKS_DIR)/xprop/sim.log,XPROP)
 

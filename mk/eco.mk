@@ -139,3 +139,33 @@ sjp_top_outer-frozen-table: $(ECO_DIR)/eco_1_netlist.odb
 	  --out $(ECO_FROZEN_TABLE)
 
 .PHONY: sjp_top_outer-frozen-table
+
+# Bump sources of the ECO's sign-off, written from its final DEF like the top's
+sjp_top_outer-power-sources: $(ECO_DIR)/6_final.odb
+	@POWER_DEF=$(ECO_DIR)/6_final.def POWER_CONFIG=signoff/sjp_top_outer.toml CELL_LEFS="$(sjp_top_LEFS)" \
+	  $(PIN) openroad -no_splash -exit flow/common/power_sources.tcl > $(ECO_DIR)/logs/power_sources.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/power_sources.log; exit 1; }
+	@tail -1 $(ECO_DIR)/logs/power_sources.log
+
+# Every clock net that the ECO does not route keeps release 1.1's wiring
+check-eco-wires: | $(CHECKS_DIR)
+	$(CHECKS_PIN) $(PYTHON) scripts/eco_wires --start $(BUILD)/sjp_top/6_final.def --final $(ECO_DIR)/6_final.def \
+	  --routed $(ECO_DIR)/reports/eco_routed_nets.txt --routed $(ECO_DIR)/reports/eco_repair_nets.txt \
+	  --report $(CHECKS_DIR)/eco_wires.txt
+
+# The ECO from release 1.1's routed top to GDS, with its picture
+layout-outer: $(ECO_DIR)/6_final.gds sjp_top_outer-frozen-table
+	$(call draw_picture,sjp_top_outer,6_final,routed)
+
+.PHONY: sjp_top_outer-power-sources check-eco-wires layout-outer
+
+# Continuous integration of the patched design: the patch must apply, and the
+# lock, design, bench, coverage and mutant checks of its configuration pass
+ci-signoff-outer:
+	$(MAKE) --no-print-directory eco-patch
+	$(SIGNOFF) run signoff/sjp_top_outer.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/top_outer
+
+CI_STEPS += ci-signoff-outer
+
+.PHONY: ci-signoff-outer

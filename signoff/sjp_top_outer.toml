@@ -85,6 +85,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement; the stitching feeds each partition chain from spine flops beside the partition's pins, not straight from its scan port as the RTL does, and a partition reads scan_in only while scan_en is 1"
 
+# Goals of the ECO, written from the synthesized difference before it ran:
+# the patched synthesis has 569 cells in the changed registers' cones (563
+# gates and 6 new registers), and release 1.1's synthesis 563 gates in the
+# old cones. Release 1.1's routed top holds 1.4 cells for each synthesized
+# cell (40,309 against 28,858), so the repair may add that share again.
+[[goal]]
+figure = "cells_added"
+max = 797
+
+[[goal]]
+figure = "cells_removed"
+max = 788
+
+# No cell of the start moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 1,039 nets at the pins of the synthesized difference, as many again
+# for the repair's buffers, and up to 400 neighbours that the router moves
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
+# Sustained rate of a query on three tables (JOIN = 0x7) on uniformly
+# random keys at half table load
+[[goal]]
+figure = "bench_outer_rows_per_cycle"
+min = 4.0
+
 # Bump model: a 16 um pad on every second M9 strap of each net, rows
 # 43.2 um apart, each pad taken as three points along its strap. Written
 # from the top's final DEF by flow/common/power_sources.tcl.

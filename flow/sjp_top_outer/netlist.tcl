@@ -350,8 +350,9 @@ foreach inst $new_flops {
   puts "eco: [$inst getName] clocked from [$leaf getName] (latest [expr {[dict exists $leaf_latest [$leaf getName]] ? [dict get $leaf_latest [$leaf getName]] : "-"}] ps at SS in release 1.1)"
 }
 
-# Stitch each new flop into the chain ahead of the nearest scan flop on the
-# same leaf's clock domain
+# Stitch each new flop into the chain ahead of the nearest scan flop on its
+# own leaf, so that the scan hop sees no skew, or else ahead of the nearest
+# on the same clock
 proc clock_root {net} {
   set seen 0
   while {[llength [$net getBTerms]] == 0} {
@@ -376,28 +377,38 @@ proc clock_root {net} {
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
-foreach inst $new_flops {
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+proc chain_neighbour {inst candidates} {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance ""
-  foreach other [$block getInsts] {
+  foreach other $candidates {
     if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]] || [[$other findITerm SI] getNet] eq "NULL"} {
       continue
     }
-    if {[dict exists $start_cells [$other getName]] == 0 || [scan_excluded [$other getName]]} {
+    if {![dict exists $::start_cells [$other getName]] || [scan_excluded [$other getName]]} {
       continue
     }
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best ne "" && $distance >= $best_distance} {
-      continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
     }
-    if {[clock_root [[$other findITerm CLK] getNet]] ne $root} {
-      continue
+  }
+  return $best
+}
+foreach inst $new_flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  set root [clock_root $leaf]
+  set best [chain_neighbour $inst [lmap iterm [$leaf getITerms] {$iterm getInst}]]
+  if {$best eq ""} {
+    set same_clock {}
+    foreach other [$block getInsts] {
+      if {[string match SDFH* [[$other getMaster] getName]] && [clock_root [[$other findITerm CLK] getNet]] eq $root} {
+        lappend same_clock $other
+      }
     }
-    set best $other
-    set best_distance $distance
+    set best [chain_neighbour $inst $same_clock]
   }
   if {$best eq ""} {
     error "eco: no scan flop on $root for [$inst getName]"

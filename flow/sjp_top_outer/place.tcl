@@ -27,6 +27,45 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $locked start cells locked, [dict size $new_names] new cells to place"
 
+# Give the new gates on JOIN's paths into edge 13 the faster flavour. The
+# copied cones have not been through release 1.1's timing repair, and the
+# one-cycle path from JOIN through the prefix sums is the longest they add.
+set db [ord::get_db]
+set queue {}
+foreach name [dict keys $new_names] {
+  if {[string match $eco_fast_from [string map {\\ ""} $name]]} {
+    lappend queue [[[$block findInst $name] findITerm QN] getNet]
+  }
+}
+set seen [dict create]
+set swapped 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![$iterm isInputSignal] || ![dict exists $new_names $name] || [dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast] && [$db findMaster $fast] ne "NULL"} {
+      $inst swapMaster [$db findMaster $fast]
+      incr swapped
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: $swapped gates on JOIN's paths take the faster flavour, [dict size $seen] gates on those paths"
+
 # Legalize the new cells inside an incremental global route, which then
 # routes every net that they touch
 global_route -start_incremental

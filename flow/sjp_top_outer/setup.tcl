@@ -15,11 +15,14 @@ set eco_leaf_inside 5.0
 set eco_local_net_pins 16
 
 # A new core flop looks for its leaf among drivers this close (um)
-set eco_leaf_reach 40.0
+set eco_leaf_reach 20.0
 
 # A new APB flop takes the leaf of this register, which is loaded under the
 # same condition
 set eco_apb_clock_sibling {u_apb.command_seed$_DFFE_PP_}
+
+# Registers whose paths into edge 13 take the faster flavour
+set eco_fast_from {u_control.join_inner*}
 
 # Cells that the sweep never removes
 set eco_keep_masters {TAPCELL* FILLER* DECAP*}
