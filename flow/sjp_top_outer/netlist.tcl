@@ -249,6 +249,30 @@ proc neighbour_location {inst {pin_limit ""}} {
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
+# Stand the anchored registers at the centre of the registers they serve
+set anchored [dict create]
+set beside_x {}
+set beside_y {}
+foreach inst [$block getInsts] {
+  if {[string match $eco_anchor_beside [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lassign [$inst getLocation] x y
+    lappend beside_x $x
+    lappend beside_y $y
+  }
+}
+if {[llength $beside_x] == 0} {
+  error "eco: no register matches $eco_anchor_beside"
+}
+foreach inst $new_flops {
+  if {[string match $eco_anchor_registers [$inst getName]]} {
+    $inst swapMaster [$db findMaster $eco_anchor_master]
+    $inst setLocation [median $beside_x] [median $beside_y]
+    $inst setPlacementStatus PLACED
+    dict set anchored [$inst getName] 1
+  }
+}
+puts "eco: [dict size $anchored] registers stand beside $eco_anchor_beside, as $eco_anchor_master"
+
 set new_cells [concat $new_flops [lmap entry $eco_gates {$block findInst [eco_name [lindex $entry 0]]}]]
 for {set pass 0} {$pass < 12} {incr pass} {
   set waiting 0
@@ -272,6 +296,9 @@ for {set pass 0} {$pass < 12} {incr pass} {
 # Draw each new cell toward all its neighbours, new ones included
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set location [neighbour_location $inst]
     if {$location ne ""} {
       $inst setLocation {*}$location
@@ -283,6 +310,57 @@ foreach inst $new_cells {
     error "eco: [$inst getName] meets no placed cell"
   }
 }
+
+# Feed the new loads of a start net through a buffer beside its driver where
+# they stand far from it, so that the start's own paths on that net keep
+# their short wire
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set isolated 0
+foreach entry $eco_leaves {
+  set net [dict get $nets [lindex $entry 0]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength $loads] == [llength [$net getITerms]] - 1} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set load_y [expr {$sum_y / [llength $loads]}]
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $eco_isolate_reach * [dbu]} {
+    continue
+  }
+  set name ${eco_prefix}isolate_$isolated
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_isolate_buffer] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr isolated
+}
+puts "eco: $isolated start nets feed their far new loads through a buffer"
 
 # Read the leaves that release 1.1's flat clock report allows: ungated, and
 # every sink inside the spread by the margin
