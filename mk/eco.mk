@@ -160,10 +160,12 @@ layout-outer: $(ECO_DIR)/6_final.gds sjp_top_outer-frozen-table
 .PHONY: sjp_top_outer-power-sources check-eco-wires layout-outer
 
 # Continuous integration of the patched design: the patch must apply, and the
-# lock, design, bench, coverage and mutant checks of its configuration pass
+# lock, design, bench and coverage checks of its configuration pass. Its
+# mutants (about 7 minutes on 4 jobs) run in make signoff, to keep CI near
+# 20 minutes.
 ci-signoff-outer:
 	$(MAKE) --no-print-directory eco-patch
-	$(SIGNOFF) run signoff/sjp_top_outer.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/sjp_top_outer.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(CI_DIR)/top_outer
 
 CI_STEPS += ci-signoff-outer
