@@ -171,3 +171,17 @@ ci-signoff-outer:
 CI_STEPS += ci-signoff-outer
 
 .PHONY: ci-signoff-outer
+
+# Worst setup path into edge 13 (the combine stage's registers), flat at SS,
+# on release 1.1's top and on the ECO'd top, and from JOIN on the latter.
+# A report for the run record; it judges nothing.
+report-edge13: | $(CHECKS_DIR)
+	$(FLAT_ENV) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNERS=SS FLAT_CONFIG=signoff/sjp_top.toml \
+	  FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top FLAT_WORK=$(CHECKS_DIR)/flat_release_1.1 \
+	  FLAT_REPORTS=$(CHECKS_DIR)/edge/sjp_top $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/edge_paths.tcl
+	$(FLAT_ENV) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNERS=SS FLAT_CONFIG=signoff/sjp_top_outer.toml \
+	  FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top_outer EDGE_FROM='u_control.join_inner*' \
+	  FLAT_REPORTS=$(CHECKS_DIR)/edge/sjp_top_outer $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/edge_paths.tcl
+	@cat $(CHECKS_DIR)/edge/sjp_top/edge13_SS.txt $(CHECKS_DIR)/edge/sjp_top_outer/edge13_SS.txt
+
+.PHONY: report-edge13
