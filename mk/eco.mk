@@ -185,3 +185,22 @@ report-edge13: | $(CHECKS_DIR)
 	@cat $(CHECKS_DIR)/edge/sjp_top/edge13_SS.txt $(CHECKS_DIR)/edge/sjp_top_outer/edge13_SS.txt
 
 .PHONY: report-edge13
+
+# A clock net rewired outside the ECO's list must fail the wiring check, and
+# the same layouts pass once the net is listed
+ECO_WIRES_CASES := tests/cases/eco_wires
+check-eco-wires-cases: | $(CHECKS_DIR)
+	@if $(PYTHON) scripts/eco_wires --start $(ECO_WIRES_CASES)/start.def --final $(ECO_WIRES_CASES)/final.def \
+	     --routed $(ECO_WIRES_CASES)/routed.txt --report $(CHECKS_DIR)/eco_wires_case.txt > $(CHECKS_DIR)/eco_wires_case.log 2>&1; then \
+	  cat $(CHECKS_DIR)/eco_wires_case.log; echo "a clock net rewired outside the list passed"; exit 1; fi
+	@grep -q "^FAIL 1 clock nets rewired that the ECO does not route, such as \['leaf_kept'\]" $(CHECKS_DIR)/eco_wires_case.log || \
+	  { cat $(CHECKS_DIR)/eco_wires_case.log; echo "it failed for another reason"; exit 1; }
+	@echo "fails as it must: leaf_kept rewired outside the list"
+	@$(PYTHON) scripts/eco_wires --start $(ECO_WIRES_CASES)/start.def --final $(ECO_WIRES_CASES)/final.def \
+	  --routed $(ECO_WIRES_CASES)/routed_all.txt --report $(CHECKS_DIR)/eco_wires_case_all.txt > /dev/null \
+	  || { echo "the listed case failed"; exit 1; }
+	@echo "passes with leaf_kept listed"
+
+CI_STEPS += check-eco-wires-cases
+
+.PHONY: check-eco-wires-cases
