@@ -629,8 +629,10 @@ Release 1.2 is built as a functional ECO on the routed top of release 1.1. The p
 
 The patched RTL is synthesized with the same synthesis script and settings as release 1.1, and that netlist is the reference of the ECO. The ECO copies from it the fan-in cones of every register whose next state the patch changes, and sweeps the old cones out of the routed database. These registers are the new flops (``join_inner``, ``seed_join`` and ``command_join``), the APB slave's registers behind the address decode, ``read_data`` and ``config_valid`` in the control, and the mask, count and shift registers of the combine stage. Gates inserted by hand in front of the old prefix-sum logic would be smaller, but the equivalence checker would leave ``u_combine.stage_count`` undecided against the new synthesis, as it left those bits undecided against the RTL in releases 1.0 and 1.1, and an undecided point fails. The patched netlist is proved equal to the new synthesis before any layout work.
 
-New cells are placed in free sites beside their loads, and every other cell is locked. Neither level has spare cells, so the ECO changes base layers. New flops are scan flops, stitched into the nearest top chain of their own clock, so ``command_join`` joins chain 20. The new ``clk`` flops take a leaf of the clock tree chosen by its arrival in release 1.1's flat clock report. The leaf must be ungated, and each of its sinks must lie at least 5 ps inside both ends of the flat spread at SS, because that spread was 99.1 ps against 100 in release 1.1 and its latest sinks are the result FIFO entries next to the ORs. ``command_join`` takes a leaf of the ``pclk`` tree.
+New cells are placed in free sites beside their loads, and every start cell is locked. Each new gate starts at the mean of the placed pins that it meets, and each new register at their median, and the detailed placer then moves them into free sites. The four ``join_inner`` flops stand at the centre of the combine stage's registers instead, as ``SDFHx4``, because JOIN launches the one-cycle path through the prefix sums into edge 13, and its other loads (the read data and its own hold mux) have a full cycle and more. The 157 new gates on JOIN's paths into edge 13 take the SLVT flavour of their cell, since the copied cones did not go through release 1.1's timing repair. Where a start net gains new loads more than 20 um from its driver, a ``BUFx4`` beside the driver feeds them, so that the start's own paths on that net keep their short wire. Neither level has spare cells, so the ECO changes base layers, and a change after masks would need spares.
 
-Only the changed nets are routed, and every other net keeps its wiring, the clock nets included. Timing repair then runs as in the ECO step of release 1.1's flow, followed by fill and GDS.
+New flops are scan flops. Each is stitched into its chain just ahead of the nearest scan flop on its own clock leaf, so that the new scan hop sees no skew, and ``command_join`` joins chain 20, the ``pclk`` chain. The new ``clk`` flops take a leaf of the clock tree chosen from the leaf table of release 1.1's flat clock report at SS (``eco/clock_leaves_SS.txt``). The leaf must be ungated all the way from the clock port, and each of its sinks must lie at least 5 ps inside both ends of the flat spread at SS, because that spread was 99.1 ps against 100 in release 1.1 and its latest sinks are the result FIFO entries beside the ORs. Among the allowed leaves whose driver stands within 20 um of the flop, the one with the earliest arrival is taken, which favours JOIN's path into edge 13. ``command_join`` takes the leaf of ``command_seed``, which loads under the same condition.
 
-The ECO'd top has a sign-off configuration of its own, ``sjp_top_outer``. It includes the top's limits unchanged and sets the ECO's own targets as goals, among them a flat skew of at most 100 ps at SS, TT and FF, measured before and after the ECO. Its equivalence check compares the final netlist with the synthesis of the patched RTL. Its ``[frozen]`` table starts from release 1.1's routed top database as make rebuilds it, and keeps the ports, pins, pin order, outline, placement, clock tree, and the M8 and M9 power grid. The added flops and the removed cells are named under ``except``, each with its reason. ``make signoff`` signs off the partition, release 1.1's top as the ECO's start, and the ECO'd top, and runs the project's own checks on the ECO'd top, which is the layout that ships.
+Only the changed nets are routed. While the router runs, every other clock net is held as a special net with its own wiring, so that the router routes around it and never moves it. The router may still move signal wires beside the new routes. Timing repair then runs as in the ECO step of release 1.1's flow, with the top's own repair script and the clock nets held in the same way, followed by fill and GDS. The start of the ECO is release 1.1's routed top as make rebuilds it, and every stage saves its database.
+
+The ECO'd top has a sign-off configuration of its own, ``sjp_top_outer``. It includes the top's limits unchanged and sets the ECO's own targets as goals: cells added and removed, none moved, nets rerouted, and the rate of a query on three tables. The project's clock report holds the flat skew to 100 ps at SS, TT and FF, before and after the ECO. Its equivalence check compares the final netlist with the synthesis of the patched RTL. Its ``[frozen]`` table starts from release 1.1's routed top database as make rebuilds it, and keeps the ports, pins, pin order, outline, placement, clock tree, and the M8 and M9 power grid with its V7 and V8 vias. The six added flops and the 478 removed cells are named under ``except`` with their reason, in ``signoff/sjp_top_outer.frozen.toml``, which ``make sjp_top_outer-frozen-table`` writes from the report of the ECO's netlist step. ``make signoff`` signs off the partition, release 1.1's top as the ECO's start, and the ECO'd top, and runs the project's own checks on the ECO'd top, which is the layout that ships.
