@@ -28,9 +28,14 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
 
-# Name a new cell or net from its name in synthesis
+# Name a new cell or net from its name in synthesis. Brackets are escaped
+# as in the names that the database holds, or the netlist and parasitics
+# written from the layout disagree on them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 proc eco_name {name} {
-  return $::eco_prefix[string map {\\ "" " " ""} $name]
+  return [db_name $::eco_prefix[string map {\\ "" " " ""} $name]]
 }
 
 # The net of the start that stands for a net at a cone input
@@ -38,7 +43,10 @@ proc leaf_net {kind reference pin} {
   set block [ord::get_db_block]
   switch $kind {
     register {
-      set inst [$block findInst $reference]
+      set inst [$block findInst [db_name $reference]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $reference]
+      }
       if {$inst eq "NULL"} {
         error "eco: register $reference is not in the start database"
       }
@@ -91,11 +99,11 @@ proc leaf_net {kind reference pin} {
 set new_flops {}
 foreach entry $eco_registers {
   lassign $entry name master data
-  if {[$block findInst $name] ne "NULL"} {
+  if {[$block findInst [db_name $name]] ne "NULL"} {
     continue
   }
   set twin [scan_twin $master]
-  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [db_name $name]]
   lappend new_flops $inst
   puts "eco: new register $name ($twin)"
 }
@@ -137,7 +145,7 @@ foreach entry $eco_gates {
 set old_nets {}
 foreach entry $eco_registers {
   lassign $entry name master data
-  set iterm [[$block findInst $name] findITerm D]
+  set iterm [[$block findInst [db_name $name]] findITerm D]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
