@@ -51,6 +51,11 @@ P17    sjp_partition  released      +145.2   0         +3.6 (FF)              0 
 T30    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.1.rst`` (R2)
 P18    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.1.rst`` (R3)
 T31    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.1.rst`` (R3)
+E1     sjp_top_outer  ECO, GDS      +24.9    0         +5.4 (FF)              0         0    n/a                   ``release_1.2.rst``
+E4     sjp_top_outer  ECO, GDS      +46.6    0         +3.0 (FF)              0         0    n/a                   ``release_1.2.rst``
+E5     sjp_top_outer  ECO, GDS      +48.6    0         -2.7 (FF)              0         0    n/a                   ``release_1.2.rst``
+E7     sjp_top_outer  ECO, GDS      +35.5    0         +6.4 (FF)              0         0    n/a                   ``release_1.2.rst``
+E8     sjp_top_outer  ECO, GDS      +48.2    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst``
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -111,3 +116,13 @@ T30 are the first release run R2 of release 1.1, ``make signoff
 SIGNOFF_RELEASE=1`` in a clean checkout of commit 1fe8cc8, and P18 and T31
 its release run R3 at commit 188b9a5, both bit for bit the layouts of S10
 (same GDS SHA-256).
+
+E1 to E8 are trials of release 1.2's outer-join ECO on the routed top of
+release 1.1 (T31's layout as make rebuilds it), each from that database to
+GDS, with the sign-off command's ``--only slack`` figures. E2, E3 and E6
+were judged by the flow's timing alone. E5 missed hold at a new scan hop
+onto a gated leaf; E8 is the ECO of release 1.2. The record run S11 of
+that ECO failed the parasitics check at the new flops, whose names the
+netlist and the parasitics spelt differently; E8 is the layout with the names mended
+(``release_1.2.rst``).
+
