@@ -34,3 +34,22 @@ sjp_top,setup_slack_ns,0.037392
 sjp_top,synth_cells,28858
 sjp_top,timed_endpoints,60938
 sjp_top,wire_length_um,655527
+sjp_top_outer,bench_conflict_free_latency_cycles,15
+sjp_top_outer,bench_outer_rows_per_cycle,4.832
+sjp_top_outer,bench_peak_rows_per_cycle,8
+sjp_top_outer,bench_rows_per_cycle,4.885
+sjp_top_outer,bench_workload_end_ns,11539
+sjp_top_outer,bench_workload_start_ns,7817
+sjp_top_outer,cell_area_um2,7501.03
+sjp_top_outer,core_area_um2,181070
+sjp_top_outer,die_area_um2,182914
+sjp_top_outer,excepted_endpoints,448
+sjp_top_outer,exceptions,14
+sjp_top_outer,hold_slack_ns,0.006487
+sjp_top_outer,max_delays_ns,0.941
+sjp_top_outer,period_ns,0.941
+sjp_top_outer,power_mw,242.961
+sjp_top_outer,setup_slack_ns,0.047538
+sjp_top_outer,synth_cells,28728
+sjp_top_outer,timed_endpoints,60962
+sjp_top_outer,wire_length_um,665207
