@@ -216,9 +216,10 @@ two levels' budgets meet, hold at FF in particular.
 Figures of the signed-off layout
 --------------------------------
 
-The figures below come from run R3, the release run of release 1.1
-(``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of commit
-188b9a5). The partition's views give its own tree, from its
+The figures below come from run R4, the release run of release 1.2
+(``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of the release
+commit), whose top is release 1.1's with the outer-join ECO; the flat
+table gives release 1.1's figures of run R3 beside them. The partition's views give its own tree, from its
 clock pin to its registers and SRAM clock pins, at SS. The flat clock report
 gives the arrival at each partition's clock pin (the tap) and at every SRAM
 clock pin, from the corner pin, at each corner.
@@ -237,26 +238,34 @@ Timing views                               Liberty at SS, TT and FF, each writte
                                            abstract
 =========================================  ==========================================
 
-=========================================  ===============  ===============  ===============
-Flat figure (clock report of R3)           SS               TT               FF
-=========================================  ===============  ===============  ===============
-Partition taps, corner pin to clock pin    269.8 to 279.8   213.1 to 221.7   180.9 to 188.8
-Mean arrival at each partition's flops     482.6 to 492.9   374.2 to 383.0   313.4 to 321.4
-Mean arrival at the spine's flops          494.4            376.1            310.1
-SRAM clock pins                            515.8 to 544.2   400.0 to 426.0   334.7 to 358.6
-Flat insertion (limit 600 ps)              555.1            426.3            358.6
-Flat skew (limit 100 ps)                   99.1             81.4             75.8
-=========================================  ===============  ===============  ===============
+=========================================  ======================  ======================  ======================
+Flat figure (clock report of R4; R3)       SS                      TT                      FF
+=========================================  ======================  ======================  ======================
+Partition taps, corner pin to clock pin    268.6 to 284.2          212.1 to 225.4          180.0 to 192.0
+                                           (269.8 to 279.8)        (213.1 to 221.7)        (180.9 to 188.8)
+Mean arrival at each partition's flops     481.4 to 497.5          373.1 to 386.8          312.5 to 324.7
+                                           (482.6 to 492.9)        (374.2 to 383.0)        (313.4 to 321.4)
+Mean arrival at the spine's flops          494.9 (494.4)           376.3 (376.1)           310.1 (310.1)
+SRAM clock pins                            514.6 to 548.8          399.0 to 429.8          333.8 to 361.9
+                                           (515.8 to 544.2)        (400.0 to 426.0)        (334.7 to 358.6)
+Flat insertion (limit 600 ps)              553.9 (555.1)           429.8 (426.3)           361.9 (358.6)
+Flat skew (limit 100 ps)                   99.1 (99.1)             85.9 (81.4)             80.0 (75.8)
+=========================================  ======================  ======================  ======================
 
-All figures are in ps. At SS and TT the latest pin is a flop of the spine's
-result FIFO of ``u_partition3`` (``u_result_fifo3``), and at FF an SRAM
-clock pin of ``u_partition3``, the partition farthest from the corner pin.
+All figures are in ps. At SS the latest pin is a flop of the spine's
+result FIFO of ``u_partition3`` (``u_result_fifo3``), and at TT and FF an
+SRAM clock pin of ``u_partition0`` (in release 1.1, of ``u_partition3``,
+the partition farthest from the corner pin).
 The earliest is a flop of the spine's row-ID FIFO at every corner. ``make
 check-clock-report`` writes the arrival at every SRAM clock pin at each
-corner into ``build/checks/clock``. The trunk reaches the four taps within
-10.0 ps of each other at SS, as planned. The flat skew stays within its
-limit, by 0.9 ps at SS.
+corner into ``build/checks/clock``. In release 1.1 the trunk reached the four taps
+within 10.0 ps of each other at SS, as planned. On the ECO'd top they lie
+within 15.6 ps, over that budget row: ``u_partition0``'s tap arrives 6.1
+ps later, because new signal wires of the ECO run beside its clock branch,
+whose wiring the ECO kept (run record Release 1.2, section Clock before
+and after). The flat skew stays within its limit, by 0.9 ps at SS.
 
 The port budgets are held at each level by its own sign-off run, and the
 flat timing of both levels meets them together: the worst flat hold in the
-func mode is +5.5 ps at FF and the worst flat setup +41.3 ps at SS (run R3).
+func mode is +5.5 ps at FF and the worst flat setup +47.6 ps at SS (run R4;
+release 1.1's run R3: +5.5 and +41.3 ps).

@@ -127,3 +127,22 @@ The plan of release 1.2, which adds the JOIN register as a functional ECO on the
      - medium
      - The interface requires seed rows and a spread key column, such as a copy of a joined column, for a table left out of a query.
      - The outer-join workload at JOIN = 0x7 with random keys, which prints ``outer_rows_per_cycle`` against at least 4 rows per cycle.
+
+What release 1.2's runs gave for each fault (record run S12 and release run R4, the same layouts; run record Release 1.2):
+
+.. list-table:: Results for the faults of release 1.2
+   :header-rows: 1
+   :widths: 4 96
+
+   * - 
+     - Result
+   * - 10
+     - The ``join_inner`` flops are clocked from ``clknet_leaf_14_clock_root_registers_2_out`` and ``seed_join`` from ``clknet_leaf_5_clock_root_registers_0_out``, both with no clock gate up to the root; ``command_join`` sits on ``command_seed``'s ``pclk`` leaf. The patched testbench's ``outer_join``, ``apb`` and reset runs pass on the RTL and, in sign-off's gate simulation, on the synthesized netlist and on the ECO'd top's final netlist, each from three random starts and from all ones. The ECO's patched netlist was proved equal to the new synthesis before layout, and sign-off proved the ECO'd top's netlist equal to it (13,791 of 13,791 registers). The path from JOIN into edge 13 is timed as one cycle, with +83.8 ps flat at SS.
+   * - 11
+     - The ``outer_join`` run (seed 12) passes, with missing keys in outer tables giving 0 in the field and the row kept; the bench keeps attribute 0 out of tables that it joins as outer and checks that no batch finds one.
+   * - 12
+     - Each chosen leaf lay at least 5 ps inside the SS spread of 456.0 to 555.1 ps. The flat clock report before (release 1.1, run R3) and after (S12, R4): insertion 555.1 / 426.3 / 358.6 ps against 553.9 / 429.8 / 361.9 ps and skew 99.1 / 81.4 / 75.8 ps against 99.1 / 85.9 / 80.0 ps at SS / TT / FF, within 600 and 100 ps. The leaves arrive at 488.6 to 489.9 ps (``join_inner``, 1.1: 487.9 to 488.6) and 509.9 to 510.9 ps (``seed_join``, 1.1: 493.3 to 494.1) at SS. The ECO rewired three clock leaves and kept every other clock net's wiring (``make check-eco-wires``, sign-off's ``frozen`` clock_tree). New signal wires beside held clock nets still moved some arrivals by up to 17 ps, which raised the skew at TT and FF.
+   * - 13
+     - The ECO copied the cones of 148 changed registers (563 gates) from the new synthesis and removed 478 cells; the patched netlist was proved EQUIVALENT before layout, and sign-off's equivalence of the ECO'd top passed. The comparison with the RTL leaves ``u_combine.stage_count[0]`` to ``[2]`` on 20,000 random cycles, as in releases 1.0 and 1.1.
+   * - 14
+     - The outer-join workload at JOIN = 0x7 printed ``outer_rows_per_cycle`` 4.832, a goal of ``sjp_top_outer`` (at least 4), and passed.

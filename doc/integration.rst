@@ -8,17 +8,19 @@ accelerator the scan unit sits south of the block, the gather unit north of
 it across a channel, and the accelerator's clock block at its southwest
 corner.
 
-The Run column of each table names the run that made the figure. Run R3
-is the release run of release 1.1, ``make signoff SIGNOFF_RELEASE=1`` in a
-clean checkout of commit 188b9a5 with an empty build folder. The budgets, the reset lengths, the layer use and the chain
+The Run column of each table names the run that made the figure. Run R4
+is the release run of release 1.2 and R3 that of release 1.1, each ``make
+signoff SIGNOFF_RELEASE=1`` in a clean checkout of its release commit
+(188b9a5 for release 1.1) with an empty build folder. The budgets, the reset lengths, the layer use and the chain
 map come from the specification and the constraints, and do not depend on
 the layout.
 
 Release 1.2 adds the JOIN register, which lets a query join any of the four
 tables as an outer table (section Host software). It is built as a
 functional change on the routed top of release 1.1 and keeps that release's
-outline, pins, partition placement and power mesh. The figures in the tables
-below are those of release 1.1.
+outline, pins, partition placement and power mesh, so the outline, pin and
+layer figures of release 1.1 (run R3) hold for it unchanged; the clock
+figures are release 1.2's (run R4).
 
 
 Outline and placement
@@ -76,7 +78,8 @@ edge pin order, North edge pin order and West edge pin order, which
 ``make pin-orders`` writes from the block's final DEF. ``make
 check-pin-orders`` compares the committed tables with a DEF and fails on a
 missing pin, a pin on the wrong edge or off its track, and a pin that moved.
-The tables were written from the DEF of run R3.
+The tables were written from the DEF of run R4; against those of run R3
+only their header lines differ.
 
 
 Routing over the block
@@ -119,24 +122,24 @@ The block owns the tree from the ``clk`` pin to every flop and SRAM clock
 pin. Your clock block drives the pin and must balance its own registers
 against the block's insertion delay, taken as the mean arrival at the
 block's registers, because every port budget below counts from that mean.
-The figures are from the flat clock report over all 39,401 clock pins of
+The figures are from the flat clock report over all 39,406 clock pins of
 ``clk`` with the 32 SRAM clock pins, in the functional mode on parasitics
 extracted from the routed layout.
 
 ==================================  =============  =============  =============  ====
 Figure                              SS             TT             FF             Run
 ==================================  =============  =============  =============  ====
-Mean arrival, the top's registers   494.4 ps       376.1 ps       310.1 ps       R3
-Mean arrival, each partition        483 to 493 ps  374 to 383 ps  313 to 321 ps  R3
-Latest pin                          555.1 ps       426.3 ps       358.6 ps       R3
-Flat skew                           99.1 ps        81.4 ps        75.8 ps        R3
+Mean arrival, the top's registers   494.9 ps       376.3 ps       310.1 ps       R4
+Mean arrival, each partition        481 to 498 ps  373 to 387 ps  312 to 325 ps  R4
+Latest pin                          553.9 ps       429.8 ps       361.9 ps       R4
+Flat skew                           99.1 ps        85.9 ps        80.0 ps        R4
 ==================================  =============  =============  =============  ====
 
 The specification's limits are 600 ps of insertion and 100 ps of flat skew.
-The figures are those of the flat clock report of run R3, one corner a
-session. At SS and TT the latest pin is a flop of the top's result FIFO
-of ``u_partition3`` (``u_result_fifo3``), and at FF an SRAM clock pin of
-``u_partition3``. At SS the flat skew is within 0.9 ps of its limit.
+The figures are those of the flat clock report of run R4, one corner a
+session. At SS the latest pin is a flop of the top's result FIFO of
+``u_partition3`` (``u_result_fifo3``), and at TT and FF an SRAM clock pin
+of ``u_partition0``. At SS the flat skew is within 0.9 ps of its limit.
 ``pclk`` has a tree of its own to the APB registers, with a mean arrival of
 78.4 ps at SS, 56.9 ps at TT and 45.7 ps at FF (sign-off of run R3), which
 its 5 ns budgets absorb.

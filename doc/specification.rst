@@ -633,6 +633,6 @@ New cells are placed in free sites beside their loads, and every start cell is l
 
 New flops are scan flops. Each is stitched into its chain just ahead of the nearest scan flop on its own clock leaf, so that the new scan hop sees no skew, and ``command_join`` joins chain 20, the ``pclk`` chain. The new ``clk`` flops take a leaf of the clock tree chosen from the leaf table of release 1.1's flat clock report at SS (``eco/clock_leaves_SS.txt``). The leaf must be ungated all the way from the clock port, and each of its sinks must lie at least 5 ps inside both ends of the flat spread at SS, because that spread was 99.1 ps against 100 in release 1.1 and its latest sinks are the result FIFO entries beside the ORs. Among the allowed leaves whose driver stands within 20 um of the flop, the one with the earliest arrival is taken, which favours JOIN's path into edge 13. ``command_join`` takes the leaf of ``command_seed``, which loads under the same condition.
 
-Only the changed nets are routed. While the router runs, every other clock net is held as a special net with its own wiring, so that the router routes around it and never moves it. The router may still move signal wires beside the new routes. Timing repair then runs as in the ECO step of release 1.1's flow, with the top's own repair script and the clock nets held in the same way, followed by fill and GDS. The start of the ECO is release 1.1's routed top as make rebuilds it, and every stage saves its database.
+Only the changed nets are routed. While the router runs, every other clock net is held as a special net with its own wiring, so that the router routes around it and never moves it. The router may still move signal wires beside the new routes. A held clock net keeps its wires but not the free tracks beside it, so new signal wires may run next to it: in release 1.2 that added coupling moved some clock arrivals by up to 17 ps at SS and raised the flat skew at TT and FF by 4 to 5 ps, within the limits (run record Release 1.2, section Clock before and after). Timing repair then runs as in the ECO step of release 1.1's flow, with the top's own repair script and the clock nets held in the same way, followed by fill and GDS. The start of the ECO is release 1.1's routed top as make rebuilds it, and every stage saves its database.
 
 The ECO'd top has a sign-off configuration of its own, ``sjp_top_outer``. It includes the top's limits unchanged and sets the ECO's own targets as goals: cells added and removed, none moved, nets rerouted, and the rate of a query on three tables. The project's clock report holds the flat skew to 100 ps at SS, TT and FF, before and after the ECO. Its equivalence check compares the final netlist with the synthesis of the patched RTL. Its ``[frozen]`` table starts from release 1.1's routed top database as make rebuilds it, and keeps the ports, pins, pin order, outline, placement, clock tree, and the M8 and M9 power grid with its V7 and V8 vias. The six added flops and the 478 removed cells are named under ``except`` with their reason, in ``signoff/sjp_top_outer.frozen.toml``, which ``make sjp_top_outer-frozen-table`` writes from the report of the ECO's netlist step. ``make signoff`` signs off the partition, release 1.1's top as the ECO's start, and the ECO'd top, and runs the project's own checks on the ECO'd top, which is the layout that ships.

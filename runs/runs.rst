@@ -56,6 +56,12 @@ E4     sjp_top_outer  ECO, GDS      +46.6    0         +3.0 (FF)              0 
 E5     sjp_top_outer  ECO, GDS      +48.6    0         -2.7 (FF)              0         0    n/a                   ``release_1.2.rst``
 E7     sjp_top_outer  ECO, GDS      +35.5    0         +6.4 (FF)              0         0    n/a                   ``release_1.2.rst``
 E8     sjp_top_outer  ECO, GDS      +48.2    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst``
+P19    sjp_partition  signed off    +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.2.rst`` (S12)
+T32    sjp_top        signed off    +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.2.rst`` (S12)
+E9     sjp_top_outer  signed off    +47.5    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst`` (S12)
+P20    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.2.rst`` (R4)
+T33    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.2.rst`` (R4)
+E10    sjp_top_outer  released      +47.5    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst`` (R4)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -123,6 +129,11 @@ GDS, with the sign-off command's ``--only slack`` figures. E2, E3 and E6
 were judged by the flow's timing alone. E5 missed hold at a new scan hop
 onto a gated leaf; E8 is the ECO of release 1.2. The record run S11 of
 that ECO failed the parasitics check at the new flops, whose names the
-netlist and the parasitics spelt differently; E8 is the layout with the names mended
-(``release_1.2.rst``).
+netlist and the parasitics spelt differently. With the names mended (same GDS), the record run S12,
+``make signoff SIGNOFF_RECORD=1`` in a clean checkout of 440d3b6, signed
+off all three configurations (P19, T32, E9), and the release run R4,
+``make signoff SIGNOFF_RELEASE=1`` in a clean checkout of 034a63e, did so
+under the release bars with the same layouts (P20, T33, E10;
+``release_1.2.rst``). The partition's and release 1.1's top's rows are
+release 1.1's layouts as make rebuilds them, the start of the ECO.
 
