@@ -1,6 +1,10 @@
 # Release 1.2: outer joins, a functional ECO on release 1.1's routed top
 
 ECO_PATCH := eco/outer_join.patch
+# ECO_CLOCK_KEEPOUT=1 is a trial, off in releases: the held clock nets of the
+# trunk and those with a non-default rule are held wider while the router
+# runs (flow/sjp_top_outer/clock_hold.tcl). Give it an ECO_DIR of its own.
+ECO_CLOCK_KEEPOUT ?=
 ECO_SRC   := $(ECO_DIR)/src
 ECO_FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) tests/cases/model_cases.txt
 
@@ -54,7 +58,8 @@ ECO_CLOCK_LEAVES := eco/clock_leaves_SS.txt
 ECO_START := $(BUILD)/sjp_top/6_final.odb
 sjp_top_outer_DIR := $(ECO_DIR)
 sjp_top_outer_ENV = $(subst BLOCK_DIR=$(BUILD)/sjp_top ,BLOCK_DIR=$(ECO_DIR) ,$(sjp_top_ENV)) \
-                    ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES)
+                    ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES) \
+                    $(if $(ECO_CLOCK_KEEPOUT),ECO_CLOCK_KEEPOUT=$(ECO_CLOCK_KEEPOUT))
 ECO_FLOW := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl $(wildcard flow/sjp_top/*.tcl) \
             $(wildcard flow/sjp_top_outer/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
 
