@@ -333,7 +333,8 @@ and flat timing include these delays and pass (the worst flat hold of
 the whole block is +5.5 ps at FF, inside a partition), but the ECO gives
 away 4 to 5 ps of release 1.1's skew at TT and FF. A routing blockage of
 the rule's spacing around the held clock wires would keep those tracks
-free; it was not tried (section Open).
+free; trial E11 tried a form of it after the release (section Trial after
+the release).
 
 The other leaves arrive 0.9 to 1.3 ps earlier than in release 1.1 at SS.
 
@@ -372,6 +373,52 @@ registers with plain brackets (``join_inner[0]``), where the database
 names the start's registers with escaped brackets. Commit 7c0abb2 names
 the new registers as the database names the start's; the GDS stayed the
 same (``6b28bd58...``), and the next record run S12 passed.
+
+Trial after the release: a keep-out around the held clock wires
+----------------------------------------------------------------
+
+Trial E11 ran after R4, on the same start, with ``make
+ECO_DIR=build/sjp_top_outer_keepout ECO_CLOCK_KEEPOUT=1
+build/sjp_top_outer_keepout/6_final.gds`` (commit f539551). While the
+router runs, every held wire shape of the top's trunk (``clock_trunk_*``,
+``clock_branch_*``, ``clock_end_*``) and of a clock net with the tree's
+non-default rule, on M4 and above, is held wider by the rule's extra
+spacing on each side (one more minimum spacing on the trunk), so that new
+wires keep that distance; the nets get their own wires back unchanged.
+With the option off (the default), the same commit rebuilt the ECO'd top's
+GDS bit for bit (``6b28bd58...``). E11 was timed by the sign-off command
+(``--only parasitics,slack,routing,frozen,electrical``, all passing, from a
+copy of ``signoff/sjp_top_outer.toml`` pointed at E11's files) and by the
+project's clock report, flat timing and worst paths on those parasitics:
+
+=========================================  ======================  ======================  ======================
+Figure                                     Release 1.1 (R3)        Release 1.2 (R4)        Trial E11
+=========================================  ======================  ======================  ======================
+Flat insertion / skew, SS (ps)             555.1 / 99.1            553.9 / 99.1            550.6 / 96.7
+Flat insertion / skew, TT (ps)             426.3 / 81.4            429.8 / 85.9            422.3 / 79.5
+Flat insertion / skew, FF (ps)             358.6 / 75.8            361.9 / 80.0            352.5 / 71.6
+Partition taps at SS (ps)                  269.8 to 279.8          268.6 to 284.2          267.6 to 272.6
+``seed_join``'s leaf at SS (ps)            493.3 to 494.1          509.9 to 510.9          492.1 to 493.1
+Sign-off setup (SS) / hold (FF) (ps)       +37.4 / +7.0            +47.5 / +6.5            +38.9 / +8.2
+Flat, registers / ports at SS (ps)         +92.9 / +41.3           +83.8 / +47.6           +85.4 / +41.4
+Hold buffers of the ECO's repair           (none)                  158                     44
+Cells added / nets rerouted (sign-off)     (none)                  789 / 2,073             675 / 5,200
+Start nets whose wires the router moved    (none)                  186                     3,542
+=========================================  ======================  ======================  ======================
+
+The keep-out gives release 1.1's clock back and more: the taps lie within
+5.0 ps and every leaf arrives 0.7 to 5.3 ps earlier than in release 1.1
+at SS. But the widened shapes break the kit's width-table and
+rectangle-only rules and their spacing to the supply straps and to the
+start's own wires beside the trunk: the router's last check counted
+12,710 violations against the widened shapes and left them (they vanish once the
+nets get their wires back, and the routing check of the final layout found
+0), and it moved 3,542 start signal nets off their tracks. That is 5,200
+rerouted nets against the ECO's goal of at most 2,500, so E11 fails that
+goal and was not released. A keep-out that widens a held wire only over
+tracks that the start leaves free would keep the gain without moving the
+start's wires; that was not tried. E11's shift mode, scan shift and the
+rest of sign-off were not run.
 
 Hand-off
 --------
@@ -431,8 +478,10 @@ Open
 * The flat skew at SS, 99.1 ps, is 0.9 ps inside its limit, as in release
   1.1. At TT and FF it rose by 4.5 and 4.2 ps, and the trunk's taps now lie
   15.6 ps apart at SS against the plan's 10 ps, from new signal wires
-  beside clock nets that kept their wiring. A keep-out of the tree's
-  spacing around the held clock wires while the router runs was not tried.
+  beside clock nets that kept their wiring. Trial E11, run after the
+  release, held those wires wider while the router ran and gave the skew
+  back (96.7 / 79.5 / 71.6 ps), but moved 3,542 start nets and missed the
+  goal of rerouted nets (section Trial after the release).
 * The shift mode's worst setup path, the crossing from ``command_join`` to
   the control's read data, has +205.4 ps at SS against release 1.1's
   worst shift path of +566.2 ps.

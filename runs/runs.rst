@@ -62,6 +62,7 @@ E9     sjp_top_outer  signed off    +47.5    0         +6.5 (FF)              0 
 P20    sjp_partition  released      +145.2   0         +3.6 (FF)              0         0    5,338 (2.6%)          ``release_1.2.rst`` (R4)
 T33    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.2.rst`` (R4)
 E10    sjp_top_outer  released      +47.5    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst`` (R4)
+E11    sjp_top_outer  ECO, GDS      +38.9    0         +8.2 (FF)              0         0    n/a                   ``release_1.2.rst``
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -137,3 +138,8 @@ under the release bars with the same layouts (P20, T33, E10;
 ``release_1.2.rst``). The partition's and release 1.1's top's rows are
 release 1.1's layouts as make rebuilds them, the start of the ECO.
 
+E11, after the release, is a trial of the ECO with its held clock wires
+widened by a keep-out while the router runs (``ECO_CLOCK_KEEPOUT=1``),
+timed by ``--only parasitics,slack,routing,frozen,electrical``; it gave
+the clock skew back but moved 3,542 start nets, beyond the ECO's goal of
+rerouted nets.
