@@ -278,6 +278,35 @@ cells 4,684, repair buffers 5,787, inverters behind QN outputs 7,046,
 channels 10.26 um, supplies on their layers, IR drop of both levels 2.00%
 of 3% (partition 0.85%, top 1.16%).
 
+DRC samples
+-----------
+
+The sign-off command's DRC runs the flow's KLayout deck on a fifth of the
+10 um windows of a die, drawn by a seed. Besides R4's default sample,
+``make check-drc-seeds`` ran the ECO'd top of R4's build on seeds 2 and 3,
+from the working tree, after R4, beside the hand-off and trial E11, on 9
+of the cores::
+
+   make check-drc-seeds DRC_LAYOUT=<build folder of R4> DRC_LEVELS=sjp_top_outer SIGNOFF_CPUS=0-8 DRC_JOBS=8
+
+Each run read the GDS that R4 signed off (SHA-256 ``6b28bd58...``), and
+``check-drc-seeds`` ended with ``2 passed, 0 failed``.
+
+=============  =======  ============  ==========  =============  ========
+Level          Seed     Windows       Violations  Stock markers  Time
+=============  =======  ============  ==========  =============  ========
+sjp_top_outer  default  378 of 1,890  0           554,885        1,571 s
+sjp_top_outer  2        378 of 1,890  0           557,891        1,793 s
+sjp_top_outer  3        378 of 1,890  0           556,729        1,754 s
+=============  =======  ============  ==========  =============  ========
+
+The stock markers lie in the rules that the kit's own blocks break too,
+which the command does not judge. The default sample is R4's, its time
+that from the start of the sign-off run to the end of its DRC. The samples
+overlap, so the three runs checked at most 1,134 of the top's 1,890
+windows. The partition's GDS is release 1.1's, whose seeds 2 and 3 were
+run in release 1.1 (``release_1.1.rst``).
+
 Clock before and after
 ----------------------
 
