@@ -64,6 +64,9 @@ module sjp_model_check;
       end else if (word == "seed") begin
         if ($sscanf(line, "seed %d %d %h", table_number, index, value) != 3) fail("bad seed line");
         else model.write_seed(table_number, index, value);
+      end else if (word == "join") begin
+        if ($sscanf(line, "join %h", value) != 1) fail("bad join line");
+        else model.write_join(value);
       end else if (word == "entry") begin
         if ($sscanf(line, "entry %d %h %d %d %h %h", table_number, address, index, valid, attr0, key) != 6) begin
           fail("bad entry line");

@@ -5,6 +5,7 @@ package sjp_model_pkg;
   localparam int LANES = 8;
   localparam int SEED_ROWS = 11;
   localparam int BUCKETS = 2048;
+  localparam logic [3:0] ALL_INNER = 4'hf;
 
   typedef logic [31:0] seed_set_t [TABLES][SEED_ROWS];
 
@@ -70,9 +71,13 @@ package sjp_model_pkg;
   class sjp_model;
     logic [31:0] seed [TABLES][SEED_ROWS];
     logic [56:0] entry [TABLES][BUCKETS][2];
+    logic [3:0] inner_tables;
+    int reserved_hits;
 
     function new();
       clear_seeds();
+      inner_tables = ALL_INNER;
+      reserved_hits = 0;
       for (int t = 0; t < TABLES; t++) begin
         for (int b = 0; b < BUCKETS; b++) begin
           entry[t][b][0] = '0;
@@ -100,6 +105,11 @@ package sjp_model_pkg;
 
     function void set_seeds(seed_set_t seeds);
       seed = seeds;
+    endfunction
+
+    // JOIN register, bits [31:4] ignored
+    function void write_join(logic [31:0] value);
+      inner_tables = value[3:0];
     endfunction
 
     function logic [10:0] hash(int table_number, logic [31:0] key);
@@ -132,7 +142,7 @@ package sjp_model_pkg;
       end
     endfunction
 
-    // Mask AND and compaction
+    // Mask AND over the inner tables, then compaction
     function beat_t probe(batch_t batch);
       beat_t beat;
       bit hit;
@@ -146,7 +156,10 @@ package sjp_model_pkg;
         survive = 1;
         for (int t = 0; t < TABLES; t++) begin
           lookup(t, batch.key[t][j], hit, attr[t]);
-          survive &= hit;
+          if (inner_tables[t] && !hit) survive = 0;
+
+          // Count outer hits on attribute 0, which cannot be told from a missing key
+          if (!inner_tables[t] && hit && attr[t] == '0) reserved_hits++;
         end
         if (survive) begin
           row_id = batch.row_base + 32'(j);

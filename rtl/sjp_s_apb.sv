@@ -20,6 +20,7 @@ module sjp_s_apb
   output logic        request,
   output logic        command_seed,
   output logic        command_clear,
+  output logic        command_join,
   output logic [1:0]  command_read,
   output logic [1:0]  command_table,
   output logic [3:0]  command_row,
@@ -42,6 +43,7 @@ module sjp_s_apb
   logic [2:0]  block_index;
   logic        status_hit;
   logic        config_hit;
+  logic        join_hit;
   logic        core_hit;
   logic        local_read;
   logic [31:0] local_data;
@@ -85,7 +87,8 @@ module sjp_s_apb
   assign block_index = apb_paddr[4:2];
   assign status_hit = block_hit & (block_index == 3'd0);
   assign config_hit = block_hit & (block_index == 3'd5);
-  assign core_hit = seed_hit | (block_hit & (block_index >= 3'd1) & (block_index <= 3'd4));
+  assign join_hit = block_hit & (block_index == 3'd6);
+  assign core_hit = seed_hit | join_hit | (block_hit & (block_index >= 3'd1) & (block_index <= 3'd4));
   assign local_read = ~apb_pwrite & (status_hit | config_hit);
 
   always_comb begin
@@ -160,7 +163,8 @@ module sjp_s_apb
   // Hold the command while the request is out
   always_ff @(posedge pclk) begin
     if (start & core_hit & ready_sync) begin
-      command_seed <= seed_hit & apb_pwrite;
+      command_seed <= (seed_hit | join_hit) & apb_pwrite;
+      command_join <= join_hit;
       command_clear <= ~seed_hit & apb_pwrite & (block_index == 3'd4);
       command_read <= (~seed_hit & ~apb_pwrite & (block_index != 3'd4)) ? block_index[1:0] : 2'd0;
       command_table <= apb_paddr[7:6];

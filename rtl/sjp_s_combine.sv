@@ -6,6 +6,7 @@ module sjp_s_combine (
   input  logic         advance,
 
   input  logic [3:0]   fifo_not_empty,
+  input  logic [3:0]   join_inner,
   input  logic [7:0]   head_hit0,
   input  logic [7:0]   head_hit1,
   input  logic [7:0]   head_hit2,
@@ -39,8 +40,11 @@ module sjp_s_combine (
   // Pop all four heads together
   assign pop = (&fifo_not_empty) & advance;
 
-  // Count the dropped lanes below each lane
-  assign mask = head_hit0 & head_hit1 & head_hit2 & head_hit3;
+  // Keep a lane when every inner table hit, then count the dropped lanes below each lane
+  assign mask = (head_hit0 | {8{~join_inner[0]}})
+              & (head_hit1 | {8{~join_inner[1]}})
+              & (head_hit2 | {8{~join_inner[2]}})
+              & (head_hit3 | {8{~join_inner[3]}});
 
   always_comb begin
     gap[0] = 3'd0;

@@ -8,6 +8,7 @@ module sjp_s_control (
   input  logic        request,
   input  logic        command_seed,
   input  logic        command_clear,
+  input  logic        command_join,
   input  logic [1:0]  command_read,
   input  logic [1:0]  command_table,
   input  logic [3:0]  command_row,
@@ -23,7 +24,8 @@ module sjp_s_control (
   output logic        seed_hold,
   output logic [3:0]  config_valid,
   output logic [3:0]  config_addr,
-  output logic [31:0] config_data
+  output logic [31:0] config_data,
+  output logic [3:0]  join_inner
 );
 
   logic       request_sync;
@@ -31,6 +33,7 @@ module sjp_s_control (
   logic       take;
   logic       seed_apply;
   logic [1:0] seed_table;
+  logic       seed_join;
 
   sjp_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
@@ -51,6 +54,7 @@ module sjp_s_control (
       seed_hold <= 1'b0;
       counter_clear <= 1'b0;
       config_valid <= 4'b0;
+      join_inner <= 4'hF;
     end else begin
       counter_clear <= take & command_clear;
       config_valid <= 4'b0;
@@ -65,7 +69,12 @@ module sjp_s_control (
         seed_hold <= 1'b1;
       end else if (seed_apply) begin
         seed_hold <= 1'b0;
-        config_valid[seed_table] <= 1'b1;
+        config_valid[seed_table] <= ~seed_join;
+      end
+
+      // A JOIN write waits for the same condition as a seed write
+      if (seed_apply & seed_join) begin
+        join_inner <= config_data[3:0];
       end
 
       if (acknowledge) begin
@@ -78,7 +87,9 @@ module sjp_s_control (
 
   // Hold the read data while acknowledged
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take & command_join) begin
+      read_data <= {28'd0, join_inner};
+    end else if (take) begin
       case (command_read)
         2'd1:    read_data <= batches;
         2'd2:    read_data <= rows;
@@ -92,6 +103,7 @@ module sjp_s_control (
   always_ff @(posedge clk) begin
     if (take & command_seed) begin
       seed_table <= command_table;
+      seed_join <= command_join;
       config_addr <= command_row;
       config_data <= command_data;
     end

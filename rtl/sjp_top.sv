@@ -101,6 +101,8 @@ module sjp_top
   logic          request;
   logic          command_seed;
   logic          command_clear;
+  logic          command_join;
+  logic [3:0]    join_inner;
   logic [1:0]    command_read;
   logic [1:0]    command_table;
   logic [3:0]    command_row;
@@ -451,6 +453,7 @@ module sjp_top
     .scan_en          (scan_en),
     .advance          (advance),
     .fifo_not_empty   (fifo_not_empty),
+    .join_inner       (join_inner),
     .head_hit0        (head_hit[0]),
     .head_hit1        (head_hit[1]),
     .head_hit2        (head_hit[2]),
@@ -529,6 +532,7 @@ module sjp_top
     .request       (request),
     .command_seed  (command_seed),
     .command_clear (command_clear),
+    .command_join  (command_join),
     .command_read  (command_read),
     .command_table (command_table),
     .command_row   (command_row),
@@ -545,6 +549,7 @@ module sjp_top
     .request        (request),
     .command_seed   (command_seed),
     .command_clear  (command_clear),
+    .command_join   (command_join),
     .command_read   (command_read),
     .command_table  (command_table),
     .command_row    (command_row),
@@ -558,7 +563,8 @@ module sjp_top
     .seed_hold      (seed_hold),
     .config_valid   (config_valid),
     .config_addr    (config_addr),
-    .config_data    (config_data)
+    .config_data    (config_data),
+    .join_inner     (join_inner)
   );
 
   sjp_s_counters u_counters (

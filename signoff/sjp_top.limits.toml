@@ -85,6 +85,12 @@ load_ff = 4.0
 figure = "bench_rows_per_cycle"
 min = 4.0
 
+# Sustained rate of a query on three tables (JOIN = 0x7), uniformly random
+# keys at half table load
+[[goal]]
+figure = "bench_outer_rows_per_cycle"
+min = 4.0
+
 # Peak rate on a conflict-free stream
 [[goal]]
 figure = "bench_peak_rows_per_cycle"

@@ -9,8 +9,10 @@ package sjp_bench_pkg;
     logic [31:0] stored [TABLES][$];
     logic [31:0] bank_keys [TABLES][8][$];
     int present [logic [33:0]];
+    bit reserve_zero_attr;
 
     function new();
+      reserve_zero_attr = 0;
       for (int t = 0; t < TABLES; t++) begin
         for (int i = 0; i < SEED_ROWS; i++) begin
           seed[t][i] = '0;
@@ -22,6 +24,13 @@ package sjp_bench_pkg;
 
     function logic [10:0] hash(int t, logic [31:0] key);
       return h3(key, seed[t]);
+    endfunction
+
+    // Attribute 0 reads like a missing key in an outer table, so it is kept out while JOIN is in use
+    function logic [23:0] attribute();
+      logic [23:0] value;
+      do value = 24'($urandom()); while (reserve_zero_attr && value == '0);
+      return value;
     endfunction
 
     function bit is_present(int t, logic [31:0] key);
@@ -159,7 +168,7 @@ package sjp_bench_pkg;
     function void fill_random(int t, int count);
       clear_table(t);
       while (stored[t].size() < count) begin
-        void'(insert(t, absent_key(t), 24'($urandom())));
+        void'(insert(t, absent_key(t), attribute()));
       end
       index_banks(t);
     endfunction
@@ -167,8 +176,8 @@ package sjp_bench_pkg;
     function void fill_full(int t);
       clear_table(t);
       for (int b = 0; b < BUCKETS; b++) begin
-        void'(insert(t, key_for_bucket(t, 11'(b)), 24'($urandom())));
-        void'(insert(t, key_for_bucket(t, 11'(b)), 24'($urandom())));
+        void'(insert(t, key_for_bucket(t, 11'(b)), attribute()));
+        void'(insert(t, key_for_bucket(t, 11'(b)), attribute()));
       end
       index_banks(t);
     endfunction

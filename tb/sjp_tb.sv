@@ -17,6 +17,7 @@ module sjp_tb;
   localparam logic [11:0] STALLS_ADDRESS = 12'h10c;
   localparam logic [11:0] CLEAR_ADDRESS = 12'h110;
   localparam logic [11:0] CONFIG_ADDRESS = 12'h114;
+  localparam logic [11:0] JOIN_ADDRESS = 12'h118;
 
   // Ports
   logic clk;
@@ -87,6 +88,7 @@ module sjp_tb;
   real period_ns;
   int errors;
   bit finished;
+  bit join_register;
 
   // Clocks and sample strobes
   realtime clk_high;
@@ -161,8 +163,9 @@ module sjp_tb;
     if (errors >= MAX_ERRORS) finish_bench();
   endfunction
 
-  // Seed epochs
+  // Register epochs: the seeds and JOIN that a batch may meet
   logic [31:0] epoch_seed [EPOCH_RING][TABLES][SEED_ROWS];
+  logic [3:0] epoch_join [EPOCH_RING];
   bit epoch_void [EPOCH_RING];
   int epoch_top;
   int epoch_floor;
@@ -170,27 +173,43 @@ module sjp_tb;
   int epoch_used;
   int reset_generation;
 
-  function automatic void model_seeds(int e);
+  function automatic void model_epoch(int e);
     for (int t = 0; t < TABLES; t++) begin
       for (int i = 0; i < SEED_ROWS; i++) begin
         model.seed[t][i] = epoch_seed[e % EPOCH_RING][t][i];
       end
     end
+    model.inner_tables = epoch_join[e % EPOCH_RING];
   endfunction
 
-  function automatic int epoch_push(int t, int i, logic [31:0] value);
+  // Open a new epoch as a copy of the latest possible one
+  function automatic int epoch_copy();
     int e;
     e = epoch_top + 1;
-    if (e - epoch_floor >= EPOCH_RING) fail("too many seed writes outstanding");
+    if (e - epoch_floor >= EPOCH_RING) fail("too many register writes outstanding");
     for (int tt = 0; tt < TABLES; tt++) begin
       for (int ii = 0; ii < SEED_ROWS; ii++) begin
         epoch_seed[e % EPOCH_RING][tt][ii] = epoch_seed[epoch_ceiling % EPOCH_RING][tt][ii];
       end
     end
-    epoch_seed[e % EPOCH_RING][t][i] = value;
+    epoch_join[e % EPOCH_RING] = epoch_join[epoch_ceiling % EPOCH_RING];
     epoch_void[e % EPOCH_RING] = 0;
     epoch_top = e;
     epoch_ceiling = e;
+    return e;
+  endfunction
+
+  function automatic int epoch_push(int t, int i, logic [31:0] value);
+    int e;
+    e = epoch_copy();
+    epoch_seed[e % EPOCH_RING][t][i] = value;
+    return e;
+  endfunction
+
+  function automatic int epoch_push_join(logic [31:0] value);
+    int e;
+    e = epoch_copy();
+    epoch_join[e % EPOCH_RING] = value[3:0];
     return e;
   endfunction
 
@@ -202,6 +221,7 @@ module sjp_tb;
         epoch_seed[e % EPOCH_RING][t][i] = '0;
       end
     end
+    epoch_join[e % EPOCH_RING] = ALL_INNER;
     epoch_void[e % EPOCH_RING] = 0;
     epoch_top = e;
     epoch_floor = e;
@@ -228,10 +248,14 @@ module sjp_tb;
     record = new(batches_accepted, edge_index, batch);
     for (int e = epoch_floor; e <= epoch_ceiling; e++) begin
       if (!epoch_void[e % EPOCH_RING]) begin
-        model_seeds(e);
+        model_epoch(e);
         record.epoch.push_back(e);
         record.beat.push_back(model.probe(batch));
       end
+    end
+    if (model.reserved_hits != 0) begin
+      fail($sformatf("batch %0d finds an entry with attribute 0 in a table joined as outer", batches_accepted));
+      model.reserved_hits = 0;
     end
     pending.push_back(record);
     batches_accepted++;
@@ -257,7 +281,7 @@ module sjp_tb;
     if (record.first_valid_edge >= 0) last_latency = int'(record.first_valid_edge - record.accept_edge);
     if (result_count <= 8) rows_seen[result_count]++;
 
-    // Pick the earliest seed set that gives this beat, never going back
+    // Pick the earliest register set that gives this beat, never going back
     match = -1;
     foreach (record.epoch[k]) begin
       if (match < 0 && record.epoch[k] >= epoch_used && beats_equal(record.beat[k], observed)) begin
@@ -271,11 +295,12 @@ module sjp_tb;
     text = $sformatf("batch %0d (row base %h, accepted at edge %0d) gave %s", record.id,
                      record.batch.row_base, record.accept_edge, beat_text(observed));
     foreach (record.epoch[k]) begin
-      text = {text, $sformatf("\n    expected (seed set %0d%s) %s", record.epoch[k],
-                              record.epoch[k] < epoch_used ? ", already passed" : "",
-                              beat_text(record.beat[k]))};
+      text = {text, $sformatf("\n    expected (register set %0d, JOIN %h", record.epoch[k],
+                              epoch_join[record.epoch[k] % EPOCH_RING])};
+      if (record.epoch[k] < epoch_used) text = {text, ", already passed"};
+      text = {text, $sformatf(") %s", beat_text(record.beat[k]))};
     end
-    if (record.epoch.size() == 0) text = {text, "\n    no seed set was possible"};
+    if (record.epoch.size() == 0) text = {text, "\n    no register set was possible"};
     fail(text);
   endfunction
 
@@ -561,6 +586,20 @@ module sjp_tb;
     return 12'(64 * t + 4 * i);
   endfunction
 
+  // Settle a register write's epoch once its outcome is known. A core reset
+  // in between has already replaced every epoch.
+  function automatic void settle_epoch(int e, int previous_ceiling, int generation, bit error, bit done, string name);
+    if (generation != reset_generation) return;
+    if (done && !error) begin
+      epoch_floor = e;
+    end else if (done && error) begin
+      epoch_void[e % EPOCH_RING] = 1;
+      epoch_ceiling = previous_ceiling;
+      foreach (pending[k]) pending[k].drop_epoch(e);
+      if (epoch_used >= e) fail($sformatf("a batch used the %s write although it returned pslverr", name));
+    end
+  endfunction
+
   // Record a seed write as a possible new seed set until its outcome is known
   task automatic seed_write(input int t, input int i, input logic [31:0] value, output bit error, output bit done,
                             input logic [1:0] low_bits = 2'b00);
@@ -571,16 +610,73 @@ module sjp_tb;
     e = epoch_push(t, i, value);
     generation = reset_generation;
     apb_write(seed_address(t, i) | 12'(low_bits), value, error, done);
-    if (generation != reset_generation) return;
-    if (done && !error) begin
-      epoch_floor = e;
-    end else if (done && error) begin
-      epoch_void[e % EPOCH_RING] = 1;
-      epoch_ceiling = previous_ceiling;
-      foreach (pending[k]) pending[k].drop_epoch(e);
-      if (epoch_used >= e) fail($sformatf("a batch used the seed of SEED[%0d][%0d] although the write returned pslverr", t, i));
+    settle_epoch(e, previous_ceiling, generation, error, done, $sformatf("SEED[%0d][%0d]", t, i));
+  endtask
+
+  // A JOIN write is tracked like a seed write
+  task automatic join_write(input logic [31:0] value, output bit error, output bit done, input logic [1:0] low_bits = 2'b00);
+    int e;
+    int previous_ceiling;
+    int generation;
+    previous_ceiling = epoch_ceiling;
+    e = epoch_push_join(value);
+    generation = reset_generation;
+    apb_write(JOIN_ADDRESS | 12'(low_bits), value, error, done);
+    settle_epoch(e, previous_ceiling, generation, error, done, $sformatf("JOIN %h", value));
+  endtask
+
+  task automatic write_join_checked(logic [31:0] value, logic [1:0] low_bits = 2'b00);
+    bit error;
+    bit done;
+    join_write(value, error, done, low_bits);
+    if (!done || error) fail($sformatf("write of JOIN %h failed (done %b, pslverr %b)", value, done, error));
+  endtask
+
+  // JOIN must read as one of the values that the open epochs allow
+  function automatic bit join_possible(logic [31:0] data);
+    if (data[31:4] != '0) return 0;
+    for (int e = epoch_floor; e <= epoch_ceiling; e++) begin
+      if (!epoch_void[e % EPOCH_RING] && epoch_join[e % EPOCH_RING] == data[3:0]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string join_choices();
+    string text;
+    text = "";
+    for (int e = epoch_floor; e <= epoch_ceiling; e++) begin
+      if (!epoch_void[e % EPOCH_RING]) text = {text, $sformatf(" %h", epoch_join[e % EPOCH_RING])};
+    end
+    return text;
+  endfunction
+
+  task automatic read_join_expect(string name, logic [1:0] low_bits = 2'b00);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    apb_read(JOIN_ADDRESS | 12'(low_bits), data, error, done);
+    if (!done || error || !join_possible(data)) begin
+      fail($sformatf("%s read %h (pslverr %b, done %b), expected one of%s", name, data, error, done, join_choices()));
     end
   endtask
+
+  // A read of JOIN in the first cycle after a reset: pslverr with data 0, or the value in place
+  task automatic first_join_access(string reset_name);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    apb_read(JOIN_ADDRESS, data, error, done);
+    $display("JOIN in the first cycle after %s: %h, pslverr %b", reset_name, data, error);
+    if (!done) fail($sformatf("JOIN read after %s never completed", reset_name));
+    else if (error && data != 0) fail($sformatf("JOIN read with pslverr after %s returned %h", reset_name, data));
+    else if (!error && !join_possible(data)) begin
+      fail($sformatf("JOIN read %h after %s, expected one of%s", data, reset_name, join_choices()));
+    end
+  endtask
+
+  function automatic logic [3:0] other_join();
+    return 4'($urandom_range(14));
+  endfunction
 
   task automatic write_seed_checked(int t, int i, logic [31:0] value);
     bit error;
@@ -890,7 +986,7 @@ module sjp_tb;
     logic [31:0] keys [TABLES];
     if (write_buckets) begin
       for (int t = 0; t < TABLES; t++) begin
-        send_bucket(t, 11'd0, make_entry(1'b1, 24'($urandom()), zero_key), make_entry(1'b1, 24'($urandom()), host.absent_key(t)));
+        send_bucket(t, 11'd0, make_entry(1'b1, host.attribute(), zero_key), make_entry(1'b1, host.attribute(), host.absent_key(t)));
       end
     end
     wait_builds();
@@ -1015,8 +1111,8 @@ module sjp_tb;
       if (phase % 3 == 2) begin
         t = $urandom_range(TABLES - 1);
         for (int n = 0; n < 4; n++) begin
-          send_bucket(t, 11'($urandom()), make_entry(1'b1, 24'($urandom()), host.absent_key(t)),
-                      make_entry(1'b1, 24'($urandom()), host.absent_key(t)));
+          send_bucket(t, 11'($urandom()), make_entry(1'b1, host.attribute(), host.absent_key(t)),
+                      make_entry(1'b1, host.attribute(), host.absent_key(t)));
         end
       end
       wait_edges(200);
@@ -1043,10 +1139,10 @@ module sjp_tb;
       key = batch.key[t][$urandom_range(LANES - 1)];
       address = host.hash(t, key);
       probe_queue.push_back(batch);
-      send_bucket(t, address, make_entry(1'b1, 24'($urandom()), key), make_entry(1'b0, '0, '0));
+      send_bucket(t, address, make_entry(1'b1, host.attribute(), key), make_entry(1'b0, '0, '0));
       probe_queue.push_back(batch);
       wait_idle();
-      send_bucket(t, address, make_entry(1'b1, 24'($urandom()), host.absent_key(t)), make_entry(1'b1, 24'($urandom()), key));
+      send_bucket(t, address, make_entry(1'b1, host.attribute(), host.absent_key(t)), make_entry(1'b1, host.attribute(), key));
       probe_queue.push_back(batch);
       wait_idle();
     end
@@ -1061,7 +1157,7 @@ module sjp_tb;
       wait_edges(1);
       t = $urandom_range(TABLES - 1);
       key = batch.key[t][0];
-      send_bucket(t, host.hash(t, key), make_entry(1'b1, 24'($urandom()), host.absent_key(t)), make_entry(1'b0, '0, '0));
+      send_bucket(t, host.hash(t, key), make_entry(1'b1, host.attribute(), host.absent_key(t)), make_entry(1'b0, '0, '0));
       wait_builds();
       probe_queue.push_back(batch);
       wait_idle();
@@ -1073,8 +1169,8 @@ module sjp_tb;
       if ($urandom_range(99) < 15) begin
         t = $urandom_range(TABLES - 1);
         key = host.stored_key(t);
-        send_bucket(t, host.hash(t, key), make_entry(1'b1, 24'($urandom()), host.absent_key(t)),
-                    make_entry($urandom_range(1), 24'($urandom()), key));
+        send_bucket(t, host.hash(t, key), make_entry(1'b1, host.attribute(), host.absent_key(t)),
+                    make_entry($urandom_range(1), host.attribute(), key));
       end
       probe_queue.push_back(random_batch(85));
       if ($urandom_range(99) < 30) wait_edges($urandom_range(12));
@@ -1136,9 +1232,10 @@ module sjp_tb;
     for (t = 0; t < TABLES; t++) begin
       for (i = 0; i < SEED_ROWS; i++) read_expect(seed_address(t, i), 32'h0, $sformatf("SEED[%0d][%0d]", t, i));
     end
+    if (join_register) read_expect(JOIN_ADDRESS, 32'hf, "JOIN after reset");
 
-    // Unmapped addresses
-    unmapped = '{12'h02c, 12'h03c, 12'h0ec, 12'h118, 12'h1fc, 12'h400, 12'h800, 12'hffc};
+    // Unmapped addresses, with 0x118 unmapped only without JOIN
+    unmapped = '{12'h02c, 12'h03c, 12'h0ec, join_register ? 12'h11c : 12'h118, 12'h1fc, 12'h400, 12'h800, 12'hffc};
     read_only = '{STATUS_ADDRESS, CONFIG_ADDRESS, BATCHES_ADDRESS, ROWS_ADDRESS, STALLS_ADDRESS};
     foreach (unmapped[k]) begin
       apb_read(unmapped[k], data, error, done);
@@ -1260,6 +1357,7 @@ module sjp_tb;
     send_random(50, 85);
     wait_idle();
     write_seed_checked(t, i, old_value);
+    if (join_register) apb_join();
 
     // Byte address bits [1:0] are ignored
     t = $urandom_range(TABLES - 1);
@@ -1277,9 +1375,78 @@ module sjp_tb;
     read_expect(STALLS_ADDRESS, 0, "STALLS after CLEAR");
   endtask
 
+  // JOIN checks of the apb run
+  task automatic apb_join();
+    logic [31:0] values [8];
+    logic [3:0] value;
+    logic [31:0] status;
+
+    // Read-back with the engine idle; bits [31:4] read 0 and ignore writes
+    $display("JOIN read-back");
+    values = '{32'h0, 32'hffff_fff0, 32'h0000_0005, 32'ha5a5_a5aa, 32'hffff_ffff, 32'h0000_0010, $urandom(), $urandom()};
+    clear_counters();
+    foreach (values[k]) begin
+      write_join_checked(values[k]);
+      read_expect(JOIN_ADDRESS, {28'h0, values[k][3:0]}, $sformatf("JOIN after writing %h", values[k]));
+      send_random(20, 80);
+      wait_idle();
+    end
+    check_counters(1);
+
+    // Address bits [1:0] are ignored
+    write_join_checked(32'h9, 2'b11);
+    read_join_expect("JOIN at 0x11a", 2'b10);
+    read_expect(JOIN_ADDRESS, 32'h9, "JOIN after a write at 0x11b");
+
+    // Writes and reads in traffic: a batch taken during a write may use either value
+    $display("JOIN writes during traffic");
+    start_feeding(80);
+    for (int n = 0; n < 6; n++) begin
+      wait_edges($urandom_range(40, 120));
+      write_join_checked($urandom());
+      wait_edges($urandom_range(10, 60));
+      read_join_expect("JOIN in traffic");
+    end
+    stop_feeding();
+    wait_idle();
+
+    // JOIN write while batches wait behind a stalled result port
+    $display("JOIN write with batches waiting and result_ready low");
+    write_join_checked(32'hf);
+    ready_hold_low = 1;
+    start_feeding(70);
+    begin
+      longint low_since;
+      low_since = edge_index;
+      while (edge_index - low_since < 64) begin
+        @(negedge clk);
+        if (probe_ready) low_since = edge_index;
+      end
+    end
+    stop_feeding();
+    $display("%0d batches outstanding behind the result port", pending.size());
+    read_status(status);
+    if (status[1] !== 1'b0) fail($sformatf("STATUS %h shows idle with %0d batches outstanding", status, pending.size()));
+    value = other_join();
+    fork
+      write_join_checked(value);
+      begin
+        wait_edges(400);
+        if (!apb_busy) fail("JOIN write completed while batches waited behind result_ready low");
+        ready_hold_low = 0;
+      end
+    join
+    read_expect(JOIN_ADDRESS, value, "JOIN after the waiting write");
+    send_random(50, 70);
+    wait_idle();
+    write_join_checked(32'hf);
+    read_expect(JOIN_ADDRESS, 32'hf, "JOIN back at f");
+  endtask
+
   // After a core reset: the seeds are zero and the counters restart
   task automatic after_core_reset(bit first_time, bit restore_seeds = 1);
     wait_status_ready();
+    if (join_register) read_join_expect("JOIN after rst_n");
     check_zero_seeds(first_time);
     check_counters(0);
     if (restore_seeds) write_all_seeds();
@@ -1313,11 +1480,16 @@ module sjp_tb;
     // And again in the first cycle after release
     if (present_at_edges) begin
       for (t = 0; t < TABLES; t++) keys[t] = zero_key;
-      host.set_bucket(0, 11'd0, make_entry(1'b1, 24'($urandom()), zero_key), make_entry(1'b0, '0, '0));
+      host.set_bucket(0, 11'd0, make_entry(1'b1, host.attribute(), zero_key), make_entry(1'b0, '0, '0));
       build_queue.push_back(host.build_beat(0, 0));
       present_build();
       probe_queue.push_back(same_key_batch(keys));
       present_probe();
+    end
+    if (join_register) begin
+      fork
+        first_join_access("rst_n");
+      join_none
     end
     wait_edges(10);
     ready_hold_low = 0;
@@ -1329,30 +1501,42 @@ module sjp_tb;
     ready_percent = 70;
     probe_gap_percent = 10;
 
+    // JOIN is set away from f before each reset, so that its return to f shows
     start_feeding(85);
+    if (join_register) write_join_checked(other_join());
     core_reset_in_traffic(1, 1);
     after_core_reset(1);
 
     start_feeding(85);
+    if (join_register) write_join_checked(other_join());
     core_reset_in_traffic(0, 1);
     after_core_reset(0);
 
     // Reset while a table reload streams in; the beats rewrite the same contents
     $display("rst_n during a table reload");
+    if (join_register) write_join_checked(other_join());
     load_table(2);
     wait_edges($urandom_range(100, 900));
     core_reset(RESET_CYCLES);
+    if (join_register) first_join_access("rst_n");
     wait_builds();
     after_core_reset(0);
 
     // Reset with result_ready low and nothing else moving
+    if (join_register) write_join_checked(other_join());
     send_random(40, 85);
     ready_hold_low = 1;
     wait_edges(200);
     core_reset(RESET_CYCLES);
+    if (join_register) begin
+      fork
+        first_join_access("rst_n");
+      join_none
+    end
     wait_edges(20);
     ready_hold_low = 0;
     wait_status_ready();
+    if (join_register) read_join_expect("JOIN after rst_n");
     check_counters(0);
     send_random(200, 85);
     wait_idle();
@@ -1378,22 +1562,28 @@ module sjp_tb;
     probe_gap_percent = 10;
     clear_counters();
 
-    // presetn alone: the core keeps its traffic
+    // presetn alone: the core keeps its traffic and JOIN
     $display("presetn alone in traffic");
+    if (join_register) write_join_checked(other_join());
     start_feeding(85);
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < (join_register ? 6 : 3); n++) begin
       wait_edges($urandom_range(30, 200));
       accepted_before = batches_accepted;
       apb_reset(PRESET_CYCLES);
       if (batches_accepted == accepted_before) fail("no batch accepted while presetn was asserted");
 
       // An access in the first cycle after release
-      apb_read(STATUS_ADDRESS, data, error, done);
-      if (!done || error) fail($sformatf("STATUS right after presetn: pslverr %b", error));
-      apb_read(BATCHES_ADDRESS, data, error, done);
-      $display("BATCHES right after presetn: %h, pslverr %b", data, error);
-      if (done && error && data != 0) fail($sformatf("BATCHES read with pslverr returned %h", data));
+      if (n < 3) begin
+        apb_read(STATUS_ADDRESS, data, error, done);
+        if (!done || error) fail($sformatf("STATUS right after presetn: pslverr %b", error));
+        apb_read(BATCHES_ADDRESS, data, error, done);
+        $display("BATCHES right after presetn: %h, pslverr %b", data, error);
+        if (done && error && data != 0) fail($sformatf("BATCHES read with pslverr returned %h", data));
+      end else begin
+        first_join_access("presetn");
+      end
       wait_status_ready();
+      if (join_register) read_join_expect("JOIN after presetn");
     end
     stop_feeding();
     check_counters(1);
@@ -1424,6 +1614,26 @@ module sjp_tb;
       $display("seed write cut by presetn in cycle %0d: %s", k, done ? (error ? "pslverr" : "completed") : "aborted");
       wait_status_ready();
       write_seed_checked(t, i, host.seed[t][i]);
+      wait_edges(50);
+    end
+
+    // presetn in each cycle of a JOIN write: JOIN then reads the old or the new value
+    for (int k = 0; join_register && k <= transfer_cycles; k++) begin
+      logic [3:0] value;
+      value = epoch_join[epoch_ceiling % EPOCH_RING] ^ 4'($urandom_range(1, 15));
+      fork
+        join_write(value, error, done);
+        begin
+          wait (apb_busy);
+          wait (apb_psel);
+          #(k * 10.0 + $urandom_range(9000) / 1000.0);
+          apb_reset(PRESET_CYCLES);
+        end
+      join
+      $display("JOIN write cut by presetn in cycle %0d: %s", k, done ? (error ? "pslverr" : "completed") : "aborted");
+      wait_status_ready();
+      read_join_expect("JOIN after a write cut by presetn");
+      write_join_checked(other_join());
       wait_edges(50);
     end
     stop_feeding();
@@ -1519,12 +1729,33 @@ module sjp_tb;
       after_core_reset(k == 0, 0);
     end
 
+    // rst_n from each cycle of a JOIN write: JOIN reads f after the reset
+    for (int k = 0; join_register && k <= transfer_cycles + 1; k++) begin
+      value = 32'(other_join());
+      fork
+        begin
+          join_write(value, error, done);
+          write_waits = apb_last_waits;
+        end
+        begin
+          wait (apb_busy);
+          wait (apb_psel);
+          #(k * 10.0 + $urandom_range(9000) / 1000.0);
+          core_reset(RESET_CYCLES);
+          first_join_access("rst_n");
+        end
+      join
+      $display("JOIN write of %h with rst_n from cycle %0d: %s after %0d wait states", value, k,
+               done ? (error ? "pslverr" : "completed") : "no response", write_waits);
+      after_core_reset(0, 0);
+    end
+
     // Accesses while the core is held in reset get pslverr
     $display("APB accesses during a long core reset");
     send_random(20, 85);
     wait_edges(30);
     fork
-      core_reset(4 * RESET_CYCLES);
+      core_reset((join_register ? 6 : 4) * RESET_CYCLES);
       begin
         wait_pclk(5);
         read_status(status);
@@ -1536,6 +1767,13 @@ module sjp_tb;
         i = $urandom_range(SEED_ROWS - 1);
         seed_write(t, i, seed_moving_zero_key(), error, done);
         if (!done || !error) fail($sformatf("seed write during reset: pslverr %b", error));
+        if (join_register) begin
+          apb_read(JOIN_ADDRESS, data, error, done);
+          if (!done || !error || data != 0) fail($sformatf("JOIN read during reset gave %h, pslverr %b", data, error));
+          if (apb_last_waits != 0) fail($sformatf("JOIN read with STATUS.ready 0 took %0d wait states", apb_last_waits));
+          join_write(32'(other_join()), error, done);
+          if (!done || !error) fail($sformatf("JOIN write during reset: pslverr %b", error));
+        end
         read_status(status);
         if (status[0] !== 1'b0) fail($sformatf("STATUS %h during reset", status));
       end
@@ -1557,8 +1795,9 @@ module sjp_tb;
     zero_key = host.absent_key(0);
     ready_percent = 75;
     probe_gap_percent = 10;
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < (join_register ? 6 : 3); n++) begin
       start_feeding(85);
+      if (join_register) write_join_checked(other_join());
       wait_edges($urandom_range(50, 150));
       t = $urandom_range(TABLES - 1);
       i = $urandom_range(SEED_ROWS - 1);
@@ -1568,8 +1807,8 @@ module sjp_tb;
           wait (apb_psel);
           #($urandom_range(30000) / 1000.0);
           stop_feeding();
-          $display("both resets, order %0d, at edge %0d with %0d batches outstanding", n, edge_index, pending.size());
-          case (n)
+          $display("both resets, order %0d, at edge %0d with %0d batches outstanding", n % 3, edge_index, pending.size());
+          case (n % 3)
             0: fork
                  core_reset(RESET_CYCLES);
                  apb_reset(PRESET_CYCLES);
@@ -1593,9 +1832,13 @@ module sjp_tb;
           // Accesses in the first cycle after release
           probe_queue.push_back(random_batch(85));
           present_probe();
-          apb_read(BATCHES_ADDRESS, data, read_error, read_done);
-          $display("BATCHES after both resets: %h, pslverr %b", data, read_error);
-          if (read_done && read_error && data != 0) fail($sformatf("BATCHES read with pslverr returned %h", data));
+          if (n < 3) begin
+            apb_read(BATCHES_ADDRESS, data, read_error, read_done);
+            $display("BATCHES after both resets: %h, pslverr %b", data, read_error);
+            if (read_done && read_error && data != 0) fail($sformatf("BATCHES read with pslverr returned %h", data));
+          end else begin
+            first_join_access("both resets");
+          end
         end
       join
       after_core_reset(n == 0);
@@ -1701,6 +1944,117 @@ module sjp_tb;
     wait_idle();
   endtask
 
+  // Lanes that survive while an outer table misses, for the outer_join run
+  function automatic int outer_misses_kept(batch_t batch, logic [3:0] inner);
+    int kept;
+    bit survive;
+    bit outer_miss;
+    kept = 0;
+    for (int r = 0; r < LANES; r++) begin
+      survive = 1;
+      outer_miss = 0;
+      for (int t = 0; t < TABLES; t++) begin
+        if (!host.is_present(t, batch.key[t][r])) begin
+          if (inner[t]) survive = 0;
+          else outer_miss = 1;
+        end
+      end
+      if (survive && outer_miss) kept++;
+    end
+    return kept;
+  endfunction
+
+  task automatic test_outer_join();
+    logic [3:0] order [$];
+    logic [3:0] inner;
+    logic [31:0] key;
+    logic [10:0] address;
+    batch_t batch;
+    int kept;
+    real rate;
+    if (!join_register) begin
+      fail("the outer_join run needs the JOIN register");
+      return;
+    end
+    load_all_tables();
+    ready_percent = 100;
+    probe_gap_percent = 0;
+    read_expect(JOIN_ADDRESS, 32'hf, "JOIN after reset");
+
+    // Every JOIN value, written with the engine idle: 0 and f first, the rest in random order
+    $display("every JOIN value with the engine idle");
+    for (int v = 1; v < 15; v++) order.push_back(4'(v));
+    order.shuffle();
+    order.push_front(4'hf);
+    order.push_front(4'h0);
+    clear_counters();
+    kept = 0;
+    foreach (order[n]) begin
+      wait_idle();
+      write_join_checked(($urandom() & 32'hffff_fff0) | 32'(order[n]));
+      read_expect(JOIN_ADDRESS, 32'(order[n]), "JOIN read-back");
+      ready_percent = n % 2 == 0 ? 100 : 60;
+      for (int k = 0; k < 40; k++) begin
+        batch = random_batch(70);
+        kept += outer_misses_kept(batch, order[n]);
+        probe_queue.push_back(batch);
+      end
+      wait_idle();
+    end
+    $display("%0d lanes kept with a key missing from an outer table", kept);
+    if (kept == 0) fail("no lane was kept with a key missing from an outer table");
+    check_counters(1);
+
+    // An inner table may hold attribute 0; rewrite it before the table turns outer
+    $display("attribute 0 in an inner table");
+    write_join_checked(32'h1);
+    key = host.absent_key(0);
+    address = host.hash(0, key);
+    send_bucket(0, address, make_entry(1'b1, 24'h0, key), make_entry(1'b0, '0, '0));
+    wait_builds();
+    for (int k = 0; k < 4; k++) begin
+      batch = random_batch(50);
+      for (int r = 0; r < LANES; r += 2) batch.key[0][r] = key;
+      probe_queue.push_back(batch);
+    end
+    wait_idle();
+    send_bucket(0, address, make_entry(1'b1, host.attribute(), key), make_entry(1'b0, '0, '0));
+    wait_builds();
+
+    // JOIN writes in traffic: a batch taken during a write may use either value
+    $display("random JOIN values during traffic");
+    ready_percent = 80;
+    probe_gap_percent = 10;
+    start_feeding(70);
+    for (int n = 0; n < 8; n++) begin
+      wait_edges($urandom_range(40, 150));
+      inner = n == 0 ? 4'h0 : n == 1 ? 4'hf : 4'($urandom());
+      write_join_checked(32'(inner));
+    end
+    wait_edges(100);
+    stop_feeding();
+    wait_idle();
+
+    // Three-table workload: table 3 is left out, its column copies column 0
+    $display("three-table stream of 2400 random batches at JOIN 7, column 3 a copy of column 0");
+    write_join_checked(32'h7);
+    read_expect(JOIN_ADDRESS, 32'h7, "JOIN before the workload");
+    ready_percent = 100;
+    probe_gap_percent = 0;
+    accept_edges.delete();
+    for (int n = 0; n < 2400; n++) begin
+      batch = random_batch(80);
+      for (int r = 0; r < LANES; r++) batch.key[3][r] = batch.key[0][r];
+      probe_queue.push_back(batch);
+    end
+    wait_idle();
+    rate = rows_per_cycle(200, 2200);
+    $display("rows per cycle over batches 200 to 2200: %0.3f", rate);
+    report_gaps(200, 2200);
+    $display("FIGURE outer_rows_per_cycle %0.3f", rate);
+    if (rate < 4.0) fail($sformatf("%0.3f rows per cycle at JOIN 7, below 4", rate));
+  endtask
+
   // One bucket in each bank of each table, for the reorder-buffer run
   logic [10:0] bank_bucket [TABLES][8];
 
@@ -1748,7 +2102,7 @@ module sjp_tb;
         bank_bucket[t][b] = {8'($urandom()), 3'(b)};
         key0 = host.key_for_bucket(t, bank_bucket[t][b]);
         do key1 = host.key_for_bucket(t, bank_bucket[t][b]); while (key1 == key0);
-        send_bucket(t, bank_bucket[t][b], make_entry(1'b1, 24'($urandom()), key0), make_entry(1'b1, 24'($urandom()), key1));
+        send_bucket(t, bank_bucket[t][b], make_entry(1'b1, host.attribute(), key0), make_entry(1'b1, host.attribute(), key1));
       end
     end
     fork
@@ -1884,13 +2238,16 @@ module sjp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    if (!$value$plusargs("join_register=%d", join_register)) join_register = 1;
     void'($urandom(seed));
     clk_high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     clk_low = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - clk_high;
     pclk_phase = real'($urandom_range(9999)) / 1000.0;
     model = new();
     host = new();
+    host.reserve_zero_attr = join_register;
     $display("test %s, seed %0d, clk period %0.3f ns, pclk 10 ns from %0.3f ns", test_name, seed, period_ns, pclk_phase);
+    if (!join_register) $display("JOIN left out, as in release 1.1");
 
     power_up();
     ready_hold_low = 0;
@@ -1906,6 +2263,7 @@ module sjp_tb;
       "reset_both": test_reset_both();
       "edges": test_edges();
       "reorder_full": test_reorder_full();
+      "outer_join": test_outer_join();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
