@@ -32,6 +32,11 @@ set_design_rules -same_polarity -keep_tap_names
 # Keep units for the count; logic still moves across their borders.
 set_keep_hierarchy -all -across
 
+# Modules that keep their own border and ports
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -ports {*}$env(SYNTH_KEEP)
+}
+
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 synthesize -effort high -stages $out_dir/stages
