@@ -22,7 +22,7 @@ $(1)_COMMON := flow/common/setup.tcl flow/common/procs.tcl $(wildcard $(PNR_HOOK
                $(filter-out flow/$(1)/eco.tcl flow/$(1)/picture.tcl,$(wildcard flow/$(1)/*.tcl))
 
 $$($(1)_DIR)/stamps/1_synth: $$($(1)_SOURCES) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $(SYNTH_SCRIPT) $$(filter $(BUILD)/%,$$($(1)_LIBS) $$($(1)_LEFS)) FORCE
-	$$(call write_stamp,$$($(1)_LIBS) $$($(1)_LEFS) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES))
+	$$(call write_stamp,$$($(1)_LIBS) $$($(1)_LEFS) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES) $$($(1)_SYNTH_KEEP))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
 	@mkdir -p $$($(1)_DIR)/logs
@@ -30,7 +30,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
 	@SYNTH_TOP=$(1) SYNTH_OUT=$$($(1)_DIR)/synth SYNTH_THREADS=$(PD_THREADS) \
 	SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_INCLUDE=rtl SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	SYNTH_SDC=$$($(1)_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_SDC=$$($(1)_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_KEEP="$$($(1)_SYNTH_KEEP)" \
 	  $(SYNTH_RUN) > $$($(1)_DIR)/logs/1_synth.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
 	@cp $$($(1)_DIR)/synth/$(1).v $$@
 	@mkdir -p $$($(1)_DIR)/reports

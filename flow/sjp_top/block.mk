@@ -17,6 +17,9 @@ sjp_top_FAST_LIBS := $(FAST_LIBS) $(PARTITION_FAST_LIB)
 sjp_top_LEFS      := $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)
 sjp_top_GDS       := $(PARTITION_GDS)
 sjp_top_BLACKBOXES := sjp_partition
+# The combine stage keeps its border and port names, so that a metal-only
+# change to its mask or count logic can be proved against a new synthesis
+sjp_top_SYNTH_KEEP := sjp_s_combine
 sjp_top_EXTRA_ENV := PARTITION_CLOCK=$(PARTITION_CLOCK)
 sjp_top_STAGE_INPUTS := $(PARTITION_CLOCK) $(PARTITION_CHAINS)
 
