@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 read_views
 read_timing_views
@@ -37,6 +38,9 @@ if {[file exists $flow_dir/$block_name/pins.tcl]} {
 
 # Scan flops
 scan_swap
+
+# Spare clusters, fixed where the cells will be
+insert_spares
 global_connect
 check_supplies {VDD VSS}
 

@@ -64,3 +64,8 @@ set scan_exclude {
 set scan_no_end {*_sync.stage1*}
 set scan_row_height 2.16
 set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Spares: the cluster beside the APB slave clocks its flops from pclk
+set spare_second_clock pclk
+# and cover the rows within this reach (um) of a cell of the trial placement
+set spare_area_reach 30.0
