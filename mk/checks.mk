@@ -198,6 +198,20 @@ check-targets-cases: | $(CHECKS_DIR)
 	  grep -q "FAIL.*$$message" $(CHECKS_DIR)/targets_cases.log || \
 	    { cat $(CHECKS_DIR)/targets_cases.log; echo "no failure on: $$message"; exit 1; }; \
 	  echo "fails as it must: $$message"; \
+	done; \
+	log=$(CHECKS_DIR)/targets_spare_case.log; rm -f $(CHECKS_DIR)/targets_spare_pending; \
+	if $(CHECKS_PIN) $(PYTHON) scripts/targets --signoff-out $(MINI)/targets --openroad $(OPENROAD) \
+	     --partition-def $(SPARE_CENSUS_CASES)/partition_targets.def --top-def $(MINI)/targets/top_wide_channel.def \
+	     --pending $(CHECKS_DIR)/targets_spare_pending --lef $(MINI)/floorplan/sjp_partition.lef > $$log 2>&1; then \
+	  cat $$log; echo "the spare targets case passed"; exit 1; fi; \
+	for message in "INFO sjp_partition: 17 spare cells in 1 cluster (2.1 um2 free)" \
+	               "FAIL sjp_partition: SLVT 36.4% of 11 cells (4), limit 32%" \
+	               "FAIL sjp_partition: hold buffers 11.2% of cell area (2 cells, 0.1 of 1.3 um2)" \
+	               "FAIL sjp_partition: utilization 18.5%, target 48% within 1 point (48.1% with the free spare cells)" \
+	               "PASS sjp_partition: inverters behind QN outputs 2, limit 2190" \
+	               "INFO sjp_partition: inverters behind the QN outputs of free spare flops 1"; do \
+	  grep -qF "$$message" $$log || { cat $$log; echo "not reported: $$message"; exit 1; }; \
+	  echo "free spare cells left out of the figures: $$message"; \
 	done
 
 # Scan shift through every chain, and the four-state reset check. The simulator's
@@ -428,8 +442,11 @@ hold-margins:
 	  --rst $(CENSUS_DIR)/margins_sjp_top.rst --json $(CENSUS_DIR)/margins_sjp_top.json
 
 # The small partition must give its three classes, and a hold buffer that
-# drives nothing, or a missing input, must fail the census
+# drives nothing, or a missing input, must fail the census. With a spare
+# cluster the classes stay, the used spares count with the function, and a
+# spare delay cell of the wrong master fails.
 CENSUS_CASES := tests/cases/buffer_census
+SPARE_CENSUS_CASES := tests/cases/spare_census
 check-census-cases: | $(CHECKS_DIR)
 	@set -e; out=$(CHECKS_DIR)/census_cases; mkdir -p $$out; \
 	lefs="$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(SRAM_LEF)"; \
@@ -449,10 +466,23 @@ check-census-cases: | $(CHECKS_DIR)
 	    cat $$out/case.log; echo "$$name passed the census"; exit 1; fi; \
 	  grep -q "FAIL $$message" $$out/case.log || { cat $$out/case.log; echo "$$name failed for another reason"; exit 1; }; \
 	  echo "fails as it must: $$message"; \
-	done
+	done; \
+	run --netlist $(SPARE_CENSUS_CASES)/sjp_partition.v --def $(SPARE_CENSUS_CASES)/sjp_partition.def || \
+	  { cat $$out/case.log; echo "the census case with a spare cluster failed"; exit 1; }; \
+	for row in "scan hops of spare flops +1 " "total +4 +0.3$$" "u_queue +2 " "u_retire +1 " "total +17 +2 +2.1$$"; do \
+	  grep -Eq "^$$row" $$out/case.rst || { cat $$out/case.rst; echo "no row '$$row' in the spare census"; exit 1; }; \
+	done; \
+	echo "the free spare cells stay out of the hold, repair and QN tables, and the two used ones count with the function"; \
+	message="spare cell spare_c00_delay_0 is a BUFx2_ASAP7_75t_L, not a HB cell"; \
+	if run --netlist $(SPARE_CENSUS_CASES)/sjp_partition_delay_master.v \
+	       --def $(SPARE_CENSUS_CASES)/sjp_partition_delay_master.def; then \
+	  cat $$out/case.log; echo "a spare delay cell of the wrong master passed the census"; exit 1; fi; \
+	grep -q "FAIL $$message" $$out/case.log || { cat $$out/case.log; echo "it failed for another reason"; exit 1; }; \
+	echo "fails as it must: $$message"
 
 # Release 1.0's hold buffers, and one repair buffer and one inverter behind QN
-# more than the limits, must fail the cell-count rows of the targets check
+# more than the limits, must fail the cell-count rows of the targets check,
+# with the spare clusters of release 1.3 counted in none of them
 check-cell-count-cases: | $(CHECKS_DIR)
 	@set -e; out=$(CHECKS_DIR)/cell_count_cases; \
 	$(PYTHON) $(CENSUS_CASES)/cell_count_case.py --out $$out; \
@@ -475,6 +505,10 @@ check-cell-count-cases: | $(CHECKS_DIR)
 	               "targets: FAIL (.* misses, 3 listed open)"; do \
 	  grep -q "^$$message" $$out/targets_listed.log || { cat $$out/targets_listed.log; echo "not reported: $$message"; exit 1; }; \
 	  echo "listed rows reported as open, others still fail: $$message"; \
+	done; \
+	for message in "INFO sjp_partition: 459 spare cells in 27 clusters" "INFO sjp_top: 527 spare cells in 31 clusters"; do \
+	  grep -q "^$$message " $$out/targets.log || { cat $$out/targets.log; echo "not reported: $$message"; exit 1; }; \
+	  echo "spare clusters found and left out of the counts: $$message"; \
 	done
 
 CI_STEPS += check-census-cases check-cell-count-cases

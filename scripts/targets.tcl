@@ -17,7 +17,76 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "INFO $level: read $::env(TARGET_DEF), [llength [$block getInsts]] instances"
 
-# Count cells, SLVT cells and hold buffers
+# Loads on the outputs of an instance, "port" for a port of the level
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend loads port
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getName]
+      }
+    }
+  }
+  return $loads
+}
+
+# Find the spare cells by name and tell which an ECO has used. A gate is
+# used once its output reaches a load, a flop once its D has left the
+# cluster's low tie net, a tie cell once it holds an input of the function
+# or of a used spare, so the tie cells come last.
+set spare_pattern {^(spare_c[0-9][0-9]+)_([a-z0-9]+)_[0-9]+$}
+set spare_families {sdfh SDFH nand2 NAND2 nor2 NOR2 aoi22 AOI22 oai22 OAI22 xor2 XOR2 inv INV buf BUF
+                    delay HB tielo TIELO tiehi TIEHI}
+set spares [dict create]
+set ties {}
+foreach inst [$block getInsts] {
+  if {![regexp $spare_pattern [$inst getName] -> cluster kind]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $spare_families $kind]} {
+    result FAIL "spare cell [$inst getName] is of no known kind"
+    continue
+  }
+  if {![string match "[dict get $spare_families $kind]*" $master_name]} {
+    result FAIL "spare cell [$inst getName] is a $master_name, not a [dict get $spare_families $kind] cell"
+    continue
+  }
+  if {$kind in {tielo tiehi}} {
+    lappend ties $inst
+  } elseif {$kind eq "sdfh"} {
+    set net [[$inst findITerm D] getNet]
+    set used [expr {$net ne "NULL" && [$net getName] ne "${cluster}_lo"}]
+    if {$used} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq "${cluster}_tielo_0"} {
+          set used 0
+        }
+      }
+    }
+    dict set spares [$inst getName] $used
+  } else {
+    dict set spares [$inst getName] [expr {[llength [output_loads $inst]] > 0}]
+  }
+}
+foreach inst $ties {
+  set used 0
+  foreach load [output_loads $inst] {
+    if {![dict exists $spares $load] || [dict get $spares $load]} {
+      set used 1
+    }
+  }
+  dict set spares [$inst getName] $used
+}
+
+# Count cells, SLVT cells and hold buffers, with the free spare cells apart
 set cells 0
 set cell_area 0.0
 set slvt 0
@@ -26,6 +95,11 @@ set hold_count 0
 set used_area 0.0
 set repair_count 0
 set qn_inverters 0
+set spare_count 0
+set spare_used 0
+set spare_area 0.0
+set spare_clusters [dict create]
+set qn_behind_spares 0
 
 # Names that the router gives the buffers of slew, capacitance, fanout, wire
 # length and setup repair, and the port buffers of the flow
@@ -39,6 +113,17 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock] || $type in {CORE_SPACER CORE_WELLTAP}} {
     continue
+  }
+  set name [$inst getName]
+  if {[dict exists $spares $name]} {
+    incr spare_count
+    dict set spare_clusters [lindex [split $name _] 1] 1
+    if {[dict get $spares $name]} {
+      incr spare_used
+    } else {
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
@@ -66,7 +151,12 @@ foreach inst [$block getInsts] {
       foreach driver [[$iterm getNet] getITerms] {
         if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN" &&
             [[[$driver getInst] getMaster] isSequential]} {
-          incr qn_inverters
+          set register [[$driver getInst] getName]
+          if {[dict exists $spares $register] && ![dict get $spares $register]} {
+            incr qn_behind_spares
+          } else {
+            incr qn_inverters
+          }
         }
       }
     }
@@ -75,6 +165,16 @@ foreach inst [$block getInsts] {
 if {$cells == 0} {
   result FAIL "no standard cells"
   exit 1
+}
+if {$spare_count} {
+  set clusters [dict size $spare_clusters]
+  puts [format "INFO %s: %d spare cells in %d cluster%s (%.1f um2 free), left out of the rows below while free, %d used by an ECO and counted with the function" \
+    $level $spare_count $clusters [expr {$clusters == 1 ? "" : "s"}] $spare_area $spare_used]
+} else {
+  puts "INFO $level: no spare cells"
+}
+if {$qn_behind_spares} {
+  puts "INFO $level: inverters behind the QN outputs of free spare flops $qn_behind_spares, left out of the QN row"
 }
 
 set share [expr {100.0 * $slvt / $cells}]
@@ -110,9 +210,12 @@ foreach {key count text} [list hold $hold_count "hold-buffer cells" repair $repa
 if {$level eq "sjp_partition"} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set utilization [expr {100.0 * $used_area / $core_area}]
+  set utilization [expr {100.0 * ($used_area - $spare_area) / $core_area}]
   set tolerance $::env(TARGET_UTILIZATION_TOLERANCE)
   set text [format "utilization %.1f%%, target 48%% within %s point%s" $utilization $tolerance [expr {$tolerance == 1 ? "" : "s"}]]
+  if {$spare_area > 0} {
+    append text [format " (%.1f%% with the free spare cells)" [expr {100.0 * $used_area / $core_area}]]
+  }
   result [expr {abs($utilization - 48.0) <= $tolerance ? "PASS" : "FAIL"}] $text
 }
 
