@@ -7,8 +7,9 @@ FLOW_HOME       ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
 BUILD           ?= build
 PYTHON_EXE      ?= /opt/eda/bin/python3
-# Release 1.2's outer-join ECO on the top (mk/eco.mk)
-ECO_DIR         ?= $(BUILD)/sjp_top_outer
+# An ECO on the routed top (mk/eco.mk), named on the command line
+ECO_NAME        ?=
+ECO_DIR         ?= $(BUILD)/eco/$(ECO_NAME)
 
 include tools/tools.mk
 include flow/common/platform.mk
@@ -33,16 +34,15 @@ cts-top: sjp_top-cts
 grt-top: sjp_top-grt
 layout-top: sjp_top-final sjp_top-gds sjp_top-picture-routed
 
-# Release 1.2: the outer-join ECO on release 1.1's routed top (mk/eco.mk)
-# layout-outer: patch, synthesis, equivalence, ECO stages, GDS and picture
+# ECO on the routed top (mk/eco.mk), outside make signoff
+# layout-eco: patch, synthesis, equivalence, ECO stages, GDS and picture
 
 # Every level to GDS
 layout: layout-partition layout-top
 
 # Sign-off of every level, rebuilt from nothing: the partition and its
-# views, release 1.1's top, release 1.2's ECO on it, the command's runs of
-# all three, then the project's own checks on the ECO'd top, the layout that
-# ships. Each step runs, and any failure fails the whole.
+# views, the top, the command's runs of both, then the project's own checks
+# on the top. Each step runs, and any failure fails the whole.
 SIGNOFF_CPUS ?= 0-13
 SIGNOFF_RUN   = taskset -c $(SIGNOFF_CPUS) signoff run
 
@@ -53,20 +53,21 @@ SIGNOFF_RECORD  ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 
+# The checks' make is called through this name, because make -n runs every
+# line that names $(MAKE) itself, and would start the sign-off runs
+SIGNOFF_CHECKS_MAKE = $(MAKE) --no-print-directory
+
 signoff:
 	$(if $(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),$(error a release run compares with the record, so record in a run of its own))
-	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(ECO_DIR) \
-	  $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top $(BUILD)/signoff/sjp_top_outer
+	rm -rf $(BUILD)/sjp_partition $(BUILD)/sjp_top $(BUILD)/signoff/sjp_partition $(BUILD)/signoff/sjp_top
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory layout-outer
-	$(MAKE) --no-print-directory sjp_top-power-sources sjp_top_outer-power-sources
+	$(MAKE) --no-print-directory sjp_top-power-sources
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/sjp_partition.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_partition || status=1; \
 	$(SIGNOFF_RUN) signoff/sjp_top.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top || status=1; \
-	$(SIGNOFF_RUN) signoff/sjp_top_outer.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/sjp_top_outer || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS_CPUS=$(SIGNOFF_CPUS) TOP_CONFIG=sjp_top_outer \
-	  TOP_PLACED_DEF=$(ECO_DIR)/eco_2_place.def || status=1; \
-	$(MAKE) --no-print-directory check-eco-wires CHECKS_CPUS=$(SIGNOFF_CPUS) || status=1; \
+	$(SIGNOFF_CHECKS_MAKE) checks CHECKS_CPUS=$(SIGNOFF_CPUS) TOP_CONFIG=sjp_top SIGNOFF_OUT=$(BUILD)/signoff \
+	  TOP_PLACED_DEF=$(BUILD)/sjp_top/3_1_gplace.def PARTITION_PLACED_DEF=$(BUILD)/sjp_partition/3_1_gplace.def \
+	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see $(BUILD)/signoff"; fi; \
 	exit $$status
 
@@ -91,7 +92,10 @@ help:
 	@echo "make grt-top              global routing and repair, to judge before detailed routing"
 	@echo "make layout-top           top routing, ECO and the GDS merged with the partition's"
 	@echo "make layout               both levels to GDS"
-	@echo "make layout-outer         release 1.2: the outer-join ECO on release 1.1's routed top, to GDS"
+	@echo "make layout-eco ECO_NAME=NAME"
+	@echo "                          an ECO on the routed top to GDS: patch, synthesis, equivalence, netlist,"
+	@echo "                          placement, routing, repair, final (eco/NAME/, mk/eco.mk)"
+	@echo "make report-edge13        the top's worst flat setup paths at SS into edge 13 and from JOIN"
 	@echo "make signoff              both levels from a clean build, sign-off and the project's checks"
 	@echo "                          (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
 	@echo "make signoff-drc-seeds    DRC of both levels on other samples of windows (DRC_SEEDS)"

@@ -1,110 +1,123 @@
-# Release 1.2: outer joins, a functional ECO on release 1.1's routed top
+# ECO on the routed top
 
-ECO_PATCH := eco/outer_join.patch
-# ECO_CLOCK_KEEPOUT=1 is a trial, off in releases: the held clock nets of the
-# trunk and those with a non-default rule are held wider while the router
-# runs (flow/sjp_top_outer/clock_hold.tcl). Give it an ECO_DIR of its own.
+# Inputs of one ECO, by default in eco/NAME/. ECO_NAME and ECO_DIR are set
+# in the Makefile, since the tool include names targets in ECO_DIR.
+ECO_SOURCE_DIR     ?= eco/$(ECO_NAME)
+ECO_PATCH          ?= $(ECO_SOURCE_DIR)/rtl.patch
+ECO_REGISTERS_FILE ?= $(ECO_SOURCE_DIR)/registers.txt
+ECO_CLOCK_LEAVES   ?= $(ECO_SOURCE_DIR)/clock_leaves_SS.txt
+ECO_SETTINGS       ?= $(wildcard $(ECO_SOURCE_DIR)/settings.tcl)
+ECO_START          ?= $(BUILD)/sjp_top/6_final.odb
+ECO_START_DEF       = $(patsubst %.odb,%.def,$(ECO_START))
+ECO_CONFIG         ?= signoff/$(ECO_NAME).toml
+ECO_FROZEN_TABLE   ?= signoff/$(ECO_NAME).frozen.toml
+ECO_FROZEN_REASON  ?=
+ECO_FROZEN_KEEP    ?= ports pins pin_order outline placement clock_tree
+ECO_FROZEN_LAYERS  ?= V7 M8 V8 M9
+
+# ECO_CLOCK_KEEPOUT=1 is a trial: the held clock nets of the trunk and those
+# with a non-default rule are held wider while the router runs
+# (flow/eco/clock_hold.tcl). Give it an ECO_DIR of its own.
 ECO_CLOCK_KEEPOUT ?=
-ECO_SRC   := $(ECO_DIR)/src
+
+ECO_TARGETS := eco-patch eco-synth eco-cones eco-netlist eco-place eco-route eco-repair eco-final eco-gds \
+               eco-frozen-table eco-power-sources eco-clock-leaves check-eco-wires layout-eco
+
+ifneq ($(strip $(ECO_NAME)),)
+
+ECO_SRC := $(ECO_DIR)/src
 ECO_FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) tests/cases/model_cases.txt
 
 # Apply the patch to a copy of the frozen sources. A hunk that does not apply
 # exactly fails the build.
 $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_FROZEN_SOURCES)
-	@echo "sjp_top_outer: patch"
+	@echo "$(ECO_NAME): patch $(ECO_PATCH)"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	@cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
 	@patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH) \
-	  || { echo "sjp_top_outer: $(ECO_PATCH) does not apply"; exit 1; }
+	  || { echo "$(ECO_NAME): $(ECO_PATCH) does not apply"; exit 1; }
 	@touch $@
 
 eco-patch: $(ECO_SRC)/applied
 
-# Synthesis of the patched RTL with the frozen script and settings
-sjp_top_outer_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sjp_top_SOURCES))
+# Synthesize the patched RTL with the top's own script and settings
+eco_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sjp_top_SOURCES))
 
 $(ECO_DIR)/stamps/1_synth: $(ECO_SRC)/applied $(sjp_top_SDC) $(sjp_top_SDC_SOURCES) $(SYNTH_SCRIPT) \
                            $(filter $(BUILD)/%,$(sjp_top_LIBS) $(sjp_top_LEFS)) FORCE
-	$(call write_stamp,$(sjp_top_LIBS) $(sjp_top_LEFS) $(SYNTH_DONT_USE) $(sjp_top_BLACKBOXES) \
-	  $(shell cat $(sjp_top_outer_SOURCES) 2>/dev/null | sha256sum))
+	$(call write_stamp,$(sjp_top_LIBS) $(sjp_top_LEFS) $(SYNTH_DONT_USE) $(sjp_top_BLACKBOXES) $(sjp_top_SYNTH_KEEP) \
+	  $(shell cat $(eco_SOURCES) 2>/dev/null | sha256sum))
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/1_synth
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@echo "sjp_top_outer: 1_synth"
+	@echo "$(ECO_NAME): 1_synth"
 	@SYNTH_TOP=sjp_top SYNTH_OUT=$(ECO_DIR)/synth SYNTH_THREADS=$(PD_THREADS) \
 	SYNTH_LIBS="$(sjp_top_LIBS)" SYNTH_LEFS="$(sjp_top_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SOURCES="$(sjp_top_outer_SOURCES)" SYNTH_INCLUDE=$(ECO_SRC)/rtl SYNTH_BLACKBOXES="$(sjp_top_BLACKBOXES)" \
-	SYNTH_SDC=$(sjp_top_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_SOURCES="$(eco_SOURCES)" SYNTH_INCLUDE=$(ECO_SRC)/rtl SYNTH_BLACKBOXES="$(sjp_top_BLACKBOXES)" \
+	SYNTH_SDC=$(sjp_top_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_KEEP="$(sjp_top_SYNTH_KEEP)" \
 	  $(SYNTH_RUN) > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/1_synth.log; exit 1; }
 	@cp $(ECO_DIR)/synth/sjp_top.v $@
 	@tclsh flow/common/unit_cells.tcl $@ $(ECO_DIR)/reports/1_synth_units.txt "$(SRAM_MASTER) $(sjp_top_BLACKBOXES)"
 
-sjp_top_outer-synth: $(ECO_DIR)/1_synth.v
+eco-synth: $(ECO_DIR)/1_synth.v
 
-.PHONY: eco-patch sjp_top_outer-synth
+# Registers whose next state the patch changes, and the new ones, one name
+# pattern a line
+ECO_REGISTERS := $(if $(wildcard $(ECO_REGISTERS_FILE)),$(shell sed -e 's/#.*//' $(ECO_REGISTERS_FILE)))
 
-# Registers whose next state the patch changes, and the new ones: the APB
-# decode and command registers, the control's read data, configuration
-# strobes and JOIN, and the combine stage's mask, count and shift bits
-ECO_REGISTERS := u_apb.command_* u_apb.apb_pready* u_apb.apb_pslverr* u_apb.waiting* u_apb.apb_prdata* \
-                 u_control.read_data* u_control.config_valid* u_control.join_inner* u_control.seed_join* \
-                 u_combine.stage_mask* u_combine.stage_count* u_combine.stage_shift_*
-
-# Leaves of release 1.1's flat clock report at SS, from which the new core
-# flops take their clock (make eco-clock-leaves writes it anew)
-ECO_CLOCK_LEAVES := eco/clock_leaves_SS.txt
-
-# Stages on release 1.1's routed top, under the top's own settings
-ECO_START := $(BUILD)/sjp_top/6_final.odb
-sjp_top_outer_DIR := $(ECO_DIR)
-sjp_top_outer_ENV = $(subst BLOCK_DIR=$(BUILD)/sjp_top ,BLOCK_DIR=$(ECO_DIR) ,$(sjp_top_ENV)) \
-                    ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES) \
-                    $(if $(ECO_CLOCK_KEEPOUT),ECO_CLOCK_KEEPOUT=$(ECO_CLOCK_KEEPOUT))
+# Stages on the routed start, under the top's own settings
+eco_DIR := $(ECO_DIR)
+eco_ENV = $(subst BLOCK_DIR=$(BUILD)/sjp_top ,BLOCK_DIR=$(ECO_DIR) ,$(sjp_top_ENV)) \
+          ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES) \
+          ECO_SETTINGS=$(ECO_SETTINGS) $(if $(ECO_CLOCK_KEEPOUT),ECO_CLOCK_KEEPOUT=$(ECO_CLOCK_KEEPOUT))
 ECO_FLOW := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl $(wildcard flow/sjp_top/*.tcl) \
-            $(wildcard flow/sjp_top_outer/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
+            $(wildcard flow/eco/*.tcl) $(ECO_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
-$(ECO_DIR)/cones.tcl: $(ECO_DIR)/1_synth.v scripts/eco_cones $(sjp_top_LEFS)
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/1_synth.v scripts/eco_cones $(ECO_REGISTERS_FILE) $(sjp_top_LEFS)
+	@test -n "$(strip $(ECO_REGISTERS))" || { echo "$(ECO_NAME): no register in $(ECO_REGISTERS_FILE)"; exit 1; }
 	@$(PYTHON_EXE) scripts/eco_cones --netlist $< $(foreach lef,$(sjp_top_LEFS),--lef $(lef)) \
 	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ > $(ECO_DIR)/logs/cones.log \
 	  || { cat $(ECO_DIR)/logs/cones.log; exit 1; }
 	@cat $(ECO_DIR)/logs/cones.log
 
-$(ECO_DIR)/stamps/eco_1_netlist: $(ECO_DIR)/cones.tcl $(ECO_START) $(ECO_CLOCK_LEAVES) $(ECO_FLOW) \
+eco-cones: $(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/stamps/eco_1_netlist: $(ECO_DIR)/cones.tcl $(ECO_START) $(wildcard $(ECO_CLOCK_LEAVES)) $(ECO_FLOW) \
                                  $(sjp_top_SDC) $(sjp_top_SDC_SOURCES) $(sjp_top_VIEWS) FORCE
-	$(call write_stamp,$(sjp_top_outer_ENV))
+	$(call write_stamp,$(eco_ENV))
 
 $(ECO_DIR)/eco_1_netlist.odb: $(ECO_DIR)/stamps/eco_1_netlist
-	$(call run_stage,sjp_top_outer,eco_1_netlist,../sjp_top_outer/netlist.tcl)
+	$(call run_stage,eco,eco_1_netlist,../eco/netlist.tcl)
 
-# Layout work starts only once the patched netlist is proved equal to the
+# Start layout work only once the patched netlist is proved equal to the
 # new synthesis (eco-equiv in the tool include)
 $(ECO_DIR)/stamps/eco_2_place: $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/equiv/passed $(ECO_FLOW) FORCE
-	$(call write_stamp,$(sjp_top_outer_ENV))
+	$(call write_stamp,$(eco_ENV))
 
 $(ECO_DIR)/eco_2_place.odb: $(ECO_DIR)/stamps/eco_2_place
-	$(call run_stage,sjp_top_outer,eco_2_place,../sjp_top_outer/place.tcl)
+	$(call run_stage,eco,eco_2_place,../eco/place.tcl)
 
 $(ECO_DIR)/stamps/5_2_route: $(ECO_DIR)/eco_2_place.odb $(ECO_FLOW) FORCE
-	$(call write_stamp,$(sjp_top_outer_ENV))
+	$(call write_stamp,$(eco_ENV))
 
 $(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/stamps/5_2_route
-	$(call run_stage,sjp_top_outer,5_2_route,../sjp_top_outer/route.tcl)
+	$(call run_stage,eco,5_2_route,../eco/route.tcl)
 
-# Then the top's own ECO repair and fill, and the final stage unchanged
+# Repair with the top's own ECO steps, then fill and the final stage unchanged
 $(ECO_DIR)/stamps/5_3_eco: $(ECO_DIR)/5_2_route.odb $(ECO_FLOW) $(sjp_top_SDC) $(sjp_top_SDC_SOURCES) FORCE
-	$(call write_stamp,$(sjp_top_outer_ENV))
+	$(call write_stamp,$(eco_ENV))
 
 $(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/stamps/5_3_eco
-	$(call run_stage,sjp_top_outer,5_3_eco,../sjp_top_outer/repair.tcl)
+	$(call run_stage,eco,5_3_eco,../eco/repair.tcl)
 
 $(ECO_DIR)/stamps/6_final: $(ECO_DIR)/5_3_eco.odb $(ECO_FLOW) flow/common/final.tcl $(sjp_top_SDC) $(sjp_top_SDC_SOURCES) FORCE
-	$(call write_stamp,$(sjp_top_outer_ENV))
+	$(call write_stamp,$(eco_ENV))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/6_final
-	$(call run_stage,sjp_top_outer,6_final,final.tcl)
+	$(call run_stage,eco,6_final,final.tcl)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(sjp_top_GDS) flow/common/gds_dates.py
-	@echo "sjp_top_outer: GDS"
+	@echo "$(ECO_NAME): GDS"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_DIR)/klayout.lyt --lef-files $(sjp_top_LEFS) --reference-dir $(ECO_DIR) \
 	  > $(ECO_DIR)/logs/6_gds.log 2>&1
@@ -115,79 +128,68 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(sjp_top_GDS) flow/common/gds_da
 	@$(PIN) klayout -zz -rd gds_file=$@ -r flow/common/gds_dates.py >> $(ECO_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/6_gds.log; exit 1; }
 
-sjp_top_outer-netlist: $(ECO_DIR)/eco_1_netlist.odb
-sjp_top_outer-place: $(ECO_DIR)/eco_2_place.odb
-sjp_top_outer-route: $(ECO_DIR)/5_2_route.odb
-sjp_top_outer-eco: $(ECO_DIR)/5_3_eco.odb
-sjp_top_outer-final: $(ECO_DIR)/6_final.odb
-sjp_top_outer-gds: $(ECO_DIR)/6_final.gds
+eco-netlist: $(ECO_DIR)/eco_1_netlist.odb
+eco-place: $(ECO_DIR)/eco_2_place.odb
+eco-route: $(ECO_DIR)/5_2_route.odb
+eco-repair: $(ECO_DIR)/5_3_eco.odb
+eco-final: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.gds
 
-.PHONY: sjp_top_outer-netlist sjp_top_outer-place sjp_top_outer-route sjp_top_outer-eco sjp_top_outer-final sjp_top_outer-gds
-
-# Write the leaf table anew from release 1.1's sign-off outputs
+# Write the leaf table anew from the start's sign-off outputs
 eco-clock-leaves:
-	@$(MAKE) --no-print-directory check-clock-report SIGNOFF_CORNERS=SS CHECKS_DIR=$(BUILD)/eco_leaves
-	@{ echo "# Generated by make eco-clock-leaves (scripts/clock_report.tcl) from release 1.1's sign-off outputs; do not edit"; \
-	   cat $(BUILD)/eco_leaves/clock/clock_leaves_SS.txt; } > $(ECO_CLOCK_LEAVES)
+	@$(MAKE) --no-print-directory check-clock-report SIGNOFF_CORNERS=SS CHECKS_DIR=$(ECO_DIR)/leaves
+	@mkdir -p $(dir $(ECO_CLOCK_LEAVES))
+	@{ echo "# Generated by make eco-clock-leaves (scripts/clock_report.tcl) from the start's sign-off outputs; do not edit"; \
+	   cat $(ECO_DIR)/leaves/clock/clock_leaves_SS.txt; } > $(ECO_CLOCK_LEAVES)
 	@echo "eco-clock-leaves: $(ECO_CLOCK_LEAVES)"
 
-.PHONY: eco-clock-leaves
-
-# The [frozen] table of the ECO's sign-off, with the registers that the
-# patch adds and the cells of the old cones that it sweeps under except
-ECO_FROZEN_TABLE := signoff/sjp_top_outer.frozen.toml
-sjp_top_outer-frozen-table: $(ECO_DIR)/eco_1_netlist.odb
+# Write the [frozen] table of the ECO's sign-off, with the registers that
+# the patch adds and the cells that it sweeps under except
+eco-frozen-table: $(ECO_DIR)/eco_1_netlist.odb
+	@test -n "$(ECO_FROZEN_REASON)" || { echo "$(ECO_NAME): give the reason for the exceptions in ECO_FROZEN_REASON"; exit 1; }
 	@$(PYTHON_EXE) scripts/frozen_table --report $(ECO_DIR)/reports/eco_netlist.txt \
-	  --start $(BUILD)/sjp_top/6_final.def --keep ports pins pin_order outline placement clock_tree \
-	  --layers V7 M8 V8 M9 --generator "make sjp_top_outer-frozen-table (scripts/frozen_table)" \
-	  --reason "the patch adds the JOIN register and its command and capture bits, which release 1.1's clock tree did not clock, and sweeps the gates of the changed registers' old fan-in cones, hold and repair buffers among them" \
-	  --out $(ECO_FROZEN_TABLE)
+	  --start $(ECO_START_DEF) --keep $(ECO_FROZEN_KEEP) --layers $(ECO_FROZEN_LAYERS) \
+	  --generator "make eco-frozen-table ECO_NAME=$(ECO_NAME) (scripts/frozen_table)" \
+	  --reason "$(ECO_FROZEN_REASON)" --out $(ECO_FROZEN_TABLE)
 
-.PHONY: sjp_top_outer-frozen-table
-
-# Bump sources of the ECO's sign-off, written from its final DEF like the top's
-sjp_top_outer-power-sources: $(ECO_DIR)/6_final.odb
-	@POWER_DEF=$(ECO_DIR)/6_final.def POWER_CONFIG=signoff/sjp_top_outer.toml CELL_LEFS="$(sjp_top_LEFS)" \
+# Write the bump sources of the ECO's sign-off from its final DEF
+eco-power-sources: $(ECO_DIR)/6_final.odb
+	@POWER_DEF=$(ECO_DIR)/6_final.def POWER_CONFIG=$(ECO_CONFIG) CELL_LEFS="$(sjp_top_LEFS)" \
 	  $(PIN) openroad -no_splash -exit flow/common/power_sources.tcl > $(ECO_DIR)/logs/power_sources.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/power_sources.log; exit 1; }
 	@tail -1 $(ECO_DIR)/logs/power_sources.log
 
-# Every clock net that the ECO does not route keeps release 1.1's wiring
+# Check that every clock net which the ECO does not route keeps the start's wiring
 check-eco-wires: | $(CHECKS_DIR)
-	$(CHECKS_PIN) $(PYTHON) scripts/eco_wires --start $(BUILD)/sjp_top/6_final.def --final $(ECO_DIR)/6_final.def \
+	$(CHECKS_PIN) $(PYTHON) scripts/eco_wires --start $(ECO_START_DEF) --final $(ECO_DIR)/6_final.def \
 	  --routed $(ECO_DIR)/reports/eco_routed_nets.txt --routed $(ECO_DIR)/reports/eco_repair_nets.txt \
 	  --report $(CHECKS_DIR)/eco_wires.txt
 
-# The ECO from release 1.1's routed top to GDS, with its picture
-layout-outer: $(ECO_DIR)/6_final.gds sjp_top_outer-frozen-table
-	$(call draw_picture,sjp_top_outer,6_final,routed)
+# Take the ECO from the routed start to GDS, with its picture
+layout-eco: $(ECO_DIR)/6_final.gds eco-frozen-table
+	@echo "$(ECO_NAME): picture of 6_final"
+	@$(eco_ENV) STAGE=6_final PICTURE=runs/$(ECO_NAME)_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(PIN) openroad -no_splash -gui -exit flow/eco/picture.tcl > $(ECO_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/picture_routed.log; exit 1; }
 
-.PHONY: sjp_top_outer-power-sources check-eco-wires layout-outer
+else
 
-# Continuous integration of the patched design: the patch must apply, and the
-# lock, design, bench and coverage checks of its configuration pass. Its
-# mutants (about 7 minutes on 4 jobs) run in make signoff, to keep CI near
-# 20 minutes.
-ci-signoff-outer:
-	$(MAKE) --no-print-directory eco-patch
-	$(SIGNOFF) run signoff/sjp_top_outer.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	  --out $(CI_DIR)/top_outer
+$(ECO_TARGETS):
+	@echo "$@: no ECO named; give ECO_NAME (and its patch and register list in eco/NAME/, or ECO_PATCH and ECO_REGISTERS_FILE)"
+	@exit 1
 
-CI_STEPS += ci-signoff-outer
+endif
 
-.PHONY: ci-signoff-outer
+.PHONY: $(ECO_TARGETS)
 
-# Worst setup path into edge 13 (the combine stage's registers), flat at SS,
-# on release 1.1's top and on the ECO'd top, and from JOIN on the latter.
-# A report for the run record; it judges nothing.
+# Worst setup paths into edge 13 (the combine stage's registers), flat at
+# SS, on the top's sign-off outputs, and the worst of them from JOIN. A
+# report for the run records; it judges nothing.
 report-edge13: | $(CHECKS_DIR)
 	$(FLAT_ENV) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNERS=SS FLAT_CONFIG=signoff/sjp_top.toml \
-	  FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top FLAT_WORK=$(CHECKS_DIR)/flat_release_1.1 \
+	  FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top EDGE_FROM='u_control.join_inner*' \
 	  FLAT_REPORTS=$(CHECKS_DIR)/edge/sjp_top $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/edge_paths.tcl
-	$(FLAT_ENV) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNERS=SS FLAT_CONFIG=signoff/sjp_top_outer.toml \
-	  FLAT_TOP_DIR=$(SIGNOFF_OUT)/sjp_top_outer EDGE_FROM='u_control.join_inner*' \
-	  FLAT_REPORTS=$(CHECKS_DIR)/edge/sjp_top_outer $(CHECKS_PIN) $(STA) -no_init -no_splash -exit scripts/edge_paths.tcl
-	@cat $(CHECKS_DIR)/edge/sjp_top/edge13_SS.txt $(CHECKS_DIR)/edge/sjp_top_outer/edge13_SS.txt
+	@cat $(CHECKS_DIR)/edge/sjp_top/edge13_SS.txt
 
 .PHONY: report-edge13
 

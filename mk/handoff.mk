@@ -3,12 +3,12 @@
 # Inputs: the routed databases and the sign-off run of both levels
 HANDOFF_BUILD         ?= $(BUILD)
 HANDOFF_SIGNOFF       ?= $(HANDOFF_BUILD)/signoff
-HANDOFF_TOP_DB        ?= $(HANDOFF_BUILD)/sjp_top_outer/6_final.odb
-HANDOFF_TOP_GDS       ?= $(HANDOFF_BUILD)/sjp_top_outer/6_final.gds
+HANDOFF_TOP_DB        ?= $(HANDOFF_BUILD)/sjp_top/6_final.odb
+HANDOFF_TOP_GDS       ?= $(HANDOFF_BUILD)/sjp_top/6_final.gds
 HANDOFF_PARTITION_DB  ?= $(HANDOFF_BUILD)/sjp_partition/6_final.odb
 HANDOFF_PARTITION_GDS ?= $(HANDOFF_BUILD)/sjp_partition/6_final.gds
 HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_BUILD)/sjp_partition/abstract
-HANDOFF_TOP_SIGNOFF   ?= $(HANDOFF_SIGNOFF)/sjp_top_outer
+HANDOFF_TOP_SIGNOFF   ?= $(HANDOFF_SIGNOFF)/sjp_top
 HANDOFF_PARTITION_SIGNOFF ?= $(HANDOFF_SIGNOFF)/sjp_partition
 
 # Name of the sign-off run, recorded in the manifest (S6, say)
@@ -170,7 +170,7 @@ HANDOFF_LIMIT_PS      ?= 5
 # buffer that those name gives about 20 ps on a short port net at SS.
 HANDOFF_PORT_SLEW_PS  ?= 20
 HANDOFF_FLAT_ENV = FLAT_TOP_DIR=$(HANDOFF_TOP_SIGNOFF) FLAT_PARTITION_DIR=$(HANDOFF_PARTITION_SIGNOFF) \
-                   FLAT_CONFIG=signoff/sjp_top_outer.toml FLAT_WORK=$(HANDOFF_CHECK_DIR)/flat FLOW_HOME=$(FLOW_HOME) \
+                   FLAT_CONFIG=signoff/sjp_top.toml FLAT_WORK=$(HANDOFF_CHECK_DIR)/flat FLOW_HOME=$(FLOW_HOME) \
                    HANDOFF_PORT_SLEW=$(HANDOFF_PORT_SLEW_PS)
 
 # Port figures of the flat layout, one corner a session

@@ -1,6 +1,6 @@
 # Pin order tables for the neighbours
 
-PIN_ORDER_DEF    ?= build/sjp_top_outer/6_final.def
+PIN_ORDER_DEF    ?= $(BUILD)/sjp_top/6_final.def
 PIN_ORDER_COMMIT ?= $(shell git rev-parse --short HEAD)
 PIN_ORDER_RUN    ?=
 PIN_ORDER_TABLES ?= doc

@@ -1,11 +1,11 @@
-# Outer-join ECO: timing repair, fill and supplies
+# ECO repair, fill and supplies
 
 # The steps of the common ECO stage (flow/common/eco.tcl) with the top's
 # own repair, except that every clock net that the repair does not touch is
 # held with its wiring while the router runs
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $flow_dir/sjp_top_outer/clock_hold.tcl
+source $flow_dir/eco/clock_hold.tcl
 
 set ::clock_tree_built 1
 if {[info exists eco_input_hold_margin]} {
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-# Apply the top's repair
+# Apply the top's repair (adds and resizes cells; a metal-only ECO has only spares)
 global_route -start_incremental
 source $flow_dir/sjp_top/eco.tcl
 detailed_placement

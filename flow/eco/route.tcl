@@ -1,8 +1,8 @@
-# Outer-join ECO: routing of the changed nets
+# ECO routing of the changed nets
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $flow_dir/sjp_top_outer/setup.tcl
-source $flow_dir/sjp_top_outer/clock_hold.tcl
+source $flow_dir/eco/setup.tcl
+source $flow_dir/eco/clock_hold.tcl
 
 set ::clock_tree_built 1
 open_stage eco_2_place

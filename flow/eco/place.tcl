@@ -1,7 +1,7 @@
-# Outer-join ECO: placement of the new cells
+# ECO placement of new cells
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $flow_dir/sjp_top_outer/setup.tcl
+source $flow_dir/eco/setup.tcl
 
 set ::clock_tree_built 1
 open_stage eco_1_netlist
@@ -27,14 +27,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $locked start cells locked, [dict size $new_names] new cells to place"
 
-# Give the new gates on JOIN's paths into edge 13 the faster flavour. The
-# copied cones have not been through release 1.1's timing repair, and the
-# one-cycle path from JOIN through the prefix sums is the longest they add.
+# Give the new gates behind the named registers the faster flavour, since
+# the copied cones have not been through the start's timing repair
+# (swaps masters, so new cells only; a spare keeps its master)
 set db [ord::get_db]
 set queue {}
 foreach name [dict keys $new_names] {
-  if {[string match $eco_fast_from [string map {\\ ""} $name]]} {
-    lappend queue [[[$block findInst $name] findITerm QN] getNet]
+  foreach pattern $eco_fast_from {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      lappend queue [[[$block findInst $name] findITerm QN] getNet]
+    }
   }
 }
 set seen [dict create]
@@ -64,7 +66,7 @@ while {[llength $queue] > 0} {
     }
   }
 }
-puts "eco: $swapped gates on JOIN's paths take the faster flavour, [dict size $seen] gates on those paths"
+puts "eco: $swapped gates behind $eco_fast_from take the faster flavour, [dict size $seen] gates on those paths"
 
 # Legalize the new cells inside an incremental global route, which then
 # routes every net that they touch

@@ -1,8 +1,8 @@
-# Outer-join ECO: netlist patch
+# ECO netlist patch
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
-source $flow_dir/sjp_top_outer/setup.tcl
+source $flow_dir/eco/setup.tcl
 source $::env(ECO_CONES)
 
 set ::clock_tree_built 1
@@ -12,7 +12,7 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Take the fill out, so that new cells find free sites
+# Take the fill out, so that new cells find free sites (a metal-only ECO keeps it)
 set fill_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* [[$inst getMaster] getName]]} {
@@ -96,6 +96,7 @@ proc leaf_net {kind reference pin} {
 }
 
 # Create the registers that the start lacks, as scan flops
+# (new cells; a metal-only ECO takes a free spare flop for each instead)
 set new_flops {}
 foreach entry $eco_registers {
   lassign $entry name master data
@@ -109,6 +110,7 @@ foreach entry $eco_registers {
 }
 
 # Create the cone gates and their output nets
+# (new cells; a metal-only ECO rewires free spare gates instead)
 set nets [dict create]
 foreach entry $eco_gates {
   lassign $entry name master pins
@@ -155,7 +157,9 @@ foreach entry $eco_registers {
 }
 
 # Sweep the old cones: remove every gate whose outputs drive nothing, back
-# from the old data nets, and note each cell removed
+# from the old data nets, and note each cell removed. Spare cells are never
+# removed. Removing a cell changes the base layers, so a metal-only ECO
+# must find nothing to sweep.
 proc unloaded {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -168,6 +172,11 @@ proc removable {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
     return 0
+  }
+  foreach pattern $::eco_keep_names {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
   }
   foreach pattern $::eco_keep_masters {
     if {[string match $pattern [$master getName]]} {
@@ -259,27 +268,29 @@ proc neighbour_location {inst {pin_limit ""}} {
 }
 # Stand the anchored registers at the centre of the registers they serve
 set anchored [dict create]
-set beside_x {}
-set beside_y {}
-foreach inst [$block getInsts] {
-  if {[string match $eco_anchor_beside [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lassign [$inst getLocation] x y
-    lappend beside_x $x
-    lappend beside_y $y
+if {$eco_anchor_registers ne ""} {
+  set beside_x {}
+  set beside_y {}
+  foreach inst [$block getInsts] {
+    if {[string match $eco_anchor_beside [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [$inst getLocation] x y
+      lappend beside_x $x
+      lappend beside_y $y
+    }
   }
-}
-if {[llength $beside_x] == 0} {
-  error "eco: no register matches $eco_anchor_beside"
-}
-foreach inst $new_flops {
-  if {[string match $eco_anchor_registers [$inst getName]]} {
-    $inst swapMaster [$db findMaster $eco_anchor_master]
-    $inst setLocation [median $beside_x] [median $beside_y]
-    $inst setPlacementStatus PLACED
-    dict set anchored [$inst getName] 1
+  if {[llength $beside_x] == 0} {
+    error "eco: no register matches $eco_anchor_beside"
   }
+  foreach inst $new_flops {
+    if {[string match $eco_anchor_registers [$inst getName]]} {
+      $inst swapMaster [$db findMaster $eco_anchor_master]
+      $inst setLocation [median $beside_x] [median $beside_y]
+      $inst setPlacementStatus PLACED
+      dict set anchored [$inst getName] 1
+    }
+  }
+  puts "eco: [dict size $anchored] registers stand beside $eco_anchor_beside, as $eco_anchor_master"
 }
-puts "eco: [dict size $anchored] registers stand beside $eco_anchor_beside, as $eco_anchor_master"
 
 set new_cells [concat $new_flops [lmap entry $eco_gates {$block findInst [eco_name [lindex $entry 0]]}]]
 for {set pass 0} {$pass < 12} {incr pass} {
@@ -321,7 +332,7 @@ foreach inst $new_cells {
 
 # Feed the new loads of a start net through a buffer beside its driver where
 # they stand far from it, so that the start's own paths on that net keep
-# their short wire
+# their short wire (new cells; a metal-only ECO uses a spare buffer)
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -370,37 +381,42 @@ foreach entry $eco_leaves {
 }
 puts "eco: $isolated start nets feed their far new loads through a buffer"
 
-# Read the leaves that release 1.1's flat clock report allows: ungated, and
+# Read the leaves that the start's flat clock report allows: ungated, and
 # every sink inside the spread by the margin
-set channel [open $eco_leaf_report]
-set lines [lsearch -all -inline -not -glob [split [read $channel] \n] #*]
-close $channel
-if {![regexp {spread ([0-9.]+) to ([0-9.]+) ps} [lindex $lines 0] -> spread_low spread_high]} {
-  error "eco: no spread in the first line of $eco_leaf_report"
-}
 set allowed {}
 set leaf_latest [dict create]
-foreach line [lrange $lines 2 end] {
-  if {[string trim $line] eq ""} {
-    continue
+if {[llength $new_flops] > 0} {
+  if {$eco_leaf_report eq "" || ![file exists $eco_leaf_report]} {
+    error "eco: [llength $new_flops] new registers and no clock leaf report (ECO_CLOCK_LEAVES)"
   }
-  if {![regexp {^(\S+)\s+(\S+)\s+(yes|no)\s+(\d+)\s+([0-9.]+) ps\s+([0-9.]+) ps} $line -> net master gated sinks earliest latest]} {
-    error "eco: cannot read the line '$line' of $eco_leaf_report"
+  set channel [open $eco_leaf_report]
+  set lines [lsearch -all -inline -not -glob [split [read $channel] \n] #*]
+  close $channel
+  if {![regexp {spread ([0-9.]+) to ([0-9.]+) ps} [lindex $lines 0] -> spread_low spread_high]} {
+    error "eco: no spread in the first line of $eco_leaf_report"
   }
-  if {$gated eq "no" && $earliest >= $spread_low + $eco_leaf_inside && $latest <= $spread_high - $eco_leaf_inside} {
-    if {[$block findNet $net] eq "NULL"} {
-      error "eco: leaf $net of $eco_leaf_report is not in the start database"
+  foreach line [lrange $lines 2 end] {
+    if {[string trim $line] eq ""} {
+      continue
     }
-    lappend allowed [$block findNet $net]
-    dict set leaf_latest $net $latest
+    if {![regexp {^(\S+)\s+(\S+)\s+(yes|no)\s+(\d+)\s+([0-9.]+) ps\s+([0-9.]+) ps} $line -> net master gated sinks earliest latest]} {
+      error "eco: cannot read the line '$line' of $eco_leaf_report"
+    }
+    if {$gated eq "no" && $earliest >= $spread_low + $eco_leaf_inside && $latest <= $spread_high - $eco_leaf_inside} {
+      if {[$block findNet $net] eq "NULL"} {
+        error "eco: leaf $net of $eco_leaf_report is not in the start database"
+      }
+      lappend allowed [$block findNet $net]
+      dict set leaf_latest $net $latest
+    }
   }
+  puts "eco: [llength $allowed] leaves allowed, spread $spread_low to $spread_high ps at SS"
 }
-puts "eco: [llength $allowed] leaves allowed, spread $spread_low to $spread_high ps at SS"
 
 # Clock the new flops. A core flop takes the allowed leaf with the earliest
-# latest arrival among those whose driver stands within reach, since JOIN
-# launches the one-cycle path into edge 13, or else the nearest allowed leaf.
-# The APB flop takes its sibling's leaf.
+# latest arrival among those whose driver stands within reach, so that a
+# one-cycle path that it launches starts early, or else the nearest allowed
+# leaf. A flop that matches a sibling pattern takes its sibling's clock net.
 proc leaf_for {inst} {
   lassign [$inst getLocation] x y
   set best ""
@@ -424,16 +440,25 @@ proc leaf_for {inst} {
   }
   return $best
 }
-set sibling [$block findInst $eco_apb_clock_sibling]
-set apb_leaf [[$sibling findITerm CLK] getNet]
+proc sibling_leaf {inst} {
+  foreach {pattern register} $::eco_clock_siblings {
+    if {[string match $pattern [$inst getName]]} {
+      set sibling [[ord::get_db_block] findInst $register]
+      if {$sibling eq "NULL"} {
+        error "eco: clock sibling $register is not in the start database"
+      }
+      return [[$sibling findITerm CLK] getNet]
+    }
+  }
+  return ""
+}
 foreach inst $new_flops {
-  if {[string match u_apb.* [$inst getName]]} {
-    set leaf $apb_leaf
-  } else {
+  set leaf [sibling_leaf $inst]
+  if {$leaf eq ""} {
     set leaf [leaf_for $inst]
   }
   [$inst findITerm CLK] connect $leaf
-  puts "eco: [$inst getName] clocked from [$leaf getName] (latest [expr {[dict exists $leaf_latest [$leaf getName]] ? [dict get $leaf_latest [$leaf getName]] : "-"}] ps at SS in release 1.1)"
+  puts "eco: [$inst getName] clocked from [$leaf getName] (latest [expr {[dict exists $leaf_latest [$leaf getName]] ? [dict get $leaf_latest [$leaf getName]] : "-"}] ps at SS in the start)"
 }
 
 # Stitch each new flop into the chain ahead of the nearest scan flop on its
