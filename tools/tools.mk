@@ -79,14 +79,16 @@ ci-equiv: $(BUILD)/$(EQUIV_BLOCK)/$(EQUIV_STAGE).odb
 
 .PHONY: ci-equiv
 
-# Equivalence of the outer-join ECO's patched netlist and the synthesis of
-# the patched RTL, before any layout work. Both sides lose scan_out and the
-# partitions' scan pins, and scan_en is held low, so that the proof covers
-# the function with registers paired by name.
+# Equivalence of an ECO's patched netlist and the synthesis of the patched
+# RTL, before any layout work. Both sides lose scan_out and the partitions'
+# scan pins, and scan_en is held low, so that the proof covers the function
+# with registers paired by name.
 ECO_EQUIV_WALL_S ?= 1800
+
+ifneq ($(strip $(ECO_NAME)),)
 $(ECO_DIR)/equiv/passed: $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/1_synth.v scripts/equiv_inputs
 	@rm -rf $(ECO_DIR)/equiv && mkdir -p $(ECO_DIR)/equiv/in
-	@echo "sjp_top_outer: equivalence of eco_1_netlist and the new synthesis"
+	@echo "$(ECO_NAME): equivalence of eco_1_netlist and the new synthesis"
 	@$(PYTHON_EXE) scripts/equiv_inputs --netlist $(ECO_DIR)/1_synth.v --out $(ECO_DIR)/equiv/in/golden.v
 	@$(PYTHON_EXE) scripts/equiv_inputs --netlist $(ECO_DIR)/eco_1_netlist.v --out $(ECO_DIR)/equiv/in/candidate.v
 	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
@@ -104,9 +106,14 @@ $(ECO_DIR)/equiv/passed: $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/1_synth.v scrip
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'eqcheck.log'"; } > $(ECO_DIR)/equiv/job.yaml
 	@cd $$(readlink -f $(ECO_DIR)/equiv) && $(EQCHECK_RUN) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -5 run.log; test $$status -eq 0 || { echo "sjp_top_outer: equivalence FAILED (exit $$status)"; exit 1; }
+	  status=$$?; tail -5 run.log; test $$status -eq 0 || { echo "$(ECO_NAME): equivalence FAILED (exit $$status)"; exit 1; }
 	@touch $@
 
 eco-equiv: $(ECO_DIR)/equiv/passed
+else
+eco-equiv:
+	@echo "eco-equiv: no ECO named; give ECO_NAME"
+	@exit 1
+endif
 
 .PHONY: eco-equiv
