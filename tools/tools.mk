@@ -117,3 +117,73 @@ eco-equiv:
 endif
 
 .PHONY: eco-equiv
+
+# Combine-stage netlist trial: a free spare gate rewired in front of one mask
+# bit of the routed top (scripts/spare_rewire), against the same change in a
+# patched copy of the RTL, resynthesized. Both netlists lose scan_out and the
+# partitions' scan pins and scan_en is held low, as in eco-equiv, and the
+# search takes the new synthesis's stages as hints. Registers are matched
+# freely (mode replace, as in ci-equiv), because pairing them by name
+# leaves the spare flops without a partner and the scan pins that they feed
+# undecided. trial-combine must pass; trial-combine-wrong puts the gate on
+# the next bit and must fail.
+TRIAL_PATCH   ?= eco/trials/combine_mask.patch
+TRIAL_NETLIST ?= $(BUILD)/sjp_top/6_final.v
+TRIAL_DEF     ?= $(BUILD)/sjp_top/6_final.def
+TRIAL_DIR     ?= $(BUILD)/trials/combine_mask
+TRIAL_WALL_S  ?= 1800
+TRIAL_GATE    := --kind xor2 --pin A=data --pin 'B=qn:u_control.join_inner[3]*'
+TRIAL_SOURCES  = $(patsubst rtl/%,$(TRIAL_DIR)/src/rtl/%,$(sjp_top_SOURCES))
+
+$(TRIAL_DIR)/src/applied: $(TRIAL_PATCH) $(sjp_top_SOURCES)
+	@echo "trial: patch $(TRIAL_PATCH)"
+	@rm -rf $(TRIAL_DIR)/src && mkdir -p $(TRIAL_DIR)/src && cp -r rtl $(TRIAL_DIR)/src/
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(TRIAL_DIR)/src < $(TRIAL_PATCH) \
+	  || { echo "trial: $(TRIAL_PATCH) does not apply"; exit 1; }
+	@touch $@
+
+$(TRIAL_DIR)/synth/sjp_top.v: $(TRIAL_DIR)/src/applied $(sjp_top_SDC) $(sjp_top_SDC_SOURCES) $(SYNTH_SCRIPT)
+	@mkdir -p $(TRIAL_DIR)/logs
+	@echo "trial: synthesis of the patched RTL"
+	@SYNTH_TOP=sjp_top SYNTH_OUT=$(TRIAL_DIR)/synth SYNTH_THREADS=$(PD_THREADS) \
+	SYNTH_LIBS="$(sjp_top_LIBS)" SYNTH_LEFS="$(sjp_top_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SOURCES="$(TRIAL_SOURCES)" SYNTH_INCLUDE=$(TRIAL_DIR)/src/rtl SYNTH_BLACKBOXES="$(sjp_top_BLACKBOXES)" \
+	SYNTH_SDC=$(sjp_top_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_KEEP="$(sjp_top_SYNTH_KEEP)" \
+	  $(SYNTH_RUN) > $(TRIAL_DIR)/logs/synth.log 2>&1 || { tail -30 $(TRIAL_DIR)/logs/synth.log; exit 1; }
+
+# $(call trial_equiv,VARIANT,REGISTER,EXPECTED_EXIT)
+define trial_equiv
+	@rm -rf $(TRIAL_DIR)/$(1) && mkdir -p $(TRIAL_DIR)/$(1)/in
+	@echo "trial $(1): spare gate in front of $(2)"
+	@$(PYTHON_EXE) scripts/spare_rewire --netlist $(TRIAL_NETLIST) --def $(TRIAL_DEF) --register '$(2)' $(TRIAL_GATE) \
+	  --out $(TRIAL_DIR)/$(1)/edited.v --report $(TRIAL_DIR)/$(1)/edit.txt
+	@$(PYTHON_EXE) scripts/equiv_inputs --netlist $(TRIAL_DIR)/synth/sjp_top.v --out $(TRIAL_DIR)/$(1)/in/golden.v
+	@$(PYTHON_EXE) scripts/equiv_inputs --netlist $(TRIAL_DIR)/$(1)/edited.v --out $(TRIAL_DIR)/$(1)/in/candidate.v
+	@cp -r $(TRIAL_DIR)/synth/stages $(TRIAL_DIR)/$(1)/in/stages
+	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	   echo "verilog_design1_top: 'sjp_top'"; \
+	   echo "verilog_design2_top: 'sjp_top'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(sjp_top_LIBS),'$(realpath $(lib))'))]"; \
+	   echo "mode: replace"; \
+	   echo "clock: ['clk', 'pclk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "golden_x: free"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "budget_wall_s: $(TRIAL_WALL_S)"; \
+	   echo "threads: $(PD_THREADS)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(TRIAL_DIR)/$(1)/job.yaml
+	@echo "trial $(1): equivalence with the patched RTL's synthesis (expected exit $(3))"
+	@cd $$(readlink -f $(TRIAL_DIR)/$(1)) && start=$$(date +%s); $(EQCHECK_RUN) --config job.yaml > run.log 2>&1; \
+	  status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" > verdict.txt; tail -5 run.log; cat verdict.txt; \
+	  test $$status -eq $(3) || { echo "trial $(1): exit $$status where $(3) was expected"; exit 1; }
+endef
+
+trial-combine: $(TRIAL_DIR)/synth/sjp_top.v $(TRIAL_NETLIST) $(TRIAL_DEF) scripts/spare_rewire scripts/equiv_inputs
+	$(call trial_equiv,right,u_combine.stage_mask[3]*,0)
+
+trial-combine-wrong: $(TRIAL_DIR)/synth/sjp_top.v $(TRIAL_NETLIST) $(TRIAL_DEF) scripts/spare_rewire scripts/equiv_inputs
+	$(call trial_equiv,wrong_bit,u_combine.stage_mask[4]*,1)
+
+.PHONY: trial-combine trial-combine-wrong
