@@ -81,8 +81,10 @@ ci-equiv: $(BUILD)/$(EQUIV_BLOCK)/$(EQUIV_STAGE).odb
 
 # Equivalence of an ECO's patched netlist and the synthesis of the patched
 # RTL, before any layout work. Both sides lose scan_out and the partitions'
-# scan pins, and scan_en is held low, so that the proof covers the function
-# with registers paired by name.
+# scan pins, and scan_en is held low, so that the proof covers the function.
+# Registers are matched freely (mode replace), because a start with spare
+# cells holds spare flops that the new synthesis lacks, and with registers
+# paired by name the points that rest on them stay uncompared.
 ECO_EQUIV_WALL_S ?= 1800
 
 ifneq ($(strip $(ECO_NAME)),)
@@ -95,8 +97,7 @@ $(ECO_DIR)/equiv/passed: $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/1_synth.v scrip
 	   echo "verilog_design1_top: 'sjp_top'"; \
 	   echo "verilog_design2_top: 'sjp_top'"; \
 	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(sjp_top_LIBS),'$(realpath $(lib))'))]"; \
-	   echo "registers: paired"; \
-	   echo "cloned_gates: allow"; \
+	   echo "mode: replace"; \
 	   echo "clock: ['clk', 'pclk']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
@@ -120,13 +121,9 @@ endif
 
 # Combine-stage netlist trial: a free spare gate rewired in front of one mask
 # bit of the routed top (scripts/spare_rewire), against the same change in a
-# patched copy of the RTL, resynthesized. Both netlists lose scan_out and the
-# partitions' scan pins and scan_en is held low, as in eco-equiv, and the
-# search takes the new synthesis's stages as hints. Registers are matched
-# freely (mode replace, as in ci-equiv), because pairing them by name
-# leaves the spare flops without a partner and the scan pins that they feed
-# undecided. trial-combine must pass; trial-combine-wrong puts the gate on
-# the next bit and must fail.
+# patched copy of the RTL, resynthesized. The job is eco-equiv's, with the
+# new synthesis's stages as hints. trial-combine must pass;
+# trial-combine-wrong puts the gate on the next bit and must fail.
 TRIAL_PATCH   ?= eco/trials/combine_mask.patch
 TRIAL_NETLIST ?= $(BUILD)/sjp_top/6_final.v
 TRIAL_DEF     ?= $(BUILD)/sjp_top/6_final.def
