@@ -66,8 +66,9 @@ finds a difference.
 Results
 -------
 
-Both runs were made on two successive builds of the top with spare cells
-(31 clusters each). The second build is the later layout of the two.
+Both variants were run on three successive builds of the top with spare
+cells, the first two with 31 clusters and the third with 33. The third is
+the latest layout.
 
 ======  ==========  ======================  =====================  ========
 Build   Variant     Spare (distance)        Verdict                Time
@@ -82,7 +83,16 @@ second  bit 3       ``spare_c18_xor2_0``    EQUIVALENT (exit 0)    46 s
 second  bit 4       ``spare_c18_xor2_0``    NOT-EQUIVALENT         67 s
         (wrong)     (3.2 um)                (exit 1), first at
                                             ``result_rows[101]``
+third   bit 3       ``spare_c29_xor2_0``    EQUIVALENT (exit 0)    49 s
+                    (15.2 um)
+third   bit 4       ``spare_c29_xor2_0``    NOT-EQUIVALENT         65 s
+        (wrong)     (15.8 um)               (exit 1), first at
+                                            ``result_rows[0]``
 ======  ==========  ======================  =====================  ========
+
+In the third build both the register (now an SDFHx2) and the clusters
+stand elsewhere, and the nearest free XOR2 is 15.2 um from the register,
+against 0.6 and 2.2 um before. That wire was not timed.
 
 In the passing runs all 30,539 compare points of the new synthesis were
 compared and none was left open. The pass holds with ``scan_en`` at 0 and
@@ -92,10 +102,12 @@ are in ``tools/README.rst``.
 The first attempt paired the registers by name, as the release 1.2 ECO's
 equivalence does. It ended INCONCLUSIVE (exit 2) after 17 s, because the
 56 spare flops of the routed top have no partner in the new synthesis and
-36 points (the scan inputs of the flops after them in the chains) rest on
-them. Matching registers by behaviour, as the CI equivalence does, decided
-the proof. An ECO that uses spare flops later must be proved in that mode
-as well.
+36 compare points that rest on them were not compared in full. Matching registers by behaviour, as the CI equivalence does, decided
+the proof. The ECO's own equivalence before layout (``eco-equiv``) met the
+same wall on the spared top and now matches registers the same way: the
+same change taken through the ECO's netlist step on the third build, which
+copies the bit's cone of 51 gates as new cells, ended INCONCLUSIVE (exit 2)
+paired by name and EQUIVALENT (exit 0) in 24 s matched freely.
 
 Verdict
 -------
