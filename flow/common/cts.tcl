@@ -42,6 +42,7 @@ report_clock_min_period >> $reports/4_cts.clock.txt
 # Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+remove_dead_buffers
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+remove_dead_buffers
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -11,6 +11,7 @@ buffer_logic_ports $port_buffer
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+remove_dead_buffers
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -412,3 +412,36 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use $delay_cells
 }
+
+# Remove the buffers and inverters that repair left driving nothing, and
+# then those that fed only them. Spare cells, whose outputs stay open, and
+# cells under dont_touch stay.
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "repair: $removed buffers and inverters driving nothing removed"
+}
