@@ -77,6 +77,6 @@ set boundary_hold_margin 0
 # ECO on the routed design, on extracted wires
 set eco_hold_margin 7
 
-# Spares cover every row, since repair fills the channels and the rows
-# along the edges that global placement leaves empty
-set spare_area_reach 0
+# Spares cover the rows within this reach (um) of a cell of the trial
+# placement, since repair later fills rows that it leaves empty
+set spare_area_reach 30.0

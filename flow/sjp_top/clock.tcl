@@ -328,6 +328,14 @@ foreach name $clock_cells {
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 
+# Route the trunk and branches at double spacing, and double width from M5
+# up. With the default rule the branches, alike in length and layers, took
+# 16 to 28 ps by their neighbours' coupling and spread the taps by 14 ps.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M5:M7 *2}
+foreach name $clock_cells {
+  assign_ndr -ndr clock_trunk -net [[[[$block findInst $name] findITerm Y] getNet] getName]
+}
+
 # Build trees on every root, behind every clock gate, and on pclk
 set tree_nets [lmap root $roots {$root getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
@@ -414,7 +422,7 @@ foreach root $roots {
   if {$root in $port_roots} {
     set goal [expr {$target - $port_register_lead}]
   }
-  while {[clock_arrival $pins] < $goal - 10.0 && $padding < 40} {
+  while {[clock_arrival $pins] < $goal - 10.0 && $padding < 80} {
     insert_buffer -net [$root getName] -buffer_cell $trunk_buffer -buffer_name clock_pad_$padding \
       -net_name clock_pad_${padding}_out -location [list [microns $root_x] [microns $root_y]]
     incr padding
@@ -422,6 +430,36 @@ foreach root $roots {
   }
   puts [format "clock: %s at %.1f ps, target %.1f ps" [$root getName] [clock_arrival $pins] $goal]
 }
+
+# Pad each clock gate whose registers see the clock well before the
+# spine's target, at the gate's output. A gate over a few dozen registers
+# has a tree of one level, which set the early end of the flat spread in
+# release 1.2; it is brought up to the early port registers' lead.
+set gate_pad_lead 20
+set gate_pad_delay 15.0
+set gate_padding 0
+foreach pass {1 2} {
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set pins [registers_below $gated]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set short [expr {$target - $gate_pad_lead - [clock_arrival $pins]}]
+    if {$short <= 0} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    for {set pad 0} {$pad < int(ceil($short / $gate_pad_delay))} {incr pad} {
+      insert_buffer -net [$gated getName] -buffer_cell $trunk_buffer -buffer_name clock_gate_pad_$gate_padding \
+        -net_name clock_gate_pad_${gate_padding}_out -location [list [microns $gate_x] [microns $gate_y]]
+      incr gate_padding
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $gate_padding padding buffers behind clock gates"
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -439,7 +477,7 @@ puts $report [format "%-32s %10.1f" "spine registers, earliest" [lindex $arrival
 puts $report [format "%-32s %10.1f" "spine registers, mean" [clock_arrival $register_pins]]
 puts $report [format "%-32s %10.1f" "spine registers, latest" [lindex $arrivals end]]
 puts $report [format "%-32s %10.1f" "spine target" $target]
-puts $report "padding buffers: $padding, spine branch driver: [lindex $best 0]"
+puts $report "padding buffers: $padding at the roots, $gate_padding behind clock gates, spine branch driver: [lindex $best 0]"
 close $report
 puts "clock: $padding padding buffers, taps in $reports/4_cts.taps.txt"
 
