@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] flat_read.tcl]
 
 set insertion_limit [env_or CLOCK_INSERTION_LIMIT 600]
 set skew_limit [env_or CLOCK_SKEW_LIMIT 100]
+# The respin keeps 5 ps of the limit as its own margin
+set skew_goal [env_or CLOCK_SKEW_GOAL 95]
 set report_dir [env_or FLAT_REPORTS build/checks/clock]
 file mkdir $report_dir
 
@@ -109,11 +111,12 @@ foreach cell $srams {
 }
 line ""
 
-# Report every leaf net of the top's registers, with the cell that drives it,
-# so that a new register can be put on a leaf by its arrivals
+# Report every leaf net of the registers, the partitions' copies among them,
+# with the cell that drives it, so that a new or spare register can be put
+# on a leaf by its arrivals
 set leaves [dict create]
 dict for {name value} $arrivals {
-  if {[lindex [split $name /] 0] in $partitions || [string match */clk $name]} {
+  if {[string match */clk $name]} {
     continue
   }
   set net [get_nets -quiet -of_objects [get_pins $name]]
@@ -149,7 +152,7 @@ proc behind_gate {net} {
 }
 set leaf_report $report_dir/clock_leaves_$corner.txt
 set leaf_out [open $leaf_report w]
-puts $leaf_out [format "Leaf nets of the top's registers on clk at %s, flat spread %.1f to %.1f ps" $corner [lindex $earliest 1] [lindex $latest 1]]
+puts $leaf_out [format "Leaf nets of the registers on clk at %s, flat spread %.1f to %.1f ps" $corner [lindex $earliest 1] [lindex $latest 1]]
 puts $leaf_out [format "%-52s %-22s %-5s %5s %10s %10s" "leaf net" "driver cell" "gated" "sinks" "earliest" "latest"]
 foreach net [lsort [dict keys $leaves]] {
   set times [dict get $leaves $net]
@@ -173,7 +176,7 @@ line ""
 set insertion [lindex $latest 1]
 set skew [expr {$insertion - [lindex $earliest 1]}]
 line [format "flat insertion %.1f ps at %s (limit %s ps)" $insertion [lindex $latest 0] $insertion_limit]
-line [format "flat skew %.1f ps, earliest %.1f ps at %s (limit %s ps)" $skew [lindex $earliest 1] [lindex $earliest 0] $skew_limit]
+line [format "flat skew %.1f ps, earliest %.1f ps at %s (limit %s ps, goal %s ps)" $skew [lindex $earliest 1] [lindex $earliest 0] $skew_limit $skew_goal]
 close $out
 sta::redirect_file_begin $report_dir/skew_$corner.rpt
 set timer_report [catch {
@@ -191,6 +194,8 @@ if {$insertion > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
   fail [format "flat skew %.1f ps at %s is over %s ps" $skew $corner $skew_limit]
+} elseif {$skew > $skew_goal} {
+  fail [format "flat skew %.1f ps at %s is over the goal of %s ps" $skew $corner $skew_goal]
 }
 
 if {$failures > 0} {
