@@ -77,8 +77,8 @@ signoff:
 DRC_SEEDS ?= 2 3
 signoff-drc-seeds: check-drc-seeds
 
-# Continuous integration: the partition through global placement
-ci-flow: sjp_partition-gplace
+# Continuous integration: the partition through detailed placement
+ci-flow: sjp_partition-place
 
 help:
 	@echo "make synth-partition      synthesis of sjp_partition"

@@ -10,14 +10,14 @@ STA           ?= sta
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-PARTITION_PLACED_DEF ?= build/sjp_partition/3_1_gplace.def
+PARTITION_PLACED_DEF ?= build/sjp_partition/3_place.def
 TOP_PLACED_DEF       ?= build/sjp_top/3_1_gplace.def
 TOP_SYNTH_NETLIST    ?= build/sjp_top/1_synth.v
 PARTITION_ABSTRACT   ?= build/sjp_partition/sjp_partition.lef
 SIGNOFF_OUT          ?= build/signoff
 CI_EQUIV_TARGET      ?= ci-equiv
 
-# The top that the checks judge: sjp_top, or sjp_top_outer for release 1.2's ECO
+# The top that the checks judge
 TOP_CONFIG           ?= sjp_top
 FLAT_TOP_DIR         ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)
 FLAT_PARTITION_DIR   ?= $(SIGNOFF_OUT)/sjp_partition
@@ -33,7 +33,7 @@ FLAT_ENV = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR)
 
 # Continuous integration: every step runs, and any failed step fails the whole
 CI_STEPS := ci-signoff-top ci-signoff-partition ci-flow $(CI_EQUIV_TARGET) \
-            ci-early-partition ci-early-top ci-floorplan check-floorplan-cases \
+            ci-early-partition ci-early-top ci-floorplan check-spares-placed check-spares-cases check-floorplan-cases \
             check-flat-cases check-targets-cases check-scan-cases check-pin-orders-cases \
             check-drc-seeds-cases check-port-paths-cases
 
@@ -517,9 +517,9 @@ checks-cases: check-census-cases check-cell-count-cases
 .PHONY: hold-paths buffer-census hold-margins check-census-cases check-cell-count-cases
 
 # Every own check on the signed-off layouts, and every check on its bad inputs
-checks: check-floorplan-top check-flat-timing check-clock-report check-worst-paths check-targets check-scan \
+checks: check-floorplan-top check-flat-timing check-clock-report check-spares check-worst-paths check-targets check-scan \
         check-xprop
-checks-cases: check-floorplan-cases check-flat-cases check-targets-cases check-scan-cases
+checks-cases: check-floorplan-cases check-flat-cases check-targets-cases check-scan-cases check-spares-cases
 
 .PHONY: ci ci-signoff-top ci-signoff-partition ci-early-partition ci-early-top ci-floorplan \
         check-floorplan-top check-floorplan-cases check-flat-timing check-clock-report check-worst-paths \
