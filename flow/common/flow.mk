@@ -36,7 +36,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
 	@mkdir -p $$($(1)_DIR)/reports
 	@tclsh flow/common/unit_cells.tcl $$@ $$($(1)_DIR)/reports/1_synth_units.txt "$(SRAM_MASTER) $$($(1)_BLACKBOXES)"
 
-$$($(1)_DIR)/stamps/2_floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/ports.tcl FORCE
+$$($(1)_DIR)/stamps/2_floorplan: $$($(1)_DIR)/1_synth.v $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/floorplan.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spares_trial.tcl flow/common/ports.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/2_floorplan

@@ -56,7 +56,16 @@ proc spare_area {points reach bin} {
       if {[dict exists $area "$i,$j"]} {
         continue
       }
-      if {$reach <= 0} {
+      set x [expr {($i + 0.5) * $bin}]
+      set y [expr {($j + 0.5) * $bin}]
+      set boxed [expr {$reach <= 0}]
+      foreach cover $::spare_cover_boxes {
+        lassign $cover x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set boxed 1
+        }
+      }
+      if {$boxed} {
         dict set area "$i,$j" 1
         continue
       }
@@ -227,31 +236,27 @@ proc spare_place {cells x y width_goal rows taken} {
 # trial placement is undone, so global placement starts as before.
 set spare_reach      27.0
 set spare_bin        2.0
+if {![info exists spare_cover_boxes]} {
+  set spare_cover_boxes {}
+}
 proc insert_spares {} {
   global spare_mix
   set block [ord::get_db_block]
-  set unplaced {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-      lappend unplaced [$inst getName] [$inst getPlacementStatus]
-    }
-  }
-  set count [llength [$block getInsts]]
 
-  # Timing-driven, as global placement will be, with every resize undone
-  global_placement -timing_driven -density $::place_density -keep_resize_below_overflow 0
-  if {[llength [$block getInsts]] != $count} {
-    error "spares: the trial placement changed the netlist"
-  }
+  # Place and repair a copy in a session of its own, as global placement
+  # and the placement stage will, and read where its cells land: repair puts
+  # buffers on long nets in margins that global placement leaves empty
+  set trial $::block_dir/2_floorplan_trial
+  write_db $trial.odb
+  exec env STAGE=2_floorplan_trial SPARE_TRIAL=$trial [info nameofexecutable] -exit -no_splash \
+    -threads $::env(PD_THREADS) -log $::block_dir/logs/2_floorplan_trial.log \
+    $::flow_dir/common/spares_trial.tcl > /dev/null 2>@1
   set points {}
-  foreach {name status} $unplaced {
-    set inst [$block findInst $name]
-    if {![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dbu]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu]}]]
-    }
-    $inst setPlacementStatus $status
+  set channel [open $trial.points r]
+  while {[gets $channel line] >= 0} {
+    lappend points $line
   }
+  close $channel
   set area [spare_area $points $::spare_area_reach $::spare_bin]
   set centres [spare_centres $area $::spare_reach $::spare_bin]
   puts "spares: [llength $centres] clusters cover [dict size $area] bins of $::spare_bin um around [llength $points] cells within $::spare_reach um"

@@ -67,5 +67,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Spares: the cluster beside the APB slave clocks its flops from pclk
 set spare_second_clock pclk
-# and cover the rows within this reach (um) of a cell of the trial placement
-set spare_area_reach 30.0
+# and cover every row: repair buffers the long nets of the edge pins in
+# the margins and the channels between the partitions, which the trial
+# placement leaves empty
+set spare_area_reach 0
