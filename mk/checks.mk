@@ -442,9 +442,11 @@ hold-margins:
 	  --rst $(CENSUS_DIR)/margins_sjp_top.rst --json $(CENSUS_DIR)/margins_sjp_top.json
 
 # The small partition must give its three classes, and a hold buffer that
-# drives nothing, or a missing input, must fail the census. With a spare
-# cluster the classes stay, the used spares count with the function, and a
-# spare delay cell of the wrong master fails.
+# drives nothing, or a missing input, must fail the census. A buffer into full
+# adders whose last carry is unused is classed by the sums, and fails once the
+# sums reach nothing either. With a spare cluster the classes stay, the used
+# spares count with the function, and a spare delay cell of the wrong master
+# fails.
 CENSUS_CASES := tests/cases/buffer_census
 SPARE_CENSUS_CASES := tests/cases/spare_census
 check-census-cases: | $(CHECKS_DIR)
@@ -467,6 +469,16 @@ check-census-cases: | $(CHECKS_DIR)
 	  grep -q "FAIL $$message" $$out/case.log || { cat $$out/case.log; echo "$$name failed for another reason"; exit 1; }; \
 	  echo "fails as it must: $$message"; \
 	done; \
+	run --netlist $(CENSUS_CASES)/sjp_partition_adder.v --def $(CENSUS_CASES)/sjp_partition_adder.def || \
+	  { cat $$out/case.log; echo "the census case with full adders failed"; exit 1; }; \
+	grep -q "^register to register  1 " $$out/case.rst || \
+	  { cat $$out/case.rst; echo "no row 'register to register  1' in the full-adder census"; exit 1; }; \
+	echo "a buffer into full adders, the last with its carry unused, is classed by the sums"; \
+	message="cannot classify rebuffer1: its output reaches no load"; \
+	if run --netlist $(CENSUS_CASES)/sjp_partition_adder_unloaded.v --def $(CENSUS_CASES)/sjp_partition_adder.def; then \
+	  cat $$out/case.log; echo "a buffer into full adders whose sums reach nothing passed the census"; exit 1; fi; \
+	grep -q "FAIL $$message" $$out/case.log || { cat $$out/case.log; echo "it failed for another reason"; exit 1; }; \
+	echo "fails as it must: $$message"; \
 	run --netlist $(SPARE_CENSUS_CASES)/sjp_partition.v --def $(SPARE_CENSUS_CASES)/sjp_partition.def || \
 	  { cat $$out/case.log; echo "the census case with a spare cluster failed"; exit 1; }; \
 	for row in "scan hops of spare flops +1 " "total +4 +0.3$$" "u_queue +2 " "u_retire +1 " "total +17 +2 +2.1$$"; do \
