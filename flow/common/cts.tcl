@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/scan.tcl
 
 open_stage 3_place
+source $flow_dir/common/spares.tcl
+set spare_clusters [spare_flops_off_clock]
 source $flow_dir/$block_name/clock.tcl
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts
@@ -27,6 +29,9 @@ foreach pin $sram_clocks {
   hang_clock_pin $pin $leaves $sram_clock_buffer sram_clock_$index
   incr index
 }
+
+# Spare flops on buffers of their own, from a leaf's parent chosen by arrival
+spare_flops_on_clock $spare_clusters $spare_clock_buffer $spare_clock_guard $spare_excluded_roots
 detailed_placement
 
 # Regroup the scan hops by the leaves of the tree just built

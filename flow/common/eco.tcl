@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 # Apply the block's edits
 global_route -start_incremental
 source $flow_dir/$block_name/eco.tcl
+remove_dead_buffers
 detailed_placement
 global_route -end_incremental
 

@@ -54,7 +54,7 @@ $$($(1)_DIR)/stamps/3_place: $$($(1)_DIR)/3_1_gplace.odb $$($(1)_SDC) $$($(1)_SD
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/3_place
 	$$(call run_stage,$(1),3_place,place.tcl)
 
-$$($(1)_DIR)/stamps/4_cts: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/cts.tcl flow/common/scan.tcl FORCE
+$$($(1)_DIR)/stamps/4_cts: $$($(1)_DIR)/3_place.odb $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_COMMON) $$($(1)_VIEWS) flow/common/cts.tcl flow/common/scan.tcl flow/common/spares.tcl FORCE
 	$$(call write_stamp,$$($(1)_ENV))
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/4_cts

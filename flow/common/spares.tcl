@@ -179,12 +179,13 @@ proc spare_place {cells x y width_goal rows taken} {
   set cx [expr {round($x * $dbu)}]
   set cy [expr {round($y * $dbu)}]
   set goal [expr {round($width_goal * $dbu)}]
+  set widest [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
   set stretches {}
   dict for {height list} $rows {
     foreach stretch $list {
       lassign $stretch xlo xhi
       set dx [expr {$cx < $xlo ? $xlo - $cx : ($cx > $xhi ? $cx - $xhi : 0)}]
-      if {$xhi - $xlo >= $goal} {
+      if {$xhi - $xlo >= $widest} {
         lappend stretches [list [expr {hypot($dx, $height - $cy)}] $height $stretch]
       }
     }
@@ -196,7 +197,7 @@ proc spare_place {cells x y width_goal rows taken} {
     }
     lassign $entry distance height stretch
     lassign $stretch xlo xhi orient site
-    set start [expr {min(max($cx - $goal / 2, $xlo), $xhi - $goal)}]
+    set start [expr {max(min(max($cx - $goal / 2, $xlo), $xhi - $goal), $xlo)}]
     set at [expr {$xlo + (($start - $xlo) / $site) * $site}]
     set row_end [expr {$at + $goal + 4 * $site}]
     set blocked [expr {[dict exists $taken $height] ? [dict get $taken $height] : {}}]
@@ -339,4 +340,163 @@ proc insert_spares {} {
     puts [format "spares: spare_c%02d takes its flops' clock from %s" $second_centre $::spare_second_clock]
   }
   return [llength $centres]
+}
+
+# Take the spare flops off their clock nets before the tree is built, so
+# that no tree reaches out to a cluster in a margin; returns pairs of the
+# flops of a cluster and the port of their clock
+proc spare_flops_off_clock {} {
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c*_sdfh_* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    set cluster [join [lrange [split [$inst getName] _] 0 1] _]
+    set pins [expr {[dict exists $clusters $cluster pins] ? [dict get $clusters $cluster pins] : {}}]
+    dict set clusters $cluster port $port
+    dict set clusters $cluster pins [lappend pins $pin]
+    $pin disconnect
+  }
+  return $clusters
+}
+
+# The cell that drives a net, or ""
+proc spare_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Earliest and latest register sink of each ungated leaf below a root
+proc spare_leaf_ranges {root} {
+  set ranges [dict create]
+  foreach leaf [ungated_leaf_nets $root] {
+    set times {}
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+          set value [get_property $pin arrival_max_rise]
+          if {[string is double -strict $value]} {
+            lappend times $value
+          }
+        }
+      }
+    }
+    if {[llength $times] > 0} {
+      dict set ranges [$leaf getName] [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return $ranges
+}
+
+# Hang each cluster's flops on a buffer of their own, beside them, from the
+# parent of the nearest leaf whose sinks all see the clock well inside the
+# level's spread: not behind a clock gate, not under an excluded root
+proc spare_flops_on_clock {clusters buffer guard {excluded_roots {}}} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set excluded [dict create]
+  foreach root $excluded_roots {
+    set net [$block findNet $root]
+    if {$net ne "NULL"} {
+      foreach leaf [ungated_leaf_nets $net] {
+        dict set excluded [$leaf getName] 1
+      }
+    }
+  }
+  set hung 0
+  set range_sets [dict create]
+  dict for {cluster entry} $clusters {
+    set port [dict get $entry port]
+    set pins [dict get $entry pins]
+    if {![dict exists $range_sets $port]} {
+      dict set range_sets $port [spare_leaf_ranges [[$block findBTerm $port] getNet]]
+    }
+    set ranges [dict get $range_sets $port]
+    set low [tcl::mathfunc::min {*}[lmap {name range} $ranges {lindex $range 0}]]
+    set high [tcl::mathfunc::max {*}[lmap {name range} $ranges {lindex $range 1}]]
+    # The window holds on the core clock alone; pclk's few leaves all lie
+    # near the ends of its own spread
+    set window [expr {$port eq $::clock_port ? $guard : 0.0}]
+    set eligible {}
+    while {[llength $eligible] == 0} {
+      dict for {name range} $ranges {
+        lassign $range early late
+        if {![dict exists $excluded $name] && $early >= $low + $window && $late <= $high - $window} {
+          lappend eligible [$block findNet $name]
+        }
+      }
+      if {[llength $eligible] == 0} {
+        if {$window <= 0} {
+          error "spares: no leaf of $port for $cluster"
+        }
+        puts [format "spares: no leaf of %s lies %.1f ps inside its spread (%.1f to %.1f ps) for %s" $port $window $low $high $cluster]
+        set window [expr {$window > 1.0 ? $window / 2 : 0.0}]
+      }
+    }
+
+    # Drive the pair from the parent of the nearest such leaf
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set leaf [nearest_net $eligible $x $y]
+
+    # A cluster far from the leaf's driver takes the clock from higher up the
+    # tree, one level for each repeater that its wire then needs
+    set driver [spare_driver $leaf]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([dbu])}]
+    set repeaters [expr {max(0, int(ceil($distance / $::spare_repeat_step)) - 1)}]
+    set source $leaf
+    for {set level 0} {$level <= $repeaters} {incr level} {
+      set input [[spare_driver $source] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] isDoNotTouch] || [spare_driver [$input getNet]] eq ""} {
+        break
+      }
+      set source [$input getNet]
+    }
+    lassign [[spare_driver $source] getLocation] from_x from_y
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set share [expr {double($step) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_repeater] clock_${cluster}_repeater_$step]
+      [$repeater findITerm A] connect $source
+      set source [odb::dbNet_create $block clock_${cluster}_repeater_${step}_out]
+      $source setSigType CLOCK
+      [$repeater findITerm Y] connect $source
+      $repeater setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
+      $repeater setPlacementStatus PLACED
+    }
+    set net [odb::dbNet_create $block clock_${cluster}]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clock_${cluster}_buffer]
+    [$driver findITerm A] connect $source
+    [$driver findITerm Y] connect $net
+    foreach pin $pins {
+      $pin connect $net
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts "spares: $cluster flops on $port from [$source getName] through $repeaters repeaters, beside leaf [$leaf getName]"
+    incr hung
+  }
+  global_connect
+  puts "spares: flops of $hung clusters hung on buffers of their own"
 }

@@ -61,7 +61,7 @@ set scan_exclude {
   u_reset.u_reset_sync.*
   u_apb.u_preset_sync.*
 }
-set scan_no_end {*_sync.stage1*}
+set scan_no_end {*_sync.stage1* spare_*}
 set scan_row_height 2.16
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
@@ -71,3 +71,5 @@ set spare_second_clock pclk
 # the margins and the channels between the partitions, which the trial
 # placement leaves empty
 set spare_area_reach 0
+# and never from the early port registers' root
+set spare_excluded_roots {clock_root_ports_0_out}
