@@ -13,9 +13,7 @@ if {[info exists ::boundary_hold_margin]} {
 source [file join [file dirname [info script]] sjp_partition.func.sdc]
 unset -nocomplain ::sdc_scan_en_free ::sdc_boundary_hold_margin
 
-# scan_en switches only in shift mode, where the clocks run at 10 ns, and
-# the shift mode's own constraints judge it. Its tree is timed here against
-# a third of the period: from the edge itself repair left it anywhere up to
-# 465 ps behind the pin, which the top's haul from its own pin then missed
-# in the flow's timing by up to 79 ps.
-set_input_delay {*}[at_mean_arrival clk] -max 314 [get_ports scan_en]
+# scan_en switches only in shift mode, where the clocks run at 10 ns. Time
+# its tree from the edge itself, so that repair does not take the func
+# period as out of reach; the shift mode's own constraints judge it
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]

@@ -17,6 +17,12 @@ set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 # period as out of reach; the shift mode's own constraints judge it
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 
+# The partitions' own scan_en trees, behind their pins, came out of their
+# layouts anywhere from 210 to 465 ps long, and the haul to their pins then
+# missed the func period by up to 79 ps, which repair chased with buffers.
+# Give the haul two periods; shift mode, at 10 ns, judges it.
+set_max_delay 1882 -from [get_ports scan_en] -to [get_pins u_partition*/scan_en]
+
 # result_ready takes no extra input hold margin in the ECO: sign-off read
 # its hold at +50 ps in release 1.0 and +33.7 ps in run S9, and the delay
 # cell that the larger input margin of S9 put on it cost the setup of the
