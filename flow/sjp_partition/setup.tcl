@@ -75,7 +75,9 @@ set hold_margin  4
 set boundary_hold_margin 0
 
 # ECO on the routed design, on extracted wires
-set eco_hold_margin 7
+# The ECO's margin is 9 ps: with 7, the respin's first layouts with spare
+# clusters read +3.1 ps at sign-off against the +3.6 ps of release 1.1
+set eco_hold_margin 9
 
 # Spares cover the rows within this reach (um) of a cell of the trial
 # placement, since repair later fills rows that it leaves empty
