@@ -7,6 +7,8 @@ SPARE_CLOCK_DIR     ?= $(CHECKS_DIR)/clock
 SPARE_DIR           ?= $(CHECKS_DIR)/spares
 SPARE_RUN           ?=
 SPARE_CASES         := tests/cases/spare_cells
+# The top's clusters beyond the spine's trees carry no flops (its layout settings)
+TOP_SPARE_FLOP_BOX  ?= 167.0,0,277.6,411.5
 
 SPARE_REPORT = $(CHECKS_PIN) $(PYTHON) scripts/spare_cells
 SPARE_LEAVES = --clock-leaves SS=$(SPARE_CLOCK_DIR)/clock_leaves_SS.txt \
@@ -17,8 +19,9 @@ SPARE_LEAVES = --clock-leaves SS=$(SPARE_CLOCK_DIR)/clock_leaves_SS.txt \
 check-spares:
 	@mkdir -p $(SPARE_DIR); status=0; \
 	for level in sjp_partition sjp_top; do \
-	  case $$level in sjp_top) layout=$(TOP_SPARE_DEF);; *) layout=$(PARTITION_SPARE_DEF);; esac; \
-	  $(SPARE_REPORT) --level $$level --def $$layout $(SPARE_LEAVES) $(if $(SPARE_RUN),--run "$(SPARE_RUN)") \
+	  case $$level in sjp_top) layout=$(TOP_SPARE_DEF); box="--flop-box $(TOP_SPARE_FLOP_BOX)";; \
+	    *) layout=$(PARTITION_SPARE_DEF); box="";; esac; \
+	  $(SPARE_REPORT) --level $$level --def $$layout $$box $(SPARE_LEAVES) $(if $(SPARE_RUN),--run "$(SPARE_RUN)") \
 	    --rst $(SPARE_DIR)/$$level.rst --out $(SPARE_DIR)/$$level.txt || status=1; \
 	done; exit $$status
 

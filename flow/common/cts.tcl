@@ -5,7 +5,6 @@ source $flow_dir/common/scan.tcl
 
 open_stage 3_place
 source $flow_dir/common/spares.tcl
-set spare_clusters [spare_flops_off_clock]
 source $flow_dir/$block_name/clock.tcl
 
 # Take the SRAM clock pins off the clock net, so that the tree builder puts
@@ -30,8 +29,8 @@ foreach pin $sram_clocks {
   incr index
 }
 
-# Spare flops on buffers of their own, from a leaf's parent chosen by arrival
-spare_flops_on_clock $spare_clusters $spare_clock_buffer $spare_clock_guard $spare_excluded_roots
+# Spare flops onto leaves chosen by arrival
+spare_flops_by_arrival $spare_clock_window $spare_clock_reach $spare_excluded_roots
 detailed_placement
 
 # Regroup the scan hops by the leaves of the tree just built

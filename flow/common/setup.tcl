@@ -75,12 +75,10 @@ set scan_inverter_reach 10.0
 set hold_repair_options {}
 tool_hook hold_repair
 
-# Spare flops hang on a buffer of their own, from the parent of the nearest
-# leaf whose sinks lie this far (ps) inside the level's spread
-set spare_clock_buffer BUFx4_ASAP7_75t_L
-set spare_clock_guard 15.0
-set spare_repeater BUFx12f_ASAP7_75t_L
-set spare_repeat_step 90.0
+# Spare flops go onto a leaf whose sinks lie within this window (ps) of
+# the mean arrival, within this reach (um) of a sink
+set spare_clock_window 20.0
+set spare_clock_reach 40.0
 if {![info exists spare_excluded_roots]} {
   set spare_excluded_roots {}
 }

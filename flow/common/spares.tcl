@@ -306,8 +306,17 @@ proc insert_spares {} {
     foreach kind {lo hi} {
       dict set ties $kind [odb::dbNet_create $block ${name}_$kind]
     }
+    lassign $centre x y
+    set flops 1
+    if {[info exists ::spare_flop_box]} {
+      lassign $::spare_flop_box x0 y0 x1 y1
+      set flops [expr {($x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1) || $index == $second_centre}]
+    }
     set cells {}
     foreach {cell master tie} $spare_mix {
+      if {!$flops && [string match sdfh* $cell]} {
+        continue
+      }
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$cell]
       lappend cells $inst
       switch -glob $cell {
@@ -340,30 +349,6 @@ proc insert_spares {} {
     puts [format "spares: spare_c%02d takes its flops' clock from %s" $second_centre $::spare_second_clock]
   }
   return [llength $centres]
-}
-
-# Take the spare flops off their clock nets before the tree is built, so
-# that no tree reaches out to a cluster in a margin; returns pairs of the
-# flops of a cluster and the port of their clock
-proc spare_flops_off_clock {} {
-  set clusters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_c*_sdfh_* [$inst getName]]} {
-      continue
-    }
-    set pin [$inst findITerm CLK]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
-    set cluster [join [lrange [split [$inst getName] _] 0 1] _]
-    set pins [expr {[dict exists $clusters $cluster pins] ? [dict get $clusters $cluster pins] : {}}]
-    dict set clusters $cluster port $port
-    dict set clusters $cluster pins [lappend pins $pin]
-    $pin disconnect
-  }
-  return $clusters
 }
 
 # The cell that drives a net, or ""
@@ -400,10 +385,12 @@ proc spare_leaf_ranges {root} {
   return $ranges
 }
 
-# Hang each cluster's flops on a buffer of their own, beside them, from the
-# parent of the nearest leaf whose sinks all see the clock well inside the
-# level's spread: not behind a clock gate, not under an excluded root
-proc spare_flops_on_clock {clusters buffer guard {excluded_roots {}}} {
+# Move each spare flop that the tree builder put on a leaf away from the
+# middle of the level's arrivals onto the nearest leaf within a window
+# around the mean of the register sinks, where it can be reached directly:
+# not behind a clock gate, not under an excluded root. A flop with no such
+# leaf within reach keeps its own.
+proc spare_flops_by_arrival {window reach {excluded_roots {}}} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -416,87 +403,60 @@ proc spare_flops_on_clock {clusters buffer guard {excluded_roots {}}} {
       }
     }
   }
-  set hung 0
-  set range_sets [dict create]
-  dict for {cluster entry} $clusters {
-    set port [dict get $entry port]
-    set pins [dict get $entry pins]
-    if {![dict exists $range_sets $port]} {
-      dict set range_sets $port [spare_leaf_ranges [[$block findBTerm $port] getNet]]
-    }
-    set ranges [dict get $range_sets $port]
-    set low [tcl::mathfunc::min {*}[lmap {name range} $ranges {lindex $range 0}]]
-    set high [tcl::mathfunc::max {*}[lmap {name range} $ranges {lindex $range 1}]]
-    # The window holds on the core clock alone; pclk's few leaves all lie
-    # near the ends of its own spread
-    set window [expr {$port eq $::clock_port ? $guard : 0.0}]
-    set eligible {}
-    while {[llength $eligible] == 0} {
-      dict for {name range} $ranges {
-        lassign $range early late
-        if {![dict exists $excluded $name] && $early >= $low + $window && $late <= $high - $window} {
-          lappend eligible [$block findNet $name]
-        }
-      }
-      if {[llength $eligible] == 0} {
-        if {$window <= 0} {
-          error "spares: no leaf of $port for $cluster"
-        }
-        puts [format "spares: no leaf of %s lies %.1f ps inside its spread (%.1f to %.1f ps) for %s" $port $window $low $high $cluster]
-        set window [expr {$window > 1.0 ? $window / 2 : 0.0}]
-      }
-    }
-
-    # Drive the pair from the parent of the nearest such leaf
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [$pin getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
-    set leaf [nearest_net $eligible $x $y]
-
-    # A cluster far from the leaf's driver takes the clock from higher up the
-    # tree, one level for each repeater that its wire then needs
-    set driver [spare_driver $leaf]
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([dbu])}]
-    set repeaters [expr {max(0, int(ceil($distance / $::spare_repeat_step)) - 1)}]
-    set source $leaf
-    for {set level 0} {$level <= $repeaters} {incr level} {
-      set input [[spare_driver $source] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] isDoNotTouch] || [spare_driver [$input getNet]] eq ""} {
-        break
-      }
-      set source [$input getNet]
-    }
-    lassign [[spare_driver $source] getLocation] from_x from_y
-    for {set step 1} {$step <= $repeaters} {incr step} {
-      set share [expr {double($step) / ($repeaters + 1)}]
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_repeater] clock_${cluster}_repeater_$step]
-      [$repeater findITerm A] connect $source
-      set source [odb::dbNet_create $block clock_${cluster}_repeater_${step}_out]
-      $source setSigType CLOCK
-      [$repeater findITerm Y] connect $source
-      $repeater setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
-      $repeater setPlacementStatus PLACED
-    }
-    set net [odb::dbNet_create $block clock_${cluster}]
-    $net setSigType CLOCK
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clock_${cluster}_buffer]
-    [$driver findITerm A] connect $source
-    [$driver findITerm Y] connect $net
-    foreach pin $pins {
-      $pin connect $net
-    }
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    puts "spares: $cluster flops on $port from [$source getName] through $repeaters repeaters, beside leaf [$leaf getName]"
-    incr hung
+  set root [[$block findBTerm $::clock_port] getNet]
+  set ranges [spare_leaf_ranges $root]
+  set sum 0.0
+  set count 0
+  dict for {name range} $ranges {
+    set sum [expr {$sum + [lindex $range 0] + [lindex $range 1]}]
+    incr count 2
   }
-  global_connect
-  puts "spares: flops of $hung clusters hung on buffers of their own"
+  set mean [expr {$sum / $count}]
+  set eligible {}
+  dict for {name range} $ranges {
+    lassign $range early late
+    if {![dict exists $excluded $name] && ![string match *spare* $name] \
+        && $early >= $mean - $window && $late <= $mean + $window} {
+      lappend eligible [$block findNet $name]
+    }
+  }
+  puts [format "spares: %d of %d leaves of %s within %.1f ps of the mean, %.1f ps" [llength $eligible] [dict size $ranges] $::clock_port $window $mean]
+  set moved 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_c*_sdfh_* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![dict exists $ranges [$net getName]]} {
+      continue
+    }
+    lassign [dict get $ranges [$net getName]] early late
+    if {$early >= $mean - $window && $late <= $mean + $window && ![dict exists $excluded [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach leaf $eligible {
+      foreach iterm [$leaf getITerms] {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double([dbu])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq "" || $best_distance > $reach} {
+      puts [format "spares: %s stays on %s (%.1f to %.1f ps), no leaf within %.0f um" [$inst getName] [$net getName] $early $late $reach]
+      incr kept
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+  puts "spares: $moved spare flops moved onto leaves by arrival, $kept kept on their own"
 }

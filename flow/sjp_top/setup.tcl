@@ -71,5 +71,9 @@ set spare_second_clock pclk
 # the margins and the channels between the partitions, which the trial
 # placement leaves empty
 set spare_area_reach 0
-# and never from the early port registers' root
+# Clusters beyond the spine's trees carry no flops: a tree that reached a
+# flop in a margin, 200 um from the spine, came out 130 to 150 ps late for
+# all its registers, and such a flop could not be clocked inside the spread
+set spare_flop_box {167.0 0 277.6 411.5}
+# Spare flops never take the early port registers' root
 set spare_excluded_roots {clock_root_ports_0_out}
