@@ -75,7 +75,8 @@
       "+test=reset_crossing +seed=8 +verilator+rand+reset+2",
       "+test=reset_both +seed=9 +verilator+rand+reset+2",
       "+test=edges +seed=10",
-      "+test=reorder_full +seed=11"
+      "+test=reorder_full +seed=11",
+      "+test=outer_join +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
