@@ -55,7 +55,7 @@ SIGNOFF_OPTIONS = $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--rel
 
 # The checks' make is called through this name, because make -n runs every
 # line that names $(MAKE) itself, and would start the sign-off runs
-SIGNOFF_CHECKS_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_CHECKS_MAKE = $(MAKE) --no-print-directory --keep-going
 
 signoff:
 	$(if $(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),$(error a release run compares with the record, so record in a run of its own))

@@ -77,8 +77,8 @@ tool_hook hold_repair
 
 # Spare flops go onto a leaf whose sinks lie within this window (ps) of
 # the mean arrival, within this reach (um) of a sink
-set spare_clock_window 20.0
-set spare_clock_reach 40.0
+set spare_clock_window 12.0
+set spare_clock_reach 60.0
 if {![info exists spare_excluded_roots]} {
   set spare_excluded_roots {}
 }
