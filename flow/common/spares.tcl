@@ -412,15 +412,21 @@ proc spare_flops_by_arrival {window reach {excluded_roots {}}} {
     incr count 2
   }
   set mean [expr {$sum / $count}]
-  set eligible {}
-  dict for {name range} $ranges {
-    lassign $range early late
-    if {![dict exists $excluded $name] && ![string match *spare* $name] \
-        && $early >= $mean - $window && $late <= $mean + $window} {
-      lappend eligible [$block findNet $name]
+  # Leaves within the window, and within twice the window for a flop that
+  # has none of the first within reach
+  set tiers {}
+  foreach width [list $window [expr {2 * $window}]] {
+    set eligible {}
+    dict for {name range} $ranges {
+      lassign $range early late
+      if {![dict exists $excluded $name] && ![string match *spare* $name] \
+          && $early >= $mean - $width && $late <= $mean + $width} {
+        lappend eligible [$block findNet $name]
+      }
     }
+    lappend tiers $eligible
+    puts [format "spares: %d of %d leaves of %s within %.1f ps of the mean, %.1f ps" [llength $eligible] [dict size $ranges] $::clock_port $width $mean]
   }
-  puts [format "spares: %d of %d leaves of %s within %.1f ps of the mean, %.1f ps" [llength $eligible] [dict size $ranges] $::clock_port $window $mean]
   set moved 0
   set kept 0
   foreach inst [$block getInsts] {
@@ -438,15 +444,21 @@ proc spare_flops_by_arrival {window reach {excluded_roots {}}} {
     }
     lassign [$inst getLocation] x y
     set best ""
-    set best_distance ""
-    foreach leaf $eligible {
-      foreach iterm [$leaf getITerms] {
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double([dbu])}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
+    foreach eligible $tiers {
+      set best ""
+      set best_distance ""
+      foreach leaf $eligible {
+        foreach iterm [$leaf getITerms] {
+          lassign [$iterm getAvgXY] found sink_x sink_y
+          set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double([dbu])}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
         }
+      }
+      if {$best ne "" && $best_distance <= $reach} {
+        break
       }
     }
     if {$best eq "" || $best_distance > $reach} {
