@@ -78,8 +78,12 @@ tool_hook hold_repair
 # Spare flops go onto a leaf whose sinks lie within this window (ps) of
 # the mean arrival, or twice it, within this reach (um) of a sink. A reach
 # of 60 um broke the clock slew limit at TT on the moved flops.
-set spare_clock_window 12.0
-set spare_clock_reach 40.0
+if {![info exists spare_clock_window]} {
+  set spare_clock_window 12.0
+}
+if {![info exists spare_clock_reach]} {
+  set spare_clock_reach 40.0
+}
 if {![info exists spare_excluded_roots]} {
   set spare_excluded_roots {}
 }

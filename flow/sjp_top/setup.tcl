@@ -77,3 +77,8 @@ set spare_area_reach 0
 set spare_flop_box {167.0 0 277.6 411.5}
 # Spare flops never take the early port registers' root
 set spare_excluded_roots {clock_root_ports_0_out}
+# The top's spare flops take leaves within 20 ps of the mean, and move at
+# most 20 um: moved onto leaves within 12 ps, up to 40 um from their sinks,
+# ten of them broke the clock slew limit at TT
+set spare_clock_window 20.0
+set spare_clock_reach 20.0
