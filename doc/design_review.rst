@@ -146,3 +146,40 @@ What release 1.2's runs gave for each fault (record run S12 and release run R4, 
      - The ECO copied the cones of 148 changed registers (563 gates) from the new synthesis and removed 478 cells; the patched netlist was proved EQUIVALENT before layout, and sign-off's equivalence of the ECO'd top passed. The comparison with the RTL leaves ``u_combine.stage_count[0]`` to ``[2]`` on 20,000 random cycles, as in releases 1.0 and 1.1.
    * - 14
      - The outer-join workload at JOIN = 0x7 printed ``outer_rows_per_cycle`` 4.832, a goal of ``sjp_top_outer`` (at least 4), and passed.
+
+The plan of release 1.3, a new base-layer layout of release 1.2's function with spare cells in both levels, was checked in the same way against the requirements, the plan and the released README and specification. Each fault below is fixed in the Mildura-SJP specification.
+
+.. list-table:: Faults in the plan of release 1.3
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A 40 um grid over the rows that skips the SRAMs puts no cluster in the partition's two SRAM channels, which hold every bank's request, compare, result and write registers: a register mid-channel is about 71 um from the nearest spare. In the top, the trunk's repeaters on the south margin and the west-edge APB logic were 50 to 195 um from the spine's clusters.
+     - high
+     - Clusters go where the cells are, from a trial placement with repair, and cover the rows within 30 um of them (every row in the top). The count follows from the rule, which is measured.
+     - The spare-cell report of each level (clusters and cells by kind, the largest distance from any standard cell to its nearest cluster, at most 30 um), which fails on the placed partition with a cluster removed (a bad input in CI).
+   * - 16
+     - A metal-only ECO can add no hold buffer. A south-spine spare flop on the early-clocked root feeding a register on a gated leaf is about 30 ps short of hold at FF, and a cluster's BUFx4 and INVx2 give about 10 ps. A spare flop on a ``pclk`` leaf cannot serve a ``clk`` fix.
+     - high
+     - Two delay cells and a second buffer in each cluster. Spare flops on ungated ``clk`` leaves near the middle of the arrivals, never the early port registers' root, and a ``pclk`` cluster beside the APB slave. Each spare flop's leaf and arrival at SS and FF is published.
+     - The spare-flop table in the specification, from the flat clock report at SS and FF, and the spare-cell report, which fails on a spare flop on a gated leaf, on the early root or within 5 ps of either end of the flat spread at SS.
+   * - 17
+     - Reaching 95 ps by moving the early-clocked port registers costs about one delay cell on each of some 500 input bits and setup on the 270 um hauls, against the floor of release 1.2's figures.
+     - medium
+     - The early clocking stays. The margin comes from the late end and the taps' spread: SRAM clock pins on ``BUFx8``, shallow gated trees padded, the trunk and branches at double spacing and width.
+     - The flat clock report at SS, TT and FF, which fails above 95 ps, with the taps' arrivals and the earliest and latest sinks, before (release 1.2) and after.
+   * - 18
+     - A metal-only fix at the combine stage hand-inserts gates in front of the prefix sum, where ``u_combine.stage_count`` was undecided against a fresh synthesis, and equivalence fails on an undecided point.
+     - medium
+     - Synthesis keeps the combine stage's border, ports and register names. A netlist trial (one spare gate rewired by hand into a mask bit, against the resynthesized RTL change) shows whether the stage can take a metal-only ECO.
+     - The netlist trial through the equivalence checker, recorded with its result (run record Combine-stage netlist trial).
+   * - 19
+     - About 240 unscanned spare flops break full scan, and stitching one later needs three metal cuts per flop in every chain of all four partition copies.
+     - medium
+     - Spare flops are scan flops on their leaf's chain, only D tied low.
+     - The scan shift simulation through every chain, with the spare flops in the chain lengths, and the floorplan and scan check's chain balance.

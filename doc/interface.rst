@@ -3,7 +3,7 @@ Mildura-SJP interface
 
 The star-join probe engine takes batches of eight fact rows on its probe port, looks up each row's four foreign keys in four hash tables, and returns the rows whose keys match on its result port. A row is kept when its key is found in every table that the query joins as an inner table, and a table joined as an outer table only supplies its attribute. Tables are loaded through the build port, and the hash seeds, the join mode, status and counters are reached over APB. The probe, build and result ports and the scan chains run on ``clk``. The APB slave runs on ``pclk``, which is asynchronous to ``clk``.
 
-This document gives what you see at the ports and registers of ``sjp_top`` and of the partition ``sjp_partition`` in release 1.2. Release 1.1 differs only in that it has no JOIN register and joins every table as an inner table (section APB registers). How the engine is built is given in the Mildura-SJP specification.
+This document gives what you see at the ports and registers of ``sjp_top`` and of the partition ``sjp_partition`` in releases 1.2 and 1.3, which have the same ports, pins and registers (release 1.3 lays both levels out again with spare cells). Release 1.1 differs only in that it has no JOIN register and joins every table as an inner table (section APB registers). How the engine is built is given in the Mildura-SJP specification.
 
 
 Top-level ports

@@ -109,6 +109,23 @@ same change taken through the ECO's netlist step on the third build, which
 copies the bit's cone of 51 gates as new cells, ended INCONCLUSIVE (exit 2)
 paired by name and EQUIVALENT (exit 0) in 24 s matched freely.
 
+On the release layout
+---------------------
+
+The trial ran again on the top that the record run S13 signs off (the
+development build at commit fae8eb0, the same layout as make rebuilds it
+there, 60 clusters, 28 of them with flops), with ``make trial-combine
+trial-combine-wrong`` on one core:
+
+======  ==========  ======================  =====================  ========
+Build   Variant     Spare (distance)        Verdict                Time
+======  ==========  ======================  =====================  ========
+S13     bit 3       ``spare_c05_xor2_0``    EQUIVALENT (exit 0)    82 s
+                    (3.8 um)
+S13     bit 4       ``spare_c05_xor2_0``    NOT-EQUIVALENT         133 s
+        (wrong)     (7.4 um)                (exit 1)
+======  ==========  ======================  =====================  ========
+
 Verdict
 -------
 
