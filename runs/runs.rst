@@ -143,3 +143,13 @@ widened by a keep-out while the router runs (``ECO_CLOCK_KEEPOUT=1``),
 timed by ``--only parasitics,slack,routing,frozen,electrical``; it gave
 the clock skew back but moved 3,542 start nets, beyond the ECO's goal of
 rerouted nets.
+
+N1 to N22 are the layouts of release 1.3's respin with spare cells, both
+levels from the folded RTL, listed with what each decided in
+``release_1.3.rst``. Three record attempts at 8845df4, 4d8491f and fae8eb0
+failed (a partition spare flop 4.0 ps inside the flat spread's early end
+and the top's bench without the outer-join run; then moved top spare
+flops over the clock slew limit at TT, twice). The record run S13 at
+1fc21c6 then failed the partition's mutant check because the sign-off
+command could not start its own bench script ("Text file busy"), and was
+stopped; S14 at b6d6dcf, which changes documents alone, followed.
