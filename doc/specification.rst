@@ -483,11 +483,13 @@ The common point of two sinks in different partitions, or of the spine and a par
 
 The partition tree has about 6,700 flops and eight SRAM clock pins, and the spine tree about 13,800 flops, most of them behind clock gates. The buses between the spine and the partitions are one-cycle hops between registers on different branches. Their setup and hold margins depend on the skew between a partition's tree and the spine's, which is why the spine is padded to the partitions' insertion rather than built short.
 
-The project's clock report gives, from the flat timing, the insertion at each partition tap and at each SRAM clock pin, against the flat skew.
+The project's clock report gives, from the flat timing, the insertion at each partition tap and at each SRAM clock pin, and every leaf net with its arrivals, against the flat skew. From release 1.3 it holds the flat skew to 95 ps at SS, TT and FF, 5 ps inside the limit, on every flop, SRAM clock pin and spare flop.
+
+Three measures of release 1.3 keep that margin. Each SRAM clock pin is driven by a ``BUFx8`` of its own, beside the pin, from the parent of the nearest ungated leaf: its 25 fF took 78 to 97 ps through the ``BUFx4`` of the earlier releases and left the SRAMs the latest sinks of the flat tree. In the top, each clock gate whose registers see the clock more than 20 ps before the spine's target is padded at its output, since a gate over a few dozen registers has a tree of one level. The trunk and the five branches are routed at double spacing, and double width from M5 up, because the branches, alike in length and layers, took 16 to 28 ps by their neighbours' coupling and spread the taps by 14 ps with the default rule.
 
 The top's input ports count from the mean clock arrival, and 5% OCV on about 270 ps of clock at FF on each side leaves their registers tens of picoseconds of hold to make up (up to 58.8 ps before repair in release 1.0). The registers that take an input port straight from the pin and pass it only to boundary registers at least 120 um away, up the spine, are therefore clocked about 30 ps (at SS) before the spine's target, on a root of their own; the long haul that follows keeps their own hold. Sign-off holds the registers on port paths to the mean within its window, and release 1.1 keeps them within it.
 
-Hold is repaired at both corners, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, LVT) freed for the hold repair alone, and with margins by class of path taken from the differences that release 1.0 measured between the flow's own timing and sign-off's (record Buffer census of release 1.0). The partition repairs at 4 ps on placed and routed estimates and at 7 ps in the ECO on extracted wires, since sign-off read its hold up to 6.9 ps below the flow's extraction at FF; flat timing read the partition's paths as the partition alone does, and its boundary paths with more slack, so the ports take no margin of their own. The top repairs at 4 ps and at 10 ps in the ECO (sign-off read up to 10.4 ps below the flow), with 4 ps more on its inputs, whose launch register sign-off picks in each corner's own session. All of this comes on top of the 8 ps hold uncertainty.
+Hold is repaired at both corners, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, LVT) freed for the hold repair alone, and with margins by class of path taken from the differences that release 1.0 measured between the flow's own timing and sign-off's (record Buffer census of release 1.0). The partition repairs at 4 ps on placed and routed estimates and at 9 ps in the ECO on extracted wires (7 ps up to release 1.2), since sign-off read its hold up to 6.9 ps below the flow's extraction at FF, and the first layouts of release 1.3 read +3.1 ps with 7; flat timing read the partition's paths as the partition alone does, and its boundary paths with more slack, so the ports take no margin of their own. The top repairs at 4 ps and at 10 ps in the ECO (sign-off read up to 10.4 ps below the flow), with 4 ps more on its inputs, whose launch register sign-off picks in each corner's own session. All of this comes on top of the 8 ps hold uncertainty.
 
 
 Resets
@@ -561,7 +563,7 @@ Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing repair nee
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.2 leaves ``rtl/`` at the freeze and carries its change as a patch (section Release 1.2 as a functional ECO).
+The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.2 left ``rtl/`` at the freeze and carried its change as a patch. Release 1.3 folds that patch into ``rtl/``, ``tb/`` and ``model/``, and lays both levels out again from them (section Releases and ECOs).
 
 
 Figures from the layout
@@ -620,19 +622,99 @@ The right-hand column gives the figures of run R3, the release run of release 1.
      - 1,969 flops (every top clk chain 1,968 or 1,969); 1,605 in a partition
 
 
-Release 1.2 as a functional ECO
--------------------------------
+Releases and ECOs
+-----------------
 
-Release 1.2 is built as a functional ECO on the routed top of release 1.1. The partition, with its netlist, layout, GDS and sign-off, stays that of release 1.1, and so do the top's ports, pins, outline and power grid.
+Release 1.2 (commit 034a63e) was built as a functional ECO on the routed top of release 1.1: the patched RTL was synthesized, the fan-in cones of every register whose next state the patch changed were copied from that synthesis into release 1.1's routed database, the old cones were swept, and only the changed nets were routed, with every other clock net held. Gates inserted by hand in front of the combine stage's prefix sum would have been smaller, but the equivalence checker left ``u_combine.stage_count`` undecided against the new synthesis. The ECO'd top had a sign-off configuration of its own (``sjp_top_outer``), and release 1.2 stays buildable from its own commit, as releases 1.0 and 1.1 do.
 
-``rtl/``, ``tb/`` and ``model/`` stay at release 1.1, and so do the flow scripts, so that make still rebuilds the databases of release 1.1. The change to the RTL, the testbench and the reference model is one patch, ``eco/outer_join.patch``, which make applies to a copy of those folders in the build folder.
+Release 1.3 is a new base-layer layout of the same function. The patch is folded into ``rtl/``, ``tb/`` and ``model/``, both levels are laid out again from that RTL on release 1.2's outlines, pins and pin orders, and both carry spare cells (section Spare cells), so that the next change can be made in metal alone. ``make signoff`` lays out and signs off ``sjp_partition`` and ``sjp_top``.
 
-The patched RTL is synthesized with the same synthesis script and settings as release 1.1, and that netlist is the reference of the ECO. The ECO copies from it the fan-in cones of every register whose next state the patch changes, and sweeps the old cones out of the routed database. These registers are the new flops (``join_inner``, ``seed_join`` and ``command_join``), the APB slave's registers behind the address decode, ``read_data`` and ``config_valid`` in the control, and the mask, count and shift registers of the combine stage. Gates inserted by hand in front of the old prefix-sum logic would be smaller, but the equivalence checker would leave ``u_combine.stage_count`` undecided against the new synthesis, as it left those bits undecided against the RTL in releases 1.0 and 1.1, and an undecided point fails. The patched netlist is proved equal to the new synthesis before any layout work.
+The ECO stages are kept for such a change (``mk/eco.mk``, ``flow/eco/``): a patch applied to a copy of the RTL and synthesized, the netlist patched on the routed top by fan-in cones, its equivalence with the new synthesis proved before any layout work, placement of new cells, routing of the changed nets with the others held, repair and final, and the check that every clock net outside the ECO's list keeps its wiring. The ECO's name, patch, register list and start database come from make variables, and nothing of it runs in ``make signoff``. The stages that add cells serve a base-layer ECO. A metal-only ECO rewires free spares instead (``scripts/spare_rewire``), and its equivalence matches registers by behaviour, since the spare flops have no partner in a new synthesis.
 
-New cells are placed in free sites beside their loads, and every start cell is locked. Each new gate starts at the mean of the placed pins that it meets, and each new register at their median, and the detailed placer then moves them into free sites. The four ``join_inner`` flops stand at the centre of the combine stage's registers instead, as ``SDFHx4``, because JOIN launches the one-cycle path through the prefix sums into edge 13, and its other loads (the read data and its own hold mux) have a full cycle and more. The 157 new gates on JOIN's paths into edge 13 take the SLVT flavour of their cell, since the copied cones did not go through release 1.1's timing repair. Where a start net gains new loads more than 20 um from its driver, a ``BUFx4`` beside the driver feeds them, so that the start's own paths on that net keep their short wire. Neither level has spare cells, so the ECO changes base layers, and a change after masks would need spares.
+Spare cells
+-----------
 
-New flops are scan flops. Each is stitched into its chain just ahead of the nearest scan flop on its own clock leaf, so that the new scan hop sees no skew, and ``command_join`` joins chain 20, the ``pclk`` chain. The new ``clk`` flops take a leaf of the clock tree chosen from the leaf table of release 1.1's flat clock report at SS (``eco/clock_leaves_SS.txt``). The leaf must be ungated all the way from the clock port, and each of its sinks must lie at least 5 ps inside both ends of the flat spread at SS, because that spread was 99.1 ps against 100 in release 1.1 and its latest sinks are the result FIFO entries beside the ORs. Among the allowed leaves whose driver stands within 20 um of the flop, the one with the earliest arrival is taken, which favours JOIN's path into edge 13. ``command_join`` takes the leaf of ``command_seed``, which loads under the same condition.
+Both levels carry clusters of spare cells, so that a change after masks can be made in the metal layers alone. The mix serves small control fixes, such as a gate into an enable, a sticky flag or a counter bit, and not datapath changes.
 
-Only the changed nets are routed. While the router runs, every other clock net is held as a special net with its own wiring, so that the router routes around it and never moves it. The router may still move signal wires beside the new routes. A held clock net keeps its wires but not the free tracks beside it, so new signal wires may run next to it: in release 1.2 that added coupling moved some clock arrivals by up to 17 ps at SS and raised the flat skew at TT and FF by 4 to 5 ps, within the limits (run record Release 1.2, section Clock before and after). Timing repair then runs as in the ECO step of release 1.1's flow, with the top's own repair script and the clock nets held in the same way, followed by fill and GDS. The start of the ECO is release 1.1's routed top as make rebuilds it, and every stage saves its database.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 10 44
 
-The ECO'd top has a sign-off configuration of its own, ``sjp_top_outer``. It includes the top's limits unchanged and sets the ECO's own targets as goals: cells added and removed, none moved, nets rerouted, and the rate of a query on three tables. The project's clock report holds the flat skew to 100 ps at SS, TT and FF, before and after the ECO. Its equivalence check compares the final netlist with the synthesis of the patched RTL. Its ``[frozen]`` table starts from release 1.1's routed top database as make rebuilds it, and keeps the ports, pins, pin order, outline, placement, clock tree, and the M8 and M9 power grid with its V7 and V8 vias. The six added flops and the 478 removed cells are named under ``except`` with their reason, in ``signoff/sjp_top_outer.frozen.toml``, which ``make sjp_top_outer-frozen-table`` writes from the report of the ECO's netlist step. ``make signoff`` signs off the partition, release 1.1's top as the ECO's start, and the ECO'd top, and runs the project's own checks on the ECO'd top, which is the layout that ships.
+   * - Kind
+     - Cell
+     - Per cluster
+     - Inputs tied to, and use
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D to the cluster's TIELO, SE and SI on the scan chain of its leaf; a sticky flag or a counter bit
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - TIELO, TIEHI; a gate into an enable
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - TIELO, TIEHI; a two-way select
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - TIELO; an inversion in true polarity
+   * - ``inv``, ``buf``
+     - ``INVx2``, ``BUFx4``
+     - 2 each
+     - TIELO; polarity and drive
+   * - ``delay``
+     - ``HB2xp67``, ``HB4xp67``
+     - 1 each
+     - TIELO; hold, since a metal-only ECO can add no hold buffer
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's own constants, so that an ECO changes only wires and vias
+
+A cluster holds 17 cells (all LVT) named ``spare_cNN_<kind>_<k>``, and its tie nets are ``spare_cNN_lo`` and ``spare_cNN_hi``. Every data input is on one of them and every output is open. A spare is free while its output is open, or, for a flop, while its D is still on the cluster's TIELO. The gates and the tie nets are under dont_touch, so that no repair resizes, buffers or removes them. The flops are not, because the tree builder must connect them.
+
+Placement
+~~~~~~~~~
+
+The flow inserts the clusters in the floorplan stage, after the scan swap and before global placement, and fixes them there. It first places and repairs a copy of the level in a session of its own, as global placement and the placement stage will, and reads where its cells land. It then covers the rows within 30 um of those cells (every row in the top, whose margins and channels hold the repair buffers of the edge pins' long nets) with a greedy cover of 2 um bins, each cluster reaching 27 um, and places each cluster's cells side by side in the free sites of the rows nearest its centre. The 3 um between the reach and the 30 um rule cover the bins' size and the cluster's own extent. No cluster is placed by hand, so the count follows from the placement.
+
+.. list-table:: Spare cells of layout N22 (commit 1fc21c6, the layout of run S14)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``sjp_partition``
+     - ``sjp_top``
+   * - Clusters
+     - 29 (in every copy)
+     - 60, of which 28 with flops
+   * - Spare cells, against the level's other standard cells
+     - 493 (1.6%)
+     - 956 (2.3%)
+   * - Spare flops
+     - 58 (232 in the four copies)
+     - 56 (2 on ``pclk``)
+   * - Largest distance from a standard cell to its nearest cluster
+     - 27.3 um
+     - 27.6 um
+
+
+The spare-cell report (``make check-spares``, and ``make check-spares-placed`` on the placed partition in CI) gives the clusters and cells by kind, the largest distance from any standard cell to the centroid of its nearest cluster, each spare flop's leaf and its scan connections, and fails above 30 um, on a missing cell of the mix, on a free spare whose input has left its cluster's ties, and on a spare flop on a gated leaf, on the early port registers' root or less than 5 ps inside either end of the flat spread at SS. Spare cells are counted apart from the function's cells in the targets check and the buffer census, and never as hold, repair or QN cells. A spare whose output an ECO has connected counts as the function's.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop is a scan flop on the chain of its clock leaf, with only D tied, so that full scan holds and an ECO that uses one rewires only its D and Q. The chains are balanced with them, and no chain ends on a spare flop. The tree builder clocks them with the level's registers. After the tree is built, a spare flop whose leaf lies more than 20 ps from the mean arrival of the level's ungated leaves (the flow's own estimate at SS) moves onto the nearest leaf within that window, which is never behind a clock gate and never under the early port registers' root (``clock_root_ports_0_out``). The cluster beside the APB slave has its flops on a ``pclk`` leaf instead.
+
+In the top, the clusters beyond the spine's trees (centroid outside 167.0 to 277.6 um in x: the west and east margins, the channels between the partitions and the outer ends of the north and south margins) carry no flops. A tree that reached a flop in a margin, 200 um from the spine, came out 130 to 150 ps late for all the registers of its band, and such a flop could not be clocked inside the spread. A metal-only ECO that needs a flop there takes one from a spine cluster or from the ``pclk`` cluster.
+
+``make check-spares`` writes the table of every spare flop's leaf and its arrival at SS and FF from the flat clock report, a partition's flops once for each of the four copies.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+``make spare-nearest LEVEL=top INSTANCE=name`` (or ``LEVEL=partition``) lists the nearest free spares of each kind to an instance, with their distance and, for flops, their leaf and arrival at SS and FF. A metal-only ECO can add no hold buffer, so a fix that needs hold delay takes the cluster's two delay cells and two buffers, in series where needed, or those of a neighbouring cluster.
+
+Synthesis keeps the combine stage's border, ports and register names (``u_combine``, module ``sjp_s_combine``), so that a metal-only change in front of its mask and count registers can be proved against a fresh synthesis of the changed RTL. A netlist trial rewired one free ``XOR2x1`` in front of ``u_combine.stage_mask[3]`` in the routed top's netlist (``stage_mask[3] <= mask[3] ~^ join_inner[3]``) and the equivalence checker proved it equal to the resynthesized RTL change in under a minute, with no compare point left undecided, and refused the same gate on bit 4 (run record Combine-stage netlist trial). The combine stage can therefore take a metal-only ECO at a mask bit where one spare gate realizes the change in true polarity. The other gates of the mix would store an inverted function of the bit, since only its true value is at hand at the register's D pin. The border costs about 600 inverters behind QN in synthesis, since the stage's registers must drive its output ports in true polarity.
