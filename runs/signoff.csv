@@ -4,36 +4,37 @@ sjp_partition,bench_peak_rows_per_cycle,8
 sjp_partition,bench_rows_per_cycle,4.885
 sjp_partition,bench_workload_end_ns,11539
 sjp_partition,bench_workload_start_ns,7817
-sjp_partition,cell_area_um2,5338.18
+sjp_partition,cell_area_um2,5354.36
 sjp_partition,core_area_um2,35411.9
 sjp_partition,die_area_um2,36229.6
 sjp_partition,excepted_endpoints,0
 sjp_partition,exceptions,2
-sjp_partition,hold_slack_ns,0.00364
+sjp_partition,hold_slack_ns,0.006841
 sjp_partition,period_ns,0.941
-sjp_partition,power_mw,56.5835
-sjp_partition,setup_slack_ns,0.145192
+sjp_partition,power_mw,56.8091
+sjp_partition,setup_slack_ns,0.123546
 sjp_partition,synth_cells,26835
-sjp_partition,timed_endpoints,28234
-sjp_partition,wire_length_um,363553
+sjp_partition,timed_endpoints,28350
+sjp_partition,wire_length_um,358482
 sjp_top,bench_conflict_free_latency_cycles,15
+sjp_top,bench_outer_rows_per_cycle,4.832
 sjp_top,bench_peak_rows_per_cycle,8
 sjp_top,bench_rows_per_cycle,4.885
 sjp_top,bench_workload_end_ns,11539
 sjp_top,bench_workload_start_ns,7817
-sjp_top,cell_area_um2,7480.71
+sjp_top,cell_area_um2,7602.8
 sjp_top,core_area_um2,181070
 sjp_top,die_area_um2,182914
-sjp_top,excepted_endpoints,444
+sjp_top,excepted_endpoints,448
 sjp_top,exceptions,14
-sjp_top,hold_slack_ns,0.006991
+sjp_top,hold_slack_ns,0.005974
 sjp_top,max_delays_ns,0.941
 sjp_top,period_ns,0.941
-sjp_top,power_mw,242.903
-sjp_top,setup_slack_ns,0.037392
-sjp_top,synth_cells,28858
-sjp_top,timed_endpoints,60938
-sjp_top,wire_length_um,655527
+sjp_top,power_mw,244.039
+sjp_top,setup_slack_ns,0.063516
+sjp_top,synth_cells,29336
+sjp_top,timed_endpoints,61074
+sjp_top,wire_length_um,661130
 sjp_top_outer,bench_conflict_free_latency_cycles,15
 sjp_top_outer,bench_outer_rows_per_cycle,4.832
 sjp_top_outer,bench_peak_rows_per_cycle,8
