@@ -680,7 +680,7 @@ Placement
 
 The flow inserts the clusters in the floorplan stage, after the scan swap and before global placement, and fixes them there. It first places and repairs a copy of the level in a session of its own, as global placement and the placement stage will, and reads where its cells land. It then covers the rows within 30 um of those cells (every row in the top, whose margins and channels hold the repair buffers of the edge pins' long nets) with a greedy cover of 2 um bins, each cluster reaching 27 um, and places each cluster's cells side by side in the free sites of the rows nearest its centre. The 3 um between the reach and the 30 um rule cover the bins' size and the cluster's own extent. No cluster is placed by hand, so the count follows from the placement.
 
-.. list-table:: Spare cells of layout N22 (commit 1fc21c6, the layout of run S14)
+.. list-table:: Spare cells in run S14 (spare-cell report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -710,7 +710,9 @@ Each spare flop is a scan flop on the chain of its clock leaf, with only D tied,
 
 In the top, the clusters beyond the spine's trees (centroid outside 167.0 to 277.6 um in x: the west and east margins, the channels between the partitions and the outer ends of the north and south margins) carry no flops. A tree that reached a flop in a margin, 200 um from the spine, came out 130 to 150 ps late for all the registers of its band, and such a flop could not be clocked inside the spread. A metal-only ECO that needs a flop there takes one from a spine cluster or from the ``pclk`` cluster.
 
-``make check-spares`` writes the table of every spare flop's leaf and its arrival at SS and FF from the flat clock report, a partition's flops once for each of the four copies.
+The tables below give every spare flop's leaf and the leaf's arrival at SS and FF from the flat clock report of run S14 (``make check-spares`` writes them). A partition's flops are listed once for each of the four copies. Every clk spare flop lies at least 5 ps inside both ends of the flat spread at SS (460.0 to 528.5 ps in S14).
+
+.. include:: spare_flops.rst
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
