@@ -95,3 +95,95 @@ N20    a second window of 24 ps, moves up to 40 um     not run               thi
                                                                              over the clock slew limit at TT
 N22    the top's window 20 ps, moves up to 20 um       S13                   the release layout
 =====  ==============================================  ====================  ======================================
+
+Record run S14
+--------------
+
+``make signoff SIGNOFF_RECORD=1`` in a clean checkout of b6d6dcf with an
+empty build folder and the locked limits beside it, 72 min 47 s on this
+machine (CI ran beside it for its first 14 minutes): SIGNOFF PASS for
+``sjp_partition`` (28 checks passed) and ``sjp_top`` (29 passed), and
+every own check passed: floorplan and scan, flat timing in both modes at
+SS, TT and FF, the clock report, the spare-cell report of both levels,
+the worst paths, the targets (OPEN, with the five listed rows below), the
+scan shift through every chain and the four-state simulation. Its GDS files
+are bit for bit those of the development build of layout N22 (SHA-256
+``4646d3ac...`` partition, ``ca01914c...`` top). Excerpts are in
+``runs/signoff/`` (``sjp_partition.txt``, ``sjp_top.txt``,
+``clock_report.txt``, ``flat_timing.txt``; release 1.2's as ``*_1.2.txt``).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2 (R4)        Release 1.3 (S14)
+==========================================  ======================  ======================
+Partition setup (SS) / hold (FF), sign-off  +145.2 / +3.6 ps        +123.5 / +6.8 ps
+Top setup (SS) / hold (FF), sign-off        +47.5 / +6.5 ps         +63.5 / +6.0 ps
+Flat, between functional registers (SS)     +83.8 ps                +112.5 ps
+Flat, at the functional ports (SS)          +47.6 ps                +60.6 ps
+Flat hold (FF)                              +5.5 ps                 +6.0 ps
+Shift mode setup, top sign-off (SS)         +205.4 ps               +591.0 ps
+Flat insertion / skew, SS                   553.9 / 99.1 ps         528.5 / 68.5 ps
+Flat insertion / skew, TT                   429.8 / 85.9 ps         400.7 / 52.9 ps
+Flat insertion / skew, FF                   361.9 / 80.0 ps         337.1 / 52.5 ps
+Partition taps at SS                        268.6 to 284.2 ps       268.9 to 273.3 ps
+Earliest / latest sink at SS                454.9 / 553.9 ps        460.0 / 528.5 ps
+Hold-buffer cells, partition / top          1,769 / 4,684           1,232 / 4,687
+Repair buffers, partition / top             2,599 / 5,787           2,558 / 5,765
+Inverters behind QN, partition / top        2,214 / 7,046           2,247 / 7,516
+Hold-buffer area, partition / top           2.6% / 5.0%             1.7% / 4.8%
+SLVT share, partition / top                 1.4% / 2.4%             1.3% / 2.0%
+Static IR drop, partition / top (worst)     0.85% / 1.16%           0.71% / 1.16%
+Power, partition / whole block              56.6 / 243.0 mW         56.8 / 244.0 mW
+Synthesized cells, top (ceiling 30,000)     28,728                  29,336
+Die areas, channel                          36,230 / 182,914 um²,   the same
+                                            10.26 um
+Rates, random / JOIN = 0x7 / peak           4.885 / 4.832 / 8.000   4.885 / 4.832 / 8.000
+Latency, conflict-free batch                15 cycles               15 cycles
+Longest clk chain, shifts a load            1,973 / 2,037           1,983 / 2,047
+==========================================  ======================  ======================
+
+Spare cells are left out of every count above. The spare-cell report of
+S14 gives 29 clusters and 493 spare cells in the partition (1.59% of its
+other standard cells, largest distance 27.27 um) and 60 clusters and 956
+spare cells in the top (2.33%, 27.61 um), 288 spare flops in the block
+(58 in each partition copy and 56 in the top, two of them on ``pclk``);
+release 1.2 had none. Every clk spare flop lies on an ungated leaf at
+least 5 ps inside the flat spread at SS. The flat skew at SS, TT and FF
+keeps at least 26 ps of the 100 ps limit, against the 5 ps that the plan
+asked for.
+
+Worse than release 1.2, spare cells aside:
+
+* Top hold-buffer cells 4,687 against 4,684, and the limit of 4,178; the
+  count moved from 3,060 to 6,684 over the respin's layouts with no change
+  of the hold settings, and met the limit in two layouts whose spare flops
+  failed other checks (``signoff/pending``).
+* Inverters behind QN: the top's 7,516 against 7,046 come from the combine
+  stage's kept border (7,940 synthesized against 7,336 without it, three
+  forms of the border tried); the partition's 2,247 against 2,214 move with
+  each layout (2,245 to 2,253).
+* Power of the whole block 244.0 against 243.0 mW, and of the partition
+  56.8 against 56.6 mW. The share of the spare flops' clock pins and of the
+  top's gate padding was not separated.
+* Partition setup +123.5 against +145.2 ps, and the top's hold +6.0 against
+  +6.5 ps; both within their limits, and not rows of the targets table.
+
+Combine-stage netlist trial
+---------------------------
+
+On the release layout, one free ``XOR2x1`` (``spare_c05_xor2_0``, 3.8 um
+from the register) rewired in front of ``u_combine.stage_mask[3]`` was
+proved EQUIVALENT to the resynthesized RTL change in 82 s, and the same
+gate on bit 4 was refused (NOT-EQUIVALENT, 133 s). The combine stage can
+take a metal-only ECO at a mask bit where one spare gate gives the change
+in true polarity (record Combine-stage netlist trial).
+
+Not run or unchecked
+--------------------
+
+* The release run of release 1.3 (``make signoff SIGNOFF_RELEASE=1`` in a
+  clean checkout of the record's commit), the hand-off, ``make
+  check-handoff`` and ``make pin-orders`` from its DEF were not complete
+  when this record was written.
+* The pclk spare flops' arrivals: the flat clock report covers clk only.
+* DRC on more samples of windows than the sign-off command's own.
+* The rewired netlist of the trial was neither routed nor timed.
