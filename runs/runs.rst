@@ -63,6 +63,11 @@ P20    sjp_partition  released      +145.2   0         +3.6 (FF)              0 
 T33    sjp_top        released      +37.4    0         +7.0 (FF)              0         0    7,481 (4.9%)          ``release_1.2.rst`` (R4)
 E10    sjp_top_outer  released      +47.5    0         +6.5 (FF)              0         0    7,501 (5.0%)          ``release_1.2.rst`` (R4)
 E11    sjp_top_outer  ECO, GDS      +38.9    0         +8.2 (FF)              0         0    n/a                   ``release_1.2.rst``
+N3     sjp_top        routed, GDS   (flow)   0         (flow)                 0         0    n/a                   ``release_1.3.rst``
+N7     sjp_top        routed, GDS   +86.6    0         +6.7 (FF)              0         0    n/a                   ``release_1.3.rst``
+N13    sjp_top        routed, GDS   -21.9    n/a       n/a                    0         0    n/a                   ``release_1.3.rst``
+P21    sjp_partition  signed off    +123.5   0         +6.8 (FF)              0         0    5,293 (1.7%)          ``release_1.3.rst`` (S14)
+T34    sjp_top        signed off    +63.5    0         +6.0 (FF)              0         0    7,498 (4.8%)          ``release_1.3.rst`` (S14)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -152,4 +157,7 @@ and the top's bench without the outer-join run; then moved top spare
 flops over the clock slew limit at TT, twice). The record run S13 at
 1fc21c6 then failed the partition's mutant check because the sign-off
 command could not start its own bench script ("Text file busy"), and was
-stopped; S14 at b6d6dcf, which changes documents alone, followed.
+stopped; S14 at b6d6dcf, which changes documents alone, followed and
+signed off both levels (P21, T34). N3, N7 and N13 are respin layouts
+judged by ``--only parasitics`` or ``--only parasitics,slack`` on a copy of
+the build (N3 by the flat clock report alone).
