@@ -120,6 +120,7 @@ Top setup (SS) / hold (FF), sign-off        +47.5 / +6.5 ps         +63.5 / +6.0
 Flat, between functional registers (SS)     +83.8 ps                +112.5 ps
 Flat, at the functional ports (SS)          +47.6 ps                +60.6 ps
 Flat hold (FF)                              +5.5 ps                 +6.0 ps
+Worst setup into edge 13, flat (SS)         +83.8 ps (from JOIN)    +117.5 ps (from JOIN)
 Shift mode setup, top sign-off (SS)         +205.4 ps               +591.0 ps
 Flat insertion / skew, SS                   553.9 / 99.1 ps         528.5 / 68.5 ps
 Flat insertion / skew, TT                   429.8 / 85.9 ps         400.7 / 52.9 ps
