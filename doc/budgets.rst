@@ -265,6 +265,16 @@ ps later, because new signal wires of the ECO run beside its clock branch,
 whose wiring the ECO kept (run record Release 1.2, section Clock before
 and after). The flat skew stays within its limit, by 0.9 ps at SS.
 
+Release 1.3's record run S14 gives, flat at SS / TT / FF: partition taps
+268.9 to 273.3, 212.1 to 215.9 and 179.8 to 183.2 ps (within 4.4 ps at SS,
+inside the 10 ps budget row), SRAM clock pins 488.2 to 512.4 and 380.3 to
+400.6 ps at SS and TT, flat insertion 528.5, 400.7 and 337.1 ps, and flat
+skew 68.5, 52.9 and 52.5 ps, with the SRAM clock pins on ``BUFx8``, the
+shallow gated trees padded and the trunk and branches at double spacing
+and width (specification, section Clock distribution). The worst flat hold
+in the func mode is +6.0 ps at FF and the worst flat setup +60.6 ps at SS
+in S14.
+
 The port budgets are held at each level by its own sign-off run, and the
 flat timing of both levels meets them together: the worst flat hold in the
 func mode is +5.5 ps at FF and the worst flat setup +47.6 ps at SS (run R4;
