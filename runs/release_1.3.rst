@@ -178,13 +178,29 @@ gate on bit 4 was refused (NOT-EQUIVALENT, 133 s). The combine stage can
 take a metal-only ECO at a mask bit where one spare gate gives the change
 in true polarity (record Combine-stage netlist trial).
 
+Release run R5 and hand-off
+---------------------------
+
+``make signoff SIGNOFF_RELEASE=1`` ran in a clean checkout of c9c8dbc, the
+commit of S14's record, with an empty build folder (run R5). Under the
+release bars both levels gave SIGNOFF PASS (``sjp_partition`` 29 checks,
+``sjp_top`` 30, the record check among them), with GDS files bit for bit
+those of S14. The project's own checks of R5 had not finished when this
+record was last written, so R5 is not yet a complete release run.
+
+``make handoff HANDOFF_RUN=S14`` on S14's build (32 files, manifest at
+9845fa5, a clean tree whose design files are those of b6d6dcf) passed, and
+``make pin-orders`` from S14's DEF changed the tables' headers alone.
+``make check-handoff`` FAILED at SS on one port: the top's Liberty view
+gives ``probe_valid``'s setup 6.9 ps away from flat timing, against the
+check's 5 ps; TT and FF passed, and every other port group lay within
+the limit. The cause was not looked into.
+
 Not run or unchecked
 --------------------
 
-* The release run of release 1.3 (``make signoff SIGNOFF_RELEASE=1`` in a
-  clean checkout of the record's commit), the hand-off, ``make
-  check-handoff`` and ``make pin-orders`` from its DEF were not complete
-  when this record was written.
+* The own checks of the release run R5 (not finished), and the cause of
+  the hand-off check's miss at ``probe_valid``.
 * The pclk spare flops' arrivals: the flat clock report covers clk only.
 * DRC on more samples of windows than the sign-off command's own.
 * The rewired netlist of the trial was neither routed nor timed.
