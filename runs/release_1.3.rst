@@ -185,8 +185,9 @@ Release run R5 and hand-off
 commit of S14's record, with an empty build folder (run R5). Under the
 release bars both levels gave SIGNOFF PASS (``sjp_partition`` 29 checks,
 ``sjp_top`` 30, the record check among them), with GDS files bit for bit
-those of S14. The project's own checks of R5 had not finished when this
-record was last written, so R5 is not yet a complete release run.
+those of S14, and every own check passed as in S14 (flat timing, clock
+report, spare-cell report, worst paths, targets OPEN with the five listed
+rows, scan shift, four-state simulation), in 77 min 9 s.
 
 ``make handoff HANDOFF_RUN=S14`` on S14's build (32 files, manifest at
 9845fa5, a clean tree whose design files are those of b6d6dcf) passed, and
@@ -199,8 +200,7 @@ the limit. The cause was not looked into.
 Not run or unchecked
 --------------------
 
-* The own checks of the release run R5 (not finished), and the cause of
-  the hand-off check's miss at ``probe_valid``.
+* The cause of the hand-off check's miss at ``probe_valid``.
 * The pclk spare flops' arrivals: the flat clock report covers clk only.
 * DRC on more samples of windows than the sign-off command's own.
 * The rewired netlist of the trial was neither routed nor timed.
