@@ -15,7 +15,7 @@ The plan of the engine was checked before design work by working concrete cases 
    * - 1
      - An input queue of four batches is shorter than its credit loop. A credit spent at edge t returns for edge t + 5, so four credits give four batches in five cycles, 6.4 rows per cycle against a peak of 8.
      - high
-     - A queue of six batches, one more than the five-cycle loop.
+     - A queue of six batches, one for each cycle of the RTL's six-cycle loop.
      - peak (8 rows per cycle on a conflict-free stream). The cycle model gives 6.4 with four entries.
    * - 2
      - A single alignment register cannot line up the four partitions. With three keys of column 3 in one bank, partition 3 retires batch N two cycles after partition 0, whose next two batches overwrite N before the masks are ANDed. One cycle of ``result_ready`` low at full rate loses data the same way.

@@ -109,9 +109,15 @@ Clocks
 ------
 
 ``clk`` is the core clock, 941 ps (1.0625 GHz) at SS in functional mode.
-``pclk`` is the APB clock at 10 ns, asynchronous to ``clk``. In shift mode
-both come from the tester at 10 ns. Both pins are on M6 at the southwest
-corner of the west edge.
+``pclk`` is the APB clock at 10 ns, asynchronous to ``clk``. In functional
+mode ``clk`` may run at any period from 941 ps to 10 ns, with ``pclk`` at
+10 ns. The reset lengths hold over that range. In shift mode both come from
+the tester at 10 ns. Both pins are on M6 at the southwest corner of the west
+edge.
+
+Either clock may be stopped low between its edges and restarted, alone or
+with the other, while its reset is not asserted. An access to a clk-domain
+register waits with ``apb_pready`` 0 while ``clk`` is stopped.
 
 ========  =====  ===============================  ====
 Pin       Layer  Centre, from the south end (um)  Run

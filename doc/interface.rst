@@ -22,7 +22,7 @@ Top-level ports
      - in
      - 1
      -
-     - Core clock, 941 ps in functional mode and 10 ns in shift mode
+     - Core clock, at any period from 941 ps to 10 ns in functional mode and at 10 ns in shift mode. The reset lengths hold over that range.
    * - ``rst_n``
      - in
      - 1
@@ -207,7 +207,7 @@ Bits         Field
 
 The host computes the hash, places the entries, and keeps the keys whose bucket is full. The SRAMs are neither cleared by reset nor by any other operation, and their content is random at power-up. You must therefore write all 2,048 buckets of a table, the empty ones with both valid bits 0, after power-up and at every table change. A new seed for a table is a table change, and so is ``rst_n``, which sets every seed to 0. A bucket that is not written keeps the entries of an earlier table, and a probe can match them.
 
-The build port has priority over the probe port. If ``build_valid`` is 1 at an edge, ``probe_ready`` is 0 in the next cycle, and it stays 0 in every cycle that follows an edge at which ``build_valid`` is 1. ``build_ready`` is 0 while any batch that was taken is still in flight. A batch is in flight until its results have left the result FIFOs, which can be before its result beat is taken at the port. Once the engine holds no batch, builds are taken at up to one per cycle.
+The build port has priority over the probe port. If ``build_valid`` is 1 at an edge, ``probe_ready`` is 0 in the next cycle, and it stays 0 in every cycle that follows an edge at which ``build_valid`` is 1. ``build_ready`` is 0 while any batch that was taken is still in flight. A batch is in flight until its results have left the result FIFOs, which can be before its result beat is taken at the port. While no batch is in flight and the engine is ready, ``build_ready`` is 1 in every cycle that follows an edge with ``build_valid`` 1, so a stream of build beats is taken at one per cycle.
 
 
 Result beat
@@ -365,7 +365,7 @@ Resets at the ports
 
 **presetn falls.** An access whose completing edge comes before the synchronized reset reaches the slave completes normally. After that, ``apb_pready`` is 0 and nothing is read or written until the reset has ended. A SEED or JOIN write cut by ``presetn`` is applied at most once, either in full or not at all. The core keeps its state and its traffic, JOIN included, and ``probe_ready`` resumes whichever way the cut write ends.
 
-**presetn rises.** An access started in the first cycles after the release is held with ``apb_pready`` 0 until the synchronized reset has ended, and then completes normally. STATUS reads the core's state once its synchronizers have caught up.
+**presetn rises.** An access started in the first cycles after the release is held with ``apb_pready`` 0 until the synchronized reset has ended, and then completes normally. ``presetn`` does not clear the synchronized copies of ready and idle, so STATUS reads the core's state as soon as the reset has ended, and an access held over the release completes as in the table of access outcomes.
 
 **Both resets.** Each domain acts as under its own reset, and the core's registers read as after ``rst_n`` alone once STATUS.ready is 1. JOIN is then 0xF.
 
@@ -445,7 +445,7 @@ The testbench checks the following against every cycle.
 * ``probe_ready`` is 0 in every cycle that follows an edge at which ``build_valid`` is 1.
 * The result beat is stable while ``result_valid`` is 1 and ``result_ready`` is 0.
 * Outputs change only just after an edge of their own clock.
-* ``apb_pready`` is 1 only in the access phase of a transfer, never in a setup phase or between transfers.
+* ``apb_pready`` is 1 only in the access phase of a transfer, never in a setup phase or between transfers, except in the first three ``pclk`` cycles after ``presetn`` falls, when the slave can still complete the access that the reset cut. Ignore ``apb_pready`` while ``presetn`` is low.
 * STATUS and CONFIG complete in the first access cycle, and unmapped addresses fail there, as does a clk-domain access that starts while STATUS.ready is 0.
 * A conflict-free batch taken while the engine holds no other batch, with ``result_ready`` at 1, is offered on the result port just after the 15th edge after it is taken. The requirement's bound is 18 cycles.
 * A batch that finds all eight reorder-buffer slots of its partition busy enters the window at the edge at which the oldest batch there retires (the edge that sets ``res_valid``), so the full buffer costs it no cycle. With ``result_ready`` held at 1 and no build beat or seed write in the stream, each result beat is then offered just after the edge that follows from this rule and from the pipeline, the arbiter and the credits given in the specification (sections Pipeline, Probe window and arbiter, and Queues and credits).

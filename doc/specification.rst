@@ -77,7 +77,7 @@ With a window of 8 a batch waits until the last of its keys is granted, so the r
 Queues and credits
 ------------------
 
-The spine takes a batch only when every partition's input queue has a free entry. It keeps a column credit counter for each partition, spends a credit when it takes a batch, and gets it back with the partition's ``col_credit`` pulse. The loop takes five cycles.
+The spine takes a batch only when every partition's input queue has a free entry. It keeps a column credit counter for each partition, spends a credit when it takes a batch, and gets it back with the partition's ``col_credit`` pulse. The loop takes six cycles, because the credit passes the spine's register beside the partition and then the credit register.
 
 ======  =====================================================
 Edge    Step
@@ -85,11 +85,12 @@ Edge    Step
 t       batch taken, credit spent
 t + 2   batch written into the input queue
 t + 3   batch leaves the queue for the hash register, ``col_credit`` register set
-t + 4   credit register in the spine
-t + 5   credit spent again
+t + 4   spine's register beside the partition
+t + 5   credit register in the ingress
+t + 6   credit spent again
 ======  =====================================================
 
-Five credits keep a conflict-free stream at one batch per cycle, and the queue has six entries so that one credit is spare. The result FIFOs use the same loop in the other direction. A batch retired at edge r is written into its FIFO at r + 2, popped at r + 3 at the earliest, and its credit is back at the retire stage for r + 5. Each FIFO has six entries.
+Six credits keep a conflict-free stream at one batch per cycle, so the queue's six entries leave none spare. The result credits take six cycles as well, in the other direction. A batch retired at edge r is written into its FIFO at r + 2 and popped at r + 3 at the earliest. Its credit passes the spine's register beside the partition at r + 4 and the partition's credit register at r + 5, and the next retire can spend it at r + 6. Each FIFO has six entries.
 
 The spine also stops taking batches when 32 are in flight, the depth of its row-ID FIFO. This limit does not bind, because the credits already hold a partition to at most 21 batches (six in the queue stage, one in the hash register, eight in the reorder buffer and six in the result stage).
 
@@ -144,7 +145,7 @@ The Liberty view of the SRAM is typical only, so every SRAM timing figure in thi
 Throughput
 ----------
 
-The cycle model ``model/cycle/throughput.py`` follows the window, the arbiter, the six-batch input queues, the five-cycle credit loops, the four partitions admitting independently, the reorder buffer, the result FIFOs and the egress, cycle by cycle. Keys are uniformly random 32-bit values, hashed by H3 with random seed rows for each table. The conflict-free stream steers the eight keys of every batch onto the eight banks of each table. The rate counts rows probed, eight for each batch taken, over 20,000 cycles after 1,000 cycles of warm-up. ``result_ready`` is held at 1, and no build beats or seed writes are mixed in. The table's load does not enter the model, because every probe is one bucket read whether it matches or not. Note that the model frees a reorder-buffer slot one edge after its batch retires, one edge later than the RTL does (section Probe window and arbiter). At the window of 12 this changes no figure (4.85 rows per cycle either way, with the model changed in a scratch copy), but from a window of 14 up the model understates the rate, for example 5.59 against 5.70 rows per cycle at 16.
+The cycle model ``model/cycle/throughput.py`` follows the window, the arbiter, the six-batch input queues, the credit loops, the four partitions admitting independently, the reorder buffer, the result FIFOs and the egress, cycle by cycle. Keys are uniformly random 32-bit values, hashed by H3 with random seed rows for each table. The conflict-free stream steers the eight keys of every batch onto the eight banks of each table. The rate counts rows probed, eight for each batch taken, over 20,000 cycles after 1,000 cycles of warm-up. ``result_ready`` is held at 1, and no build beats or seed writes are mixed in. The table's load does not enter the model, because every probe is one bucket read whether it matches or not. The model's credit loops take five cycles (a credit delay of 2), one cycle shorter than the RTL's. Note also that the model frees a reorder-buffer slot one edge after its batch retires, one edge later than the RTL does (section Probe window and arbiter). At the window of 12 this changes no figure (4.85 rows per cycle either way, with the model changed in a scratch copy), but from a window of 14 up the model understates the rate, for example 5.59 against 5.70 rows per cycle at 16.
 
 You can run it with the Python 3 standard library, on two processes, in about 25 seconds:
 
@@ -176,7 +177,7 @@ Window  Rows per cycle  One partition  16 reorder slots  Peak  Latency, mean  La
 24      5.66            5.79           6.52              8.00  23.2           15                      12
 ======  ==============  =============  ================  ====  =============  ======================  =============
 
-The peak is 8 rows per cycle at every window, with a conflict-free latency of 15 cycles. Over seeds 1 to 3 the sustained figures move by 0.03 at most. With a four-entry input queue, or four-entry result FIFOs, the model's peak falls to 6.4 rows per cycle, and with five entries it holds at 8.
+The peak is 8 rows per cycle at every window, with a conflict-free latency of 15 cycles. Over seeds 1 to 3 the sustained figures move by 0.03 at most. With a four-entry input queue, or four-entry result FIFOs, the model's peak falls to 6.4 rows per cycle, and with five entries it holds at 8. The RTL's six-cycle loops need all six entries for the peak.
 
 The planning figures for this design were about 3.0 rows per cycle at a window of 8, 4.1 at 10, 4.7 at 12, 5.7 at 16 and 6.5 at 24. With 16 reorder slots the model matches them within 0.05 at 8, 10, 16 and 24 (3.04, 4.13, 5.73 and 6.52), so the planning figures did not include the limit of an 8-slot reorder buffer. With the planned 8 slots the reorder buffer, not the window, sets the rate above a window of 15. The model gives 5.59 at 16, and about 5.65 from 18 to 24 where the plan expected 6.5. At a window of 12 the model gives 4.85, 0.15 above the planning figure, which is more than the spread over seeds. The assumptions behind that one planning figure are not recorded, so the difference cannot be traced further. It does not change the choice of window.
 
