@@ -62,14 +62,17 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB to core
 # The request enters u_request_sync, and the command registers stay still from
-# before the request rises until the acknowledge is seen, so only their wire is bounded
+# before the request rises until the access ends. The control takes a command only
+# under the synchronized request and drops a waiting write once the request falls,
+# so only their wire is bounded
 set apb_command [get_pins {u_apb.request*/CLK u_apb.command_*/CLK}]
 set_max_delay 941 -ignore_clock_latency -from $apb_command -to [get_clocks clk]
 set_false_path -hold -from $apb_command -to [get_clocks clk]
 
 # Core to APB
-# Acknowledge, ready and idle enter synchronizers, and read_data stays still while
-# the acknowledge is high, so apb_prdata samples it only after the acknowledge is synchronized
+# Acknowledge, ready and idle enter synchronizers. read_data stays still while the
+# acknowledge is high, and the control raises the acknowledge only for the request
+# that is up, so apb_prdata samples the access's own data after the acknowledge is synchronized
 set core_answer [get_pins {u_apb.u_acknowledge_sync.stage1*/D u_apb.u_ready_sync.stage1*/D u_apb.u_idle_sync.stage1*/D u_apb.apb_prdata*/D}]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $core_answer
 set_false_path -hold -from [get_clocks clk] -to $core_answer

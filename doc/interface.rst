@@ -345,7 +345,7 @@ JOIN exists from release 1.2. In release 1.1 address 0x118 is unmapped, so an ac
      - 1
      - none that outlasts the reset, and read data 0
 
-An access to a clk-domain address crosses into the ``clk`` domain through a request and acknowledge handshake, and ``apb_pready`` stays 0 until the handshake is done. A SEED write also waits in the ``clk`` domain until no batch is in flight. From the cycle after that side sees the request, it holds ``probe_ready`` at 0, and it releases it once the seed row is written to its partition. A counter read returns the counter's value at one ``clk`` edge during the access.
+An access to a clk-domain address crosses into the ``clk`` domain through a request and acknowledge handshake, and ``apb_pready`` stays 0 until the handshake is done. A SEED write also waits in the ``clk`` domain until no batch is in flight. From the cycle after that side sees the request, it holds ``probe_ready`` at 0, and it releases it once the seed row is written to its partition, or once the write is dropped because ``presetn`` cut the access. A counter read returns the counter's value at one ``clk`` edge during the access.
 
 While ``result_ready`` is held at 0 with batches in flight, a SEED write cannot complete, and it holds the APB bus.
 

@@ -118,7 +118,7 @@ Inner and outer joins
 
 Release 1.2 adds the JOIN register, one bit for each table. A table whose bit is 1 is an inner table and filters the lanes, as every table does in release 1.1. A table whose bit is 0 is an outer table. It filters nothing, and its attribute field carries the partition's attribute, which is already 0 on a miss. The partitions do not change. The register and the rules that host software keeps are given in the interface (sections APB registers, and Inner and outer tables).
 
-The APB slave decodes 0x118 as ``join_hit``, a ``clk``-domain access like BATCHES (``core_hit``). A write sets ``command_seed`` as a SEED write does, and the command bit ``command_join`` marks the access as a JOIN access. On the ``clk`` side the control takes a JOIN write exactly as a seed write. It sets ``seed_hold``, which holds ``probe_ready`` at 0, captures the command with ``seed_join``, and applies it at the first edge with ``in_flight_zero``. At that edge ``join_inner`` takes ``config_data[3:0]``, and no ``config_valid`` pulse goes to the partitions. A JOIN read returns ``{28'd0, join_inner}`` through the read-data register.
+The APB slave decodes 0x118 as ``join_hit``, a ``clk``-domain access like BATCHES (``core_hit``). A write sets ``command_seed`` as a SEED write does, and the command bit ``command_join`` marks the access as a JOIN access. On the ``clk`` side the control takes a JOIN write exactly as a seed write. It sets ``seed_hold``, which holds ``probe_ready`` at 0, captures the command with ``seed_join``, and applies it at the first edge with ``in_flight_zero``, unless the synchronized request falls first, as after ``presetn``, which drops the write. At the edge that applies it ``join_inner`` takes ``config_data[3:0]``, and no ``config_valid`` pulse goes to the partitions. A JOIN read returns ``{28'd0, join_inner}`` through the read-data register.
 
 The four ``join_inner`` flops stand in ``u_control`` beside the seed and CLEAR decode, and the core's synchronous reset sets them to 0xF. In the layout they must take an ungated leaf of the clock tree, although their loads sit on the gated leaves of the combine stage and the result FIFOs. A JOIN write is applied only while no batch is in flight, when those gates are closed, and the gates have no reset term, so a flop on such a leaf would miss both the write and the reset.
 
@@ -516,7 +516,7 @@ In the ``clk`` domain, the engine-ready flag is cleared at the edge after the sy
 
 **Why 48 cycles for rst_n.** The synchronizer and the reset pipeline to the partitions need only a few cycles, because every stage repeats the reset for as long as ``rst_n`` is low, delayed by at most seven edges. The length is set by the APB crossing. The engine-ready flag reaches the ``pclk`` side through a two-flop synchronizer, which may miss the first ``pclk`` edge, so the ``pclk`` side sees the flag low by the third ``pclk`` edge after it falls. At the fourth edge the APB side ends a waiting access with ``apb_pslverr`` and drops its request. That is four ``pclk`` periods (40 ns), and the dropped request then needs two ``clk`` cycles to pass the ``clk`` side's synchronizer. 48 cycles (45.2 ns) cover both with about three cycles to spare. The ``clk`` side therefore always leaves reset with the request already low, and the ``pclk`` side always sees the core's reset, so a handshake cut by ``rst_n`` is neither completed twice nor left waiting.
 
-**Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no time from ``presetn``. It sees the request fall, finishes or drops a cut seed write on its own, and drops its acknowledge within a few ``clk`` cycles. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, so a stale acknowledge cannot complete a new access.
+**Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no time from ``presetn``. It sees the request fall and drops its acknowledge within a few ``clk`` cycles. A seed or JOIN write that is still waiting for the batches in flight is dropped at the first edge at which the synchronized request is low, or applied at that edge if no batch is in flight then, so no write outlives its request. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, and the ``clk`` side raises the acknowledge only for the request that is up, so an acknowledge never completes another access.
 
 **rst_n alone.** Every batch in flight is dropped, every seed and counter returns to 0, and JOIN returns to 0xF. The SRAMs keep their content. The APB slave stays up, answers STATUS and CONFIG, and ends every access to a ``clk``-domain register with ``apb_pslverr`` until the engine is ready again.
 

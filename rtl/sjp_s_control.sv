@@ -70,6 +70,10 @@ module sjp_s_control (
       end else if (seed_apply) begin
         seed_hold <= 1'b0;
         config_valid[seed_table] <= ~seed_join;
+      end else if (~request_sync) begin
+        // Drop a write whose request fell before it was applied, as after
+        // presetn, so that it cannot answer a later request
+        seed_hold <= 1'b0;
       end
 
       // A JOIN write waits for the same condition as a seed write

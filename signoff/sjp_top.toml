@@ -51,7 +51,7 @@ reason = "four-phase request into u_control.u_request_sync, acted on only after 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.command_*"]
-reason = "held from before the request rises until the acknowledge returns, and taken under the synchronized request"
+reason = "held from before the request rises until the access ends, and taken only under the synchronized request; the control drops a waiting write once the request falls, so no command outlives its request"
 
 # Core to APB
 [[crossing]]
@@ -62,7 +62,7 @@ reason = "acknowledge of the four-phase handshake, and the STATUS flags ready an
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.read_data"]
-reason = "held while the acknowledge is high, and taken into apb_prdata under the synchronized acknowledge"
+reason = "written when the control takes a request and held while its acknowledge is high; the control raises the acknowledge only for the request that is up, so apb_prdata takes the access's own data under the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"

@@ -1002,6 +1002,23 @@ module sjp_tb;
     return value;
   endfunction
 
+  // A stored key of table t whose bucket moves under either seed-row change
+  function automatic logic [31:0] moving_stored_key(int t, logic [31:0] change_a, logic [31:0] change_b);
+    logic [31:0] key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = host.stored_key(t);
+      if ((^(key & change_a)) && (^(key & change_b))) return key;
+    end
+    fail($sformatf("no stored key of table %0d moves under both seed changes", t));
+    return key;
+  endfunction
+
+  function automatic logic [31:0] nonzero_random();
+    logic [31:0] value;
+    do value = $urandom(); while (value == 0);
+    return value;
+  endfunction
+
   // Throughput over a window of accepted batches
   function automatic real rows_per_cycle(int first, int last);
     longint cycles;
@@ -1542,6 +1559,137 @@ module sjp_tb;
     wait_idle();
   endtask
 
+  // A SEED or JOIN write waiting behind result_ready low is cut by presetn, and
+  // an access of kind follow starts in the first cycle after release.
+  task automatic cut_then_access(bit cut_join, string follow);
+    int t;
+    int i;
+    logic [31:0] before_seed;
+    logic [31:0] cut_seed;
+    logic [3:0] cut_value;
+    logic [3:0] later_join;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    bit done;
+    bit cut_error;
+    bit cut_done;
+    int unsigned batches_start;
+    int unsigned batches_end;
+    int unsigned rows_start;
+    int unsigned rows_end;
+    longint hold_start;
+    string cut_name;
+    batch_t batch;
+
+    t = $urandom_range(TABLES - 1);
+    i = $urandom_range(SEED_ROWS - 1);
+    before_seed = host.seed[t][i] ^ nonzero_random();
+    do cut_seed = host.seed[t][i] ^ nonzero_random(); while (cut_seed == before_seed);
+    cut_value = 4'($urandom_range(14));
+    do later_join = 4'($urandom_range(14)); while (later_join == cut_value);
+    cut_name = cut_join ? $sformatf("JOIN %h", cut_value) : $sformatf("SEED[%0d][%0d]", t, i);
+
+    // Set the registers apart from the values written later
+    clear_counters();
+    if (cut_join || follow == "JOIN") write_join_checked(ALL_INNER);
+    if (!cut_join || follow == "SEED") write_seed_checked(t, i, before_seed);
+
+    // Hold eight batches in flight
+    ready_hold_low = 1;
+    send_random(8, 85);
+    hold_start = edge_index;
+    while (probe_queue.size() > 0 || probe_valid) begin
+      @(negedge clk);
+      if (edge_index - hold_start > 400) begin
+        fail($sformatf("only %0d of 8 batches taken with result_ready low", pending.size()));
+        break;
+      end
+    end
+    wait_edges(100);
+    read_status(status);
+    if (status[1] !== 1'b0) fail($sformatf("STATUS %h shows idle with %0d batches outstanding", status, pending.size()));
+
+    // Cut the waiting write
+    fork
+      begin
+        if (cut_join) join_write(cut_value, cut_error, cut_done);
+        else seed_write(t, i, cut_seed, cut_error, cut_done);
+      end
+      begin
+        wait (apb_busy);
+        wait_edges(150);
+        apb_reset(PRESET_CYCLES);
+      end
+    join
+    if (cut_done) fail($sformatf("%s write completed while batches waited behind result_ready low", cut_name));
+
+    // Start the access at once, and let the batches drain later
+    batches_start = bench_batches;
+    rows_start = bench_rows;
+    fork
+      begin
+        case (follow)
+          "SEED": seed_write(t, i, host.seed[t][i], error, done);
+          "JOIN": join_write(later_join, error, done);
+          "CLEAR": apb_write(CLEAR_ADDRESS, 32'h1, error, done);
+          default: apb_read(BATCHES_ADDRESS, data, error, done);
+        endcase
+        batches_end = bench_batches;
+        rows_end = bench_rows;
+      end
+      begin
+        wait_edges(100);
+        ready_hold_low = 0;
+      end
+    join
+    $display("%s write cut by presetn (%s), then %s: %s after %0d wait states", cut_name,
+             cut_done ? "completed" : "aborted", follow, done ? (error ? "pslverr" : "completed") : "no response",
+             apb_last_waits);
+    if (!done || error) fail($sformatf("%s after a %s write cut by presetn: done %b, pslverr %b", follow, cut_name, done, error));
+
+    // Check that the access took effect
+    case (follow)
+      "JOIN": read_join_expect($sformatf("JOIN after a %s write cut by presetn and a write of %h", cut_name, later_join));
+      "BATCHES": begin
+        if (data < batches_start || data > batches_end) begin
+          fail($sformatf("BATCHES read %0d after a %s write cut by presetn, bench counted %0d to %0d", data, cut_name,
+                         batches_start, batches_end));
+        end
+      end
+      default: ;
+    endcase
+    wait_idle();
+    if (follow == "CLEAR") begin
+      read_expect_range(BATCHES_ADDRESS, bench_batches - batches_end, bench_batches - batches_start,
+                        $sformatf("BATCHES after a %s write cut by presetn and a CLEAR", cut_name));
+      read_expect_range(ROWS_ADDRESS, bench_rows - rows_end, bench_rows - rows_start,
+                        $sformatf("ROWS after a %s write cut by presetn and a CLEAR", cut_name));
+    end
+
+    // Rewrite JOIN before the next batch. A cut write may have landed or not,
+    // and a fault found above must not spread to later cases.
+    if (cut_join || follow == "JOIN") write_join_checked(ALL_INNER);
+
+    // Probe keys that move with the seed row
+    if (follow == "SEED") begin
+      batch.row_base = $urandom();
+      for (int u = 0; u < TABLES; u++) begin
+        for (int r = 0; r < LANES; r++) begin
+          if (u == t) batch.key[u][r] = moving_stored_key(t, host.seed[t][i] ^ before_seed, host.seed[t][i] ^ cut_seed);
+          else batch.key[u][r] = host.stored_key(u);
+        end
+      end
+      probe_queue.push_back(batch);
+      wait_idle();
+    end
+
+    // Rewrite the seed row in the same way, then check a few batches
+    if (!cut_join || follow == "SEED") write_seed_checked(t, i, host.seed[t][i]);
+    send_random(8, 85);
+    wait_idle();
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] data;
     logic [31:0] status;
@@ -1557,6 +1705,7 @@ module sjp_tb;
     int unsigned high;
     bit clear_error;
     bit clear_done;
+    string follow_kinds [4] = '{"SEED", "JOIN", "CLEAR", "BATCHES"};
     load_all_tables();
     ready_percent = 80;
     probe_gap_percent = 10;
@@ -1675,6 +1824,17 @@ module sjp_tb;
                        bench_batches, low, high));
       end
     end
+
+    // A waiting write cut by presetn, then each kind of clk-domain access right after release
+    $display("presetn cutting a waiting write, then an access in the first cycle after release");
+    ready_percent = 100;
+    foreach (follow_kinds[k]) begin
+      if (join_register || follow_kinds[k] != "JOIN") cut_then_access(0, follow_kinds[k]);
+    end
+    foreach (follow_kinds[k]) begin
+      if (join_register) cut_then_access(1, follow_kinds[k]);
+    end
+    ready_percent = 80;
     clear_counters();
     send_random(100, 85);
     check_counters(1);
