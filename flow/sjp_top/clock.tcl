@@ -408,7 +408,9 @@ estimate_parasitics -placement
 # Pad each root of the spine, so that its registers see the clock when the
 # partitions' registers do: at the partition pins' arrival plus their own
 # tree. A root that is later already is left as it is, so that the five
-# taps stay matched.
+# taps stay matched. The port registers' root stops one pad short of
+# passing its goal, so that they keep at least their lead: with the last
+# pad taken regardless they came out 23 ps early instead of 30.
 set target [expr {[clock_arrival $partition_clock_pins] + $partition_clock_latency}]
 set padding 0
 foreach root $roots {
@@ -422,11 +424,21 @@ foreach root $roots {
   if {$root in $port_roots} {
     set goal [expr {$target - $port_register_lead}]
   }
-  while {[clock_arrival $pins] < $goal - 10.0 && $padding < 80} {
+  set arrival [clock_arrival $pins]
+  set step 0.0
+  while {$arrival < $goal - 10.0 && $padding < 80} {
+    if {$root in $port_roots && $arrival + $step > $goal} {
+      break
+    }
     insert_buffer -net [$root getName] -buffer_cell $trunk_buffer -buffer_name clock_pad_$padding \
       -net_name clock_pad_${padding}_out -location [list [microns $root_x] [microns $root_y]]
     incr padding
     estimate_parasitics -placement
+
+    # Measure the pad just added
+    set previous $arrival
+    set arrival [clock_arrival $pins]
+    set step [expr {$arrival - $previous}]
   }
   puts [format "clock: %s at %.1f ps, target %.1f ps" [$root getName] [clock_arrival $pins] $goal]
 }
