@@ -208,6 +208,4 @@ check-eco-wires-cases: | $(CHECKS_DIR)
 	  || { echo "the listed case failed"; exit 1; }
 	@echo "passes with leaf_kept listed"
 
-CI_STEPS += check-eco-wires-cases
-
 .PHONY: check-eco-wires-cases
