@@ -265,15 +265,15 @@ ps later, because new signal wires of the ECO run beside its clock branch,
 whose wiring the ECO kept (run record Release 1.2, section Clock before
 and after). The flat skew stays within its limit, by 0.9 ps at SS.
 
-Release 1.3's record run S14 gives, flat at SS / TT / FF: partition taps
-268.9 to 273.3, 212.1 to 215.9 and 179.8 to 183.2 ps (within 4.4 ps at SS,
-inside the 10 ps budget row), SRAM clock pins 488.2 to 512.4 and 380.3 to
-400.6 ps at SS and TT, flat insertion 528.5, 400.7 and 337.1 ps, and flat
-skew 68.5, 52.9 and 52.5 ps, with the SRAM clock pins on ``BUFx8``, the
+Release 1.4's record run S16 gives, flat at SS / TT / FF: partition taps
+269.9 to 274.9, 212.9 to 217.5 and 180.6 to 184.9 ps (within 5.0 ps at SS,
+inside the 10 ps budget row), SRAM clock pins 489.1 to 513.9 and 381.1 to
+402.2 ps at SS and TT, flat insertion 540.9, 412.4 and 340.5 ps, and flat
+skew 83.6, 66.0 and 55.9 ps, with the SRAM clock pins on ``BUFx8``, the
 shallow gated trees padded and the trunk and branches at double spacing
 and width (specification, section Clock distribution). The worst flat hold
-in the func mode is +6.0 ps at FF and the worst flat setup +60.6 ps at SS
-in S14.
+in the func mode is +7.2 ps at FF and the worst flat setup +82.5 ps at SS
+in S16.
 
 The port budgets are held at each level by its own sign-off run, and the
 flat timing of both levels meets them together: the worst flat hold in the

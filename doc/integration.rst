@@ -8,9 +8,9 @@ accelerator the scan unit sits south of the block, the gather unit north of
 it across a channel, and the accelerator's clock block at its southwest
 corner.
 
-The Run column of each table names the run that made the figure. Run S14
-is the record run of release 1.3 (``make signoff SIGNOFF_RECORD=1`` in a
-clean checkout of b6d6dcf), R4 is the release run of release 1.2 and R3
+The Run column of each table names the run that made the figure. Run S16
+is the record run of release 1.4 (``make signoff SIGNOFF_RECORD=1`` in a
+clean checkout of f6f197d), R4 is the release run of release 1.2 and R3
 that of release 1.1, each ``make
 signoff SIGNOFF_RELEASE=1`` in a clean checkout of its release commit
 (188b9a5 for release 1.1) with an empty build folder. The budgets, the reset lengths, the layer use and the chain
@@ -137,21 +137,22 @@ extracted from the routed layout.
 ==================================  =============  =============  =============  ====
 Figure                              SS             TT             FF             Run
 ==================================  =============  =============  =============  ====
-Mean arrival, the top's registers   493.2 ps       374.8 ps       308.7 ps       S14
-Mean arrival, each partition        496 to 501 ps  383 to 387 ps  320 to 324 ps  S14
-Latest pin                          528.5 ps       400.7 ps       337.1 ps       S14
-Flat skew                           68.5 ps        52.9 ps        52.5 ps        S14
+Mean arrival, the top's registers   496.0 ps       377.5 ps       311.3 ps       S16
+Mean arrival, each partition        497 to 502 ps  384 to 389 ps  321 to 325 ps  S16
+Latest pin                          540.9 ps       412.4 ps       340.5 ps       S16
+Flat skew                           83.6 ps        66.0 ps        55.9 ps        S16
 ==================================  =============  =============  =============  ====
 
 The specification's limits are 600 ps of insertion and 100 ps of flat skew,
-and release 1.3 keeps the flat skew within 95 ps. The figures are those of
-the flat clock report of run S14, the record run of release 1.3, one corner
+and release 1.4 keeps the flat skew within 95 ps. The figures are those of
+the flat clock report of run S16, the record run of release 1.4, one corner
 a session (release 1.2's run R4: latest pin 553.9 / 429.8 / 361.9 ps and
-flat skew 99.1 / 85.9 / 80.0 ps). At SS and TT the latest pin is a flop of
-the top's egress, and at FF an SRAM clock pin of ``u_partition1``. Release
-1.3 has the same ports, pins, outline, partition placement and power mesh
-as release 1.2, and carries spare cells in both levels, which change no
-port.
+flat skew 99.1 / 85.9 / 80.0 ps). At every corner the latest pin is a flop
+of the top's result FIFOs, and the earliest one of the early port
+registers of the probe port, which lead the spine by at least 30 ps.
+Release 1.4 has the same ports, pins, outline, partition placement and
+power mesh as release 1.2, and carries spare cells in both levels, which
+change no port.
 ``pclk`` has a tree of its own to the APB registers, with a mean arrival of
 78.4 ps at SS, 56.9 ps at TT and 45.7 ps at FF (sign-off of run R3), which
 its 5 ns budgets absorb.

@@ -1,9 +1,9 @@
-.. Written by scripts/pin_orders from the layout of commit 9845fa5 (run S14). Do not edit.
+.. Written by scripts/pin_orders from the layout of commit f6f197d (run S16). Do not edit.
 
 North edge pin order
 ====================
 
-The north edge of ``sjp_top`` faces the gather unit across the channel. It holds 1,030 signal pins, listed from its west end as placed in the layout of commit 9845fa5 (run S14). A position is the pin's centre in um from the west end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M5 from 0.012 um every 0.048 um, M7 from 0.016 um every 0.064 um).
+The north edge of ``sjp_top`` faces the gather unit across the channel. It holds 1,030 signal pins, listed from its west end as placed in the layout of commit f6f197d (run S16). A position is the pin's centre in um from the west end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M5 from 0.012 um every 0.048 um, M7 from 0.016 um every 0.064 um).
 
 =================  =====  =============  =====
 Pin                Layer  Position (um)  Track

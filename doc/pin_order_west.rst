@@ -1,9 +1,9 @@
-.. Written by scripts/pin_orders from the layout of commit 9845fa5 (run S14). Do not edit.
+.. Written by scripts/pin_orders from the layout of commit f6f197d (run S16). Do not edit.
 
 West edge pin order
 ===================
 
-The west edge of ``sjp_top`` lies next to the clock block at the southwest corner. It holds 85 signal pins, listed from its south end as placed in the layout of commit 9845fa5 (run S14). A position is the pin's centre in um from the south end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M4 from 0.012 um every 0.048 um, M6 from 0.070 um every 0.064 um).
+The west edge of ``sjp_top`` lies next to the clock block at the southwest corner. It holds 85 signal pins, listed from its south end as placed in the layout of commit f6f197d (run S16). A position is the pin's centre in um from the south end of the die, and a track is the index of the pin's track on its layer, counted from the origin of that layer's track grid (M4 from 0.012 um every 0.048 um, M6 from 0.070 um every 0.064 um).
 
 ==============  =====  =============  =====
 Pin             Layer  Position (um)  Track

@@ -564,7 +564,7 @@ Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing repair nee
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.2 left ``rtl/`` at the freeze and carried its change as a patch. Release 1.3 folds that patch into ``rtl/``, ``tb/`` and ``model/``, and lays both levels out again from them (section Releases and ECOs).
+The RTL is frozen at commit 35012f5, after the peak run of the testbench found the seven-cycle result-credit loop. Both levels were laid out and signed off from it. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, named in its commit. Release 1.2 left ``rtl/`` at the freeze and carried its change as a patch. Release 1.3 folds that patch into ``rtl/``, ``tb/`` and ``model/``, and lays both levels out again from them. Release 1.4 changes ``sjp_s_control`` for the failing ``reset_apb`` cases of a write cut by ``presetn`` (commit 2f8114a) and lays the top out again (section Releases and ECOs).
 
 
 Figures from the layout
@@ -628,7 +628,9 @@ Releases and ECOs
 
 Release 1.2 (commit 034a63e) was built as a functional ECO on the routed top of release 1.1: the patched RTL was synthesized, the fan-in cones of every register whose next state the patch changed were copied from that synthesis into release 1.1's routed database, the old cones were swept, and only the changed nets were routed, with every other clock net held. Gates inserted by hand in front of the combine stage's prefix sum would have been smaller, but the equivalence checker left ``u_combine.stage_count`` undecided against the new synthesis. The ECO'd top had a sign-off configuration of its own (``sjp_top_outer``), and release 1.2 stays buildable from its own commit, as releases 1.0 and 1.1 do.
 
-Release 1.3 is a new base-layer layout of the same function. The patch is folded into ``rtl/``, ``tb/`` and ``model/``, both levels are laid out again from that RTL on release 1.2's outlines, pins and pin orders, and both carry spare cells (section Spare cells), so that the next change can be made in metal alone. ``make signoff`` lays out and signs off ``sjp_partition`` and ``sjp_top``.
+Release 1.3 is a new base-layer layout of the same function. The patch is folded into ``rtl/``, ``tb/`` and ``model/``, both levels are laid out again from that RTL on release 1.2's outlines, pins and pin orders, and both carry spare cells (section Spare cells), so that a change after masks can be made in metal alone.
+
+Release 1.4 drops a SEED or JOIN write whose request falls before it is applied (section Resets). Its top is laid out again from the mended RTL on release 1.3's outline, pins, pin orders and spare-cell rule, and its partition, whose RTL is unchanged, is release 1.3's layout as make rebuilds it. ``make signoff`` lays out and signs off ``sjp_partition`` and ``sjp_top``.
 
 The ECO stages are kept for such a change (``mk/eco.mk``, ``flow/eco/``): a patch applied to a copy of the RTL and synthesized, the netlist patched on the routed top by fan-in cones, its equivalence with the new synthesis proved before any layout work, placement of new cells, routing of the changed nets with the others held, repair and final, and the check that every clock net outside the ECO's list keeps its wiring. The ECO's name, patch, register list and start database come from make variables, and nothing of it runs in ``make signoff``. The stages that add cells serve a base-layer ECO. A metal-only ECO rewires free spares instead (``scripts/spare_rewire``), and its equivalence matches registers by behaviour, since the spare flops have no partner in a new synthesis.
 
@@ -681,7 +683,7 @@ Placement
 
 The flow inserts the clusters in the floorplan stage, after the scan swap and before global placement, and fixes them there. It first places and repairs a copy of the level in a session of its own, as global placement and the placement stage will, and reads where its cells land. It then covers the rows within 30 um of those cells (every row in the top, whose margins and channels hold the repair buffers of the edge pins' long nets) with a greedy cover of 2 um bins, each cluster reaching 27 um, and places each cluster's cells side by side in the free sites of the rows nearest its centre. The 3 um between the reach and the 30 um rule cover the bins' size and the cluster's own extent. No cluster is placed by hand, so the count follows from the placement.
 
-.. list-table:: Spare cells in run S14 (spare-cell report)
+.. list-table:: Spare cells in run S16 (spare-cell report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -693,13 +695,13 @@ The flow inserts the clusters in the floorplan stage, after the scan swap and be
      - 60, of which 28 with flops
    * - Spare cells, against the level's other standard cells
      - 493 (1.6%)
-     - 956 (2.3%)
+     - 956 (2.4%)
    * - Spare flops
      - 58 (232 in the four copies)
      - 56 (2 on ``pclk``)
    * - Largest distance from a standard cell to its nearest cluster
      - 27.3 um
-     - 27.6 um
+     - 27.7 um
 
 
 The spare-cell report (``make check-spares``, and ``make check-spares-placed`` on the placed partition in CI) gives the clusters and cells by kind, the largest distance from any standard cell to the centroid of its nearest cluster, each spare flop's leaf and its scan connections, and fails above 30 um, on a missing cell of the mix, on a free spare whose input has left its cluster's ties, and on a spare flop on a gated leaf, on the early port registers' root or less than 5 ps inside either end of the flat spread at SS. Spare cells are counted apart from the function's cells in the targets check and the buffer census, and never as hold, repair or QN cells. A spare whose output an ECO has connected counts as the function's.
@@ -711,7 +713,7 @@ Each spare flop is a scan flop on the chain of its clock leaf, with only D tied,
 
 In the top, the clusters beyond the spine's trees (centroid outside 167.0 to 277.6 um in x: the west and east margins, the channels between the partitions and the outer ends of the north and south margins) carry no flops. A tree that reached a flop in a margin, 200 um from the spine, came out 130 to 150 ps late for all the registers of its band, and such a flop could not be clocked inside the spread. A metal-only ECO that needs a flop there takes one from a spine cluster or from the ``pclk`` cluster.
 
-The tables below give every spare flop's leaf and the leaf's arrival at SS and FF from the flat clock report of run S14 (``make check-spares`` writes them). A partition's flops are listed once for each of the four copies. Every clk spare flop lies at least 5 ps inside both ends of the flat spread at SS (460.0 to 528.5 ps in S14).
+The tables below give every spare flop's leaf and the leaf's arrival at SS and FF from the flat clock report of run S16 (``make check-spares`` writes them). A partition's flops are listed once for each of the four copies. Every clk spare flop lies at least 5 ps inside both ends of the flat spread at SS (457.3 to 540.9 ps in S16).
 
 .. include:: spare_flops.rst
 

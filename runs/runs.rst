@@ -68,6 +68,10 @@ N7     sjp_top        routed, GDS   +86.6    0         +6.7 (FF)              0 
 N13    sjp_top        routed, GDS   -21.9    n/a       n/a                    0         0    n/a                   ``release_1.3.rst``
 P21    sjp_partition  signed off    +123.5   0         +6.8 (FF)              0         0    5,293 (1.7%)          ``release_1.3.rst`` (S14)
 T34    sjp_top        signed off    +63.5    0         +6.0 (FF)              0         0    7,498 (4.8%)          ``release_1.3.rst`` (S14)
+L1     sjp_top        routed, GDS   +79.5    0         +6.7 (FF)              0         0    n/a                   ``release_1.4.rst``
+L2     sjp_top        routed, GDS   +82.1    0         +7.7 (FF)              0         0    n/a                   ``release_1.4.rst``
+P22    sjp_partition  signed off    +123.5   0         +6.8 (FF)              0         0    5,293 (1.7%)          ``release_1.4.rst`` (S16)
+T35    sjp_top        signed off    +82.1    0         +7.7 (FF)              0         0    7,436 (4.1%)          ``release_1.4.rst`` (S16)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -161,3 +165,12 @@ stopped; S14 at b6d6dcf, which changes documents alone, followed and
 signed off both levels (P21, T34). N3, N7 and N13 are respin layouts
 judged by ``--only parasitics`` or ``--only parasitics,slack`` on a copy of
 the build (N3 by the flat clock report alone).
+
+L1 and L2 are the top's layouts of release 1.4 from the mended control,
+judged by ``--only parasitics,slack`` and the project's clock report,
+spare-cell report and worst paths on a copy of the build; the partition is
+release 1.3's layout (P21), rebuilt bit for bit. The record run S15 at
+535f3dd built the same GDS files as L2 and signed off both levels, but its
+targets check failed on a row listed open that passed; S16 at f6f197d,
+with that row off the list, signed off both levels and passed every own
+check (P22, T35).

@@ -22,19 +22,19 @@ sjp_top,bench_peak_rows_per_cycle,8
 sjp_top,bench_rows_per_cycle,4.885
 sjp_top,bench_workload_end_ns,11539
 sjp_top,bench_workload_start_ns,7817
-sjp_top,cell_area_um2,7602.8
+sjp_top,cell_area_um2,7540.32
 sjp_top,core_area_um2,181070
 sjp_top,die_area_um2,182914
 sjp_top,excepted_endpoints,448
 sjp_top,exceptions,14
-sjp_top,hold_slack_ns,0.005974
+sjp_top,hold_slack_ns,0.007653
 sjp_top,max_delays_ns,0.941
 sjp_top,period_ns,0.941
-sjp_top,power_mw,244.039
-sjp_top,setup_slack_ns,0.063516
-sjp_top,synth_cells,29336
+sjp_top,power_mw,244.159
+sjp_top,setup_slack_ns,0.082073
+sjp_top,synth_cells,29340
 sjp_top,timed_endpoints,61074
-sjp_top,wire_length_um,661130
+sjp_top,wire_length_um,665285
 sjp_top_outer,bench_conflict_free_latency_cycles,15
 sjp_top_outer,bench_outer_rows_per_cycle,4.832
 sjp_top_outer,bench_peak_rows_per_cycle,8
