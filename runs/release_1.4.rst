@@ -190,6 +190,18 @@ a maximum-delay path, at +529.4 ps. The top's hold-buffer cells meet their
 row for the first time since release 1.0; the other four open rows keep
 about release 1.3's counts.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=S16`` on S16's build, in its clean checkout
+pulled to 0ac59a1, wrote 32 files with ``manifest.json`` (sign-off PASS
+for both levels). ``make check-handoff`` passed at SS, TT and FF, every
+port group within 4.1 ps of flat timing (APB setup at SS; limit 5 ps).
+Release 1.3's miss at ``probe_valid`` is gone: the probe group now lies
+within 0.8 ps at every corner. ``make check-handoff-cases`` failed each bad
+input for its own reason. ``make pin-orders`` from S16's DEF changed the
+tables' headers alone.
+
 ECO stages on the new top
 -------------------------
 
