@@ -202,6 +202,16 @@ within 0.8 ps at every corner. ``make check-handoff-cases`` failed each bad
 input for its own reason. ``make pin-orders`` from S16's DEF changed the
 tables' headers alone.
 
+Release run R6
+--------------
+
+``make signoff SIGNOFF_RELEASE=1`` ran in a clean checkout of 0ac59a1, the
+commit of S16's record, with an empty build folder (run R6, 1 h 42 min,
+beside the hand-off for its first 36 minutes). Under the release bars both
+levels gave SIGNOFF PASS (``sjp_partition`` 29 checks, ``sjp_top`` 30, the
+record check among them), with GDS files bit for bit those of S16, and
+every own check passed as in S16 (targets OPEN with the four listed rows).
+
 ECO stages on the new top
 -------------------------
 

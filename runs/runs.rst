@@ -72,6 +72,8 @@ L1     sjp_top        routed, GDS   +79.5    0         +6.7 (FF)              0 
 L2     sjp_top        routed, GDS   +82.1    0         +7.7 (FF)              0         0    n/a                   ``release_1.4.rst``
 P22    sjp_partition  signed off    +123.5   0         +6.8 (FF)              0         0    5,293 (1.7%)          ``release_1.4.rst`` (S16)
 T35    sjp_top        signed off    +82.1    0         +7.7 (FF)              0         0    7,436 (4.1%)          ``release_1.4.rst`` (S16)
+P23    sjp_partition  released      +123.5   0         +6.8 (FF)              0         0    5,293 (1.7%)          ``release_1.4.rst`` (R6)
+T36    sjp_top        released      +82.1    0         +7.7 (FF)              0         0    7,436 (4.1%)          ``release_1.4.rst`` (R6)
 =====  =============  ============  =======  ========  =====================  ========  ===  ====================  =====================================
 
 P1 and P2 were timed by ``signoff run signoff/sjp_partition.toml --only
@@ -173,4 +175,5 @@ release 1.3's layout (P21), rebuilt bit for bit. The record run S15 at
 535f3dd built the same GDS files as L2 and signed off both levels, but its
 targets check failed on a row listed open that passed; S16 at f6f197d,
 with that row off the list, signed off both levels and passed every own
-check (P22, T35).
+check (P22, T35). The release run R6 at 0ac59a1 did so under the release
+bars with the same layouts (P23, T36).
