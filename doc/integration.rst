@@ -116,7 +116,7 @@ the tester at 10 ns. Both pins are on M6 at the southwest corner of the west
 edge.
 
 Either clock may be stopped low between its edges and restarted, alone or
-with the other, while its reset is not asserted. An access to a clk-domain
+with the other, except while section Resets needs it running. An access to a clk-domain
 register waits with ``apb_pready`` 0 while ``clk`` is stopped.
 
 ========  =====  ===============================  ====
@@ -200,8 +200,9 @@ Resets
 
 Both resets are active low and may be asserted asynchronously. Each passes a
 two-flop synchronizer of its own clock on assertion and on release, so the
-block's outputs change only just after an edge of their own clock. The
-clock of each reset must run while the reset is asserted.
+block's outputs change only just after an edge of their own clock. Both
+clocks must run while either reset is asserted, and ``clk`` also for four
+``pclk`` cycles after ``presetn`` rises.
 
 =============  =====================  ========================================================
 Reset          Minimum length         Alone, it does this

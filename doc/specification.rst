@@ -516,7 +516,7 @@ In the ``clk`` domain, the engine-ready flag is cleared at the edge after the sy
 
 **Why 48 cycles for rst_n.** The synchronizer and the reset pipeline to the partitions need only a few cycles, because every stage repeats the reset for as long as ``rst_n`` is low, delayed by at most seven edges. The length is set by the APB crossing. The engine-ready flag reaches the ``pclk`` side through a two-flop synchronizer, which may miss the first ``pclk`` edge, so the ``pclk`` side sees the flag low by the third ``pclk`` edge after it falls. At the fourth edge the APB side ends a waiting access with ``apb_pslverr`` and drops its request. That is four ``pclk`` periods (40 ns), and the dropped request then needs two ``clk`` cycles to pass the ``clk`` side's synchronizer. 48 cycles (45.2 ns) cover both with about three cycles to spare. The ``clk`` side therefore always leaves reset with the request already low, and the ``pclk`` side always sees the core's reset, so a handshake cut by ``rst_n`` is neither completed twice nor left waiting.
 
-**Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no time from ``presetn``. It sees the request fall and drops its acknowledge within a few ``clk`` cycles. A seed or JOIN write that is still waiting for the batches in flight is dropped at the first edge at which the synchronized request is low, or applied at that edge if no batch is in flight then, so no write outlives its request. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, and the ``clk`` side raises the acknowledge only for the request that is up, so an acknowledge never completes another access.
+**Why 4 cycles for presetn.** The synchronizer may miss the first ``pclk`` edge, so the reset reaches the APB slave by the third ``pclk`` edge after ``presetn`` falls, and the fourth edge applies it to every ``pclk`` register. The ``clk`` side needs no longer reset, only ``clk`` running, so that it sees the request fall. It sees the request fall and drops its acknowledge within a few ``clk`` cycles. A seed or JOIN write that is still waiting for the batches in flight is dropped at the first edge at which the synchronized request is low, or applied at that edge if no batch is in flight then, so no write outlives its request. After the reset, the ``pclk`` side ignores the acknowledge until it has seen it low, and the ``clk`` side raises the acknowledge only for the request that is up, so an acknowledge never completes another access.
 
 **rst_n alone.** Every batch in flight is dropped, every seed and counter returns to 0, and JOIN returns to 0xF. The SRAMs keep their content. The APB slave stays up, answers STATUS and CONFIG, and ends every access to a ``clk``-domain register with ``apb_pslverr`` until the engine is ready again.
 
