@@ -116,8 +116,8 @@ the tester at 10 ns. Both pins are on M6 at the southwest corner of the west
 edge.
 
 Either clock may be stopped low between its edges and restarted, alone or
-with the other, except while section Resets needs it running. An access to a clk-domain
-register waits with ``apb_pready`` 0 while ``clk`` is stopped.
+with the other, except while section Resets needs it running. An access to a
+clk-domain register waits with ``apb_pready`` 0 while ``clk`` is stopped.
 
 ========  =====  ===============================  ====
 Pin       Layer  Centre, from the south end (um)  Run
